@@ -1,0 +1,285 @@
+Baguio-LDPC specification
+=========================
+
+Baguio-LDPC decodes the downstream (17280,14592) quasi-cyclic LDPC code of a
+50G-PON ONU. It is hardened in ASAP7 as one macro, ``baguio_ldpc``, and the
+ONU abuts four instances in a row, west to east. The line bus and the output
+chain pass through every instance. Each instance captures every fourth
+codeword into one of four LLR slots and pre-decodes it with a bit-flipping
+decoder. A codeword that the pre-decoder cannot correct waits in its slot for
+a layered normalized min-sum engine. Results complete out of order and are
+written into a reorder buffer, which puts each codeword on the output chain
+exactly 15,360 core cycles after its last beat.
+
+The reference model in ``model/`` implements every rule of this document, and
+the testbench compares the RTL against it word for word and cycle for cycle
+at the ports. Ports and registers are in :doc:`interface`.
+
+Code
+----
+
+The lifting size is Z = 128 and the base matrix has 21 rows and 135 columns,
+so n = 17,280 and n - k = 2,688, with no punctured or shortened bit. Columns
+0 to 113 carry the 14,592 payload bits (114 words of 128 bits, or 456 words
+of 32 bits). Columns 114 to 134 are parity. Parity column 114 + r holds an
+identity circulant in rows r and r + 1 (r < 20), and column 134 holds one in
+row 20 alone, so the parity part is lower bidiagonal and the encoder is an
+accumulator over the rows.
+
+A circulant of row r and column j with shift s connects check i of row r to
+bit (i + s) mod 128 of column j. Bit b of the codeword is bit b mod 128 of
+column b / 128.
+
+The matrix is the project's own and is written by ``model/make_matrix.py``
+from a fixed seed. The generator holds it to these rules and fails otherwise:
+
+* no 4-cycle (girth at least 6);
+* at most 24 circulants in a row and at most 4 in a column;
+* at most 480 circulants in all;
+* a row order and an in-row column order for which the engine's schedule
+  (below) stalls at most 40 cycles an iteration at 64 lanes, and every lane
+  FIFO stays within its depth.
+
+Each row is one layer of 128 checks, processed in the table's row order, and
+each layer's circulants in the table's column order. The table is in
+:doc:`matrix`, generated with the RTL package ``rtl/ldpc_matrix_pkg.sv`` and
+the model's ``model/matrix.json``.
+
+Number formats
+--------------
+
+========================  =========================================================
+quantity                  format
+========================  =========================================================
+channel LLR               4-bit two's complement, -8 to +7; negative means bit 1
+LLR magnitude             \|x\|, 0 to 8 (-8 gives 8)
+hard decision             1 when the value is negative
+posterior P               6-bit two's complement, saturated to -31 to +31
+message magnitude         4 bits, 0 to 15
+normalization             m - (m >> 2) on a magnitude, so 15 gives 12
+========================  =========================================================
+
+Line capture
+------------
+
+A codeword is 480 valid beats of 36 LLRs. The beat with ``line_in_start`` is
+beat 0. LLR k of beat t sits on ``line_in_data[4k+3:4k]`` and is codeword bit
+36t + k. Idle cycles (valid low) may fall between beats. A start that arrives
+before beat 479 abandons the codeword in capture, whose slot is freed and
+whose window stays idle.
+
+Every start on the line advances a two-bit codeword counter, which
+CTRL.SYNC clears, so the first start after SYNC is codeword 0. A codeword is
+the instance's own when capture is enabled and its counter value equals
+PHASE, both as in force at the start beat. The counter and the line and chain
+pass-through registers are not reset by ``core_rst_n``.
+
+The cycle of a beat is the cycle in which it is on ``line_in_data``. L is the
+cycle of an own codeword's last beat, and every later time of that codeword
+is counted from L.
+
+Capture writes beat t into LLR slot s at address 512 s + t, one word across
+the four LLR macros. Macro m holds LLRs 9m to 9m + 8 in bits 0 to 35 and three
+even-parity bits in bits 36 to 38, each over three LLRs in order. Capture
+also assembles the 128-bit column words. When column j is complete it writes
+the hard decisions to the hard-decision store and the weak flags (LLR
+magnitude at most BF_LIMIT) to the weak-flag store, both at address j, and
+applies the column to the pre-decoder's syndrome.
+
+Pre-decoder
+-----------
+
+The pre-decoder keeps the 2,688-bit syndrome S of the current hard decisions.
+It starts after the capture's last column has reached S. If S is zero the
+codeword succeeds with no iteration. Otherwise it runs iterations of 135
+columns in column order 0 to 134. For column j with circulants
+(r1, s1) to (rm, sm), bit b has the count
+
+    c(b) = sum over k of S[rk][(b - sk) mod 128]
+
+and is flipped when c(b) >= BF_THRESHOLD and its weak flag is set. The flips
+are written to the hard-decision store and applied to S at the same places.
+
+The counts of column j see the flips of every column j - D and earlier of
+the same iteration, and none of columns j - D + 1 to j - 1, with D = 4. The
+pipeline drains between iterations, so an iteration's first column sees every
+flip of the one before. After each iteration S is tested: zero ends the
+codeword as a success, and after four iterations a nonzero S ends it as a
+failure. BF_THRESHOLD and BF_LIMIT are those in force at the codeword's start
+beat.
+
+Then the pre-decoder transfers payload columns 0 to 113 of the hard-decision
+store into the codeword's reorder-buffer slot, with the flag set on a
+failure.
+
+Min-sum engine
+--------------
+
+The engine takes one codeword at a time. It loads the 17,280 LLRs, sign
+extended, into the posterior store, runs iterations of 21 layers and unloads
+the hard decisions of columns 0 to 113 into the reorder buffer.
+
+For each circulant k of layer l, with the old message R_k of that edge
+(zero in the first iteration):
+
+    Q_k    = sat31(P - R_k)             for each of the 128 checks
+    min1, min2, idx, sign product over the layer's Q_k:
+             |Q_k| limited to 15; |Q_k| < min1 takes min2 = min1,
+             min1 = |Q_k|, idx = k; otherwise |Q_k| < min2 takes min2 = |Q_k|;
+             min1 and min2 start at 15 and idx at 0
+    R'_k   = (product xor sign Q_k) ? -norm(m) : +norm(m),
+             m = min2 when k = idx, else min1
+    P'     = sat31(Q_k + R'_k)
+
+The sign of Q_k is its two's-complement sign bit, so zero counts as positive.
+
+Stop rule. While it reads a layer, each check also takes the parity of the
+hard decisions of the posteriors as read. An iteration is clean when every
+check of every layer read even parity and no write-back of the iteration
+changed the sign of a posterior. The hard decisions were then constant over
+the iteration, so the syndrome is zero. After each iteration the engine stops
+when the iteration was clean (the codeword is corrected), when it was the
+ITER_LIMIT-th iteration, or when the next iteration would not end by the
+deadline. Its result carries the flag unless the last iteration was clean.
+The engine does not test the syndrome in any other way, so a codeword that
+becomes correct during its last allowed iteration is still flagged.
+
+Engine schedule
+~~~~~~~~~~~~~~~
+
+All engine timing is data-independent except the number of iterations. At
+LANES = 64 each posterior word feeds two lane cycles and CPC (cycles per
+circulant) is 2; at 32 lanes CPC is 4. Reads of the posterior store issue
+one every CPC cycles, in layer order and in-layer order, with no gap between
+layers or iterations except stalls. The writes of a layer issue one every CPC
+cycles in the same order. Its first write issues LAT cycles after its last
+read, but never before the previous layer's last write plus CPC. LAT is 11 at
+64 lanes and 15 at 32.
+
+A 135-bit pending-write mask has a bit set when a column is read and cleared
+when its write issues. A read of a column whose bit is set stalls until the
+cycle after that write, and every later read waits with it. The generator and
+the model compute this schedule with one shared routine
+(``model/schedule.py``), which also gives ITER_SPAN, the longest span of any
+iteration from its first read to its last write.
+
+===============================  ======  ====================================
+step                             cycles  rule
+===============================  ======  ====================================
+load                             1,000   fixed; the LLR slot is freed at its end
+iteration                        ~1,000  960 at 64 lanes plus stalls
+unload reservation               320     the engine is busy this long after the last write
+===============================  ======  ====================================
+
+The load reads one LLR word in each cycle in which capture does not write,
+so it ends within 960 cycles. The first read of iteration 1 issues exactly
+1,000 cycles after the engine took the codeword. The unload begins after the
+last write and ends within 280 cycles, however the reorder-buffer port is
+shared. The engine takes its next codeword no earlier than 320 cycles after
+the last write.
+
+Slots and deadlines
+-------------------
+
+An LLR slot is free, capturing, pre-decoding, waiting or loading. Capture
+takes the lowest free slot at an own codeword's start beat. A slot is freed
+when pre-decoding succeeds, when the load ends, in the same cycle as any
+decision to retire its codeword without the engine, and when its capture is
+abandoned.
+
+When pre-decoding fails, the codeword joins the engine queue if fewer than
+three slots are waiting or loading. Otherwise it retires with the
+pre-decoder's result, flagged, and SLOT_OVERFLOWS counts it.
+
+The deadline of a codeword is DL = L + 15,360 - 320 = L + 15,040. The engine,
+when idle, takes the oldest waiting codeword in cycle t only if
+t + 1,000 + ITER_SPAN <= DL. Otherwise the codeword retires with the
+pre-decoder's result, flagged, its slot is freed, DEADLINE_STOPS counts it,
+and the next waiting codeword is considered in the next cycle. The engine
+starts iteration i + 1 (its first read) in cycle s only if
+s + ITER_SPAN <= DL, and otherwise stops after iteration i; DEADLINE_STOPS
+counts such a stop when iteration i was not clean.
+
+Timing constants of the pre-decoder and queue, as the RTL implements them:
+
+=============================  ============================================
+event                          cycle
+=============================  ============================================
+pre-decoder decision           L + BF_T0 + n x BF_ITER, n iterations run
+engine queue entry             the decision cycle; taken from the next cycle
+=============================  ============================================
+
+BF_T0 and BF_ITER are given in ``rtl/baguio_pkg.sv`` and ``model/timing.py``,
+which must agree. With BF_ITER at most 300, the decision and the 114-word
+transfer end within 1,440 cycles of L.
+
+Reorder buffer and retirement
+-----------------------------
+
+Own codewords are numbered q = 0, 1, 2 and so on from the core reset, and
+reorder-buffer slot r = q mod 8 holds codeword q. Slot r is in macro r / 2 at
+address 128 (r mod 2) + w, for payload column w. A result is written into
+its slot only after codeword q - 8 has been read out. The pre-decoder's
+result is written first and the engine's replaces it. The port order of a
+macro is readout, then the pre-decoder's transfer, then the engine's unload.
+
+The window of codeword q is the 480 cycles from L + 15,360. In cycle
+L + 15,360 + w, for w = 0 to 455, ``chain_out_data`` carries payload bits
+32 w to 32 w + 31 (bit k on line k), with ``chain_out_valid`` set,
+``chain_out_start`` set for w = 0, and ``chain_out_uncorr`` set on every word
+of a flagged codeword. The last 24 cycles of the window are idle (all chain
+outputs low). In every other cycle ``chain_out_*`` equals ``chain_in_*`` of
+three cycles earlier. A valid word that arrives on ``chain_in`` for a cycle
+of the instance's own window is dropped, and CHAIN_COLLISIONS counts each
+window in which that happens.
+
+Pass-through
+------------
+
+``line_out_*`` equals ``line_in_*`` of three cycles earlier, always. The line
+and the chain each pass an input register at the west edge, one in the
+middle and an output register at the east edge, so every instance adds the
+same latency.
+
+Configuration and resets
+------------------------
+
+The fabric side holds the registers and sends ENABLE, PHASE, BF_THRESHOLD,
+BF_LIMIT and ITER_LIMIT to the core again and again through a request and
+acknowledge handshake. The core takes a received set in any cycle in which
+capture is not inside an own codeword, so a change waits for the end of a
+capture in progress and applies at once while the line is idle. PHASE is
+taken only when the ENABLE in force is 0. STATUS.CAPTURE_ENABLED shows the
+ENABLE in force. To change PHASE, software writes ENABLE = 0, waits for
+STATUS.CAPTURE_ENABLED = 0, then writes the new PHASE with ENABLE = 1.
+ITER_LIMIT is taken by the engine when it takes a codeword.
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+reset synchronizer. A core reset alone drops every codeword in flight, whose
+windows stay idle, empties the slots, the queue and the reorder buffer, and
+restarts the sequence number q at 0. The configuration in force returns to
+its reset value (capture disabled) until the next handshake, which comes
+within 40 core cycles of the release, so capture resumes at the next own
+codeword. The line and chain pass through unchanged during the reset.
+
+``fabric_rst_n`` is the AHB-Lite HRESETn and acts as the fabric domain's
+synchronous reset, so the transfer in the first cycle after its release is
+taken. A fabric reset alone clears the registers and counters and then sends
+the reset values, which disable capture at the next cycle in which capture is
+not inside an own codeword. Codewords in flight still retire.
+
+In scan shift (``test_mode`` = 1) both reset synchronizers are bypassed and
+the reset ports drive the resets directly.
+
+Status counters and interrupts
+------------------------------
+
+The core reports events to the fabric domain, each counted by a 32-bit
+counter and latched in IRQ_STATUS. An event is reported once per codeword or
+window. The core holds up to 15 unreported events of each kind and reports
+one every eight core cycles, so none is lost at the rates the line allows.
+
+Floorplan, clocks and power
+---------------------------
+
+These are described in :doc:`floorplan`.

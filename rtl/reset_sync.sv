@@ -1,0 +1,22 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stages;
+
+  // asserted at once, released after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  // scan drives the reset port straight through
+  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+
+endmodule
