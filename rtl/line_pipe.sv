@@ -33,4 +33,59 @@ module line_pipe (
   input  logic         insert_uncorr
 );
 
+  logic [143:0] line_mid_data;
+  logic         line_mid_valid;
+  logic         line_mid_start;
+
+  logic [31:0]  chain_west_data;
+  logic         chain_west_valid;
+  logic         chain_west_start;
+  logic         chain_west_uncorr;
+
+  logic [31:0]  chain_mid_data;
+  logic         chain_mid_start;
+  logic         chain_mid_uncorr;
+
+  // no reset here: a core reset must leave the bus running for the instances downstream
+
+  // west edge
+  always_ff @(posedge clk) begin
+    tap_data          <= line_in_data;
+    tap_valid         <= line_in_valid;
+    tap_start         <= line_in_start;
+    chain_west_data   <= chain_in_data;
+    chain_west_valid  <= chain_in_valid;
+    chain_west_start  <= chain_in_start;
+    chain_west_uncorr <= chain_in_uncorr;
+  end
+
+  // center
+  always_ff @(posedge clk) begin
+    line_mid_data    <= tap_data;
+    line_mid_valid   <= tap_valid;
+    line_mid_start   <= tap_start;
+    chain_mid_data   <= chain_west_data;
+    chain_mid_valid  <= chain_west_valid;
+    chain_mid_start  <= chain_west_start;
+    chain_mid_uncorr <= chain_west_uncorr;
+  end
+
+  // east edge
+  always_ff @(posedge clk) begin
+    line_out_data  <= line_mid_data;
+    line_out_valid <= line_mid_valid;
+    line_out_start <= line_mid_start;
+    if (insert_active) begin
+      chain_out_data   <= insert_data;
+      chain_out_valid  <= insert_valid;
+      chain_out_start  <= insert_start;
+      chain_out_uncorr <= insert_uncorr;
+    end else begin
+      chain_out_data   <= chain_mid_data;
+      chain_out_valid  <= chain_mid_valid;
+      chain_out_start  <= chain_mid_start;
+      chain_out_uncorr <= chain_mid_uncorr;
+    end
+  end
+
 endmodule

@@ -1,0 +1,350 @@
+module slot_manager
+  import baguio_pkg::*;
+#(
+  parameter int LANES = 64
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  output logic [15:0]       now,
+
+  // capture
+  output logic              free_slot_valid,
+  output logic [1:0]        free_slot,
+  input  logic              cap_begin,
+  input  logic [1:0]        cap_slot,
+  input  logic              cap_last,
+  input  logic              cap_abort,
+
+  // pre-decoder
+  input  logic              bf_done,
+  input  logic              bf_success,
+  output logic              xfer_allowed,
+  output logic [2:0]        xfer_slot,
+  input  logic              xfer_done,
+
+  // engine
+  input  logic              engine_idle,
+  output logic              job_start,
+  output logic [1:0]        job_llr_slot,
+  output logic [15:0]       job_deadline,
+  input  logic              load_done,
+  input  logic              parity_error,
+  input  logic              engine_done,
+  input  logic              engine_clean,
+  input  logic              engine_deadline_stop,
+  output logic [2:0]        unload_slot,
+  input  logic              unload_done,
+
+  // retirement schedule, oldest window first
+  output logic              window_valid,
+  output logic [15:0]       window_cycle,
+  output logic [2:0]        window_slot,
+  output logic              window_uncorr,
+  input  logic              window_take,
+  input  logic              readout_done,
+  input  logic              flagged_event,
+  input  logic              collision_event,
+
+  output logic [EVENTS-1:0] events
+);
+
+  localparam int ITER_SPAN = (LANES == 64) ? ldpc_matrix_pkg::ITER_SPAN_64 : ldpc_matrix_pkg::ITER_SPAN_32;
+
+  // offsets from the cap_last cycle, which is L + CAP_LAST_DELAY
+  localparam logic [15:0] WINDOW_FROM_LAST   = 16'(RETIRE_DELAY - CAP_LAST_DELAY);
+  localparam logic [15:0] DEADLINE_FROM_LAST = 16'(DEADLINE_OFFSET - CAP_LAST_DELAY);
+  localparam logic [15:0] TAKE_FROM_LAST     = 16'(DEADLINE_OFFSET - LOAD_CYCLES - ITER_SPAN - CAP_LAST_DELAY);
+
+  typedef enum logic [2:0] {
+    SLOT_FREE,
+    SLOT_CAPTURING,
+    SLOT_PREDECODING,
+    SLOT_WAITING,
+    SLOT_LOADING
+  } slot_state_t;
+
+  slot_state_t          slot_state      [LLR_SLOTS];
+  logic [15:0]          slot_deadline   [LLR_SLOTS];
+  logic [15:0]          slot_take_limit [LLR_SLOTS];
+  logic [2:0]           slot_rob        [LLR_SLOTS];
+  logic [LLR_SLOTS-1:0] slot_fits;
+
+  logic [1:0]  capture_slot;
+  logic [1:0]  predecode_slot;
+  logic [3:0]  predecode_sequence;
+  logic        xfer_pending;
+  logic [3:0]  sequence_next;
+  logic [3:0]  readout_count;
+
+  logic [1:0]  queue_entry [3];
+  logic [1:0]  queue_count;
+
+  logic [1:0]  engine_llr_slot;
+  logic [2:0]  engine_rob_slot;
+  logic        engine_owns_rob;
+
+  logic [15:0] window_fifo_cycle [8];
+  logic [2:0]  window_fifo_slot  [8];
+  logic [2:0]  window_read_pointer;
+  logic [2:0]  window_write_pointer;
+  logic [3:0]  window_count;
+
+  logic [ROB_SLOTS-1:0] rob_uncorr;
+
+  logic [2:0]  busy_count;
+  logic        spill;
+  logic        overflow;
+  logic        refuse;
+  logic        queue_pop;
+  logic [15:0] take_margin [LLR_SLOTS];
+
+  // cycle counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 16'd1;
+    end
+  end
+
+  // lowest free slot for the next capture
+  always_comb begin
+    free_slot_valid = 1'b0;
+    free_slot       = '0;
+    for (int s = LLR_SLOTS - 1; s >= 0; s--) begin
+      if (slot_state[s] == SLOT_FREE) begin
+        free_slot_valid = 1'b1;
+        free_slot       = 2'(s);
+      end
+    end
+  end
+
+  // a failed codeword waits only while fewer than three slots wait or load
+  always_comb begin
+    busy_count = '0;
+    for (int s = 0; s < LLR_SLOTS; s++) begin
+      if (slot_state[s] == SLOT_WAITING || slot_state[s] == SLOT_LOADING) begin
+        busy_count = busy_count + 3'd1;
+      end
+    end
+  end
+
+  assign spill    = bf_done && !bf_success && busy_count < 3'd3;
+  assign overflow = bf_done && !bf_success && busy_count >= 3'd3;
+
+  // take rule from registered state only, so that an entry made this cycle is seen from the next.
+  // job_start is not registered because the take cycle is the one the deadline rule counts, so
+  // engine_idle must come straight from a register of the engine.
+  assign job_llr_slot = queue_entry[0];
+  assign job_deadline = slot_deadline[queue_entry[0]];
+  assign job_start    = engine_idle && queue_count != 2'd0 && slot_fits[queue_entry[0]];
+  assign refuse       = engine_idle && queue_count != 2'd0 && !slot_fits[queue_entry[0]];
+  assign queue_pop    = job_start || refuse;
+
+  // fit against the take limit, compared a cycle ahead
+  always_comb begin
+    for (int s = 0; s < LLR_SLOTS; s++) begin
+      take_margin[s] = slot_take_limit[s] - now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < LLR_SLOTS; s++) begin
+      slot_fits[s] <= !take_margin[s][15] && take_margin[s] != 16'd0;
+    end
+  end
+
+  // per-slot codeword data
+  always_ff @(posedge clk) begin
+    if (cap_last) begin
+      slot_deadline[capture_slot]   <= now + DEADLINE_FROM_LAST;
+      slot_take_limit[capture_slot] <= now + TAKE_FROM_LAST;
+      slot_rob[capture_slot]        <= sequence_next[2:0];
+    end
+  end
+
+  // slot states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < LLR_SLOTS; s++) begin
+        slot_state[s] <= SLOT_FREE;
+      end
+      capture_slot   <= '0;
+      predecode_slot <= '0;
+    end else begin
+      if (cap_abort) begin
+        slot_state[capture_slot] <= SLOT_FREE;
+      end
+      if (cap_last) begin
+        slot_state[capture_slot] <= SLOT_PREDECODING;
+        predecode_slot           <= capture_slot;
+      end
+      if (cap_begin) begin
+        slot_state[cap_slot] <= SLOT_CAPTURING;
+        capture_slot         <= cap_slot;
+      end
+      if (bf_done) begin
+        slot_state[predecode_slot] <= spill ? SLOT_WAITING : SLOT_FREE;
+      end
+      if (job_start) begin
+        slot_state[queue_entry[0]] <= SLOT_LOADING;
+      end
+      if (refuse) begin
+        slot_state[queue_entry[0]] <= SLOT_FREE;
+      end
+      if (load_done) begin
+        slot_state[engine_llr_slot] <= SLOT_FREE;
+      end
+    end
+  end
+
+  // engine queue, oldest in entry 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int i = 0; i < 3; i++) begin
+        queue_entry[i] <= '0;
+      end
+    end else begin
+      if (queue_pop) begin
+        queue_entry[0] <= queue_entry[1];
+        queue_entry[1] <= queue_entry[2];
+      end
+      if (spill) begin
+        queue_entry[queue_pop ? queue_count - 2'd1 : queue_count] <= predecode_slot;
+      end
+      if (queue_pop && !spill) begin
+        queue_count <= queue_count - 2'd1;
+      end else if (spill && !queue_pop) begin
+        queue_count <= queue_count + 2'd1;
+      end
+    end
+  end
+
+  // engine job
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_llr_slot <= '0;
+      engine_rob_slot <= '0;
+      engine_owns_rob <= 1'b0;
+    end else begin
+      if (job_start) begin
+        engine_llr_slot <= queue_entry[0];
+        engine_rob_slot <= slot_rob[queue_entry[0]];
+        engine_owns_rob <= 1'b1;
+      end else if (unload_done) begin
+        engine_owns_rob <= 1'b0;
+      end
+    end
+  end
+
+  assign unload_slot = engine_rob_slot;
+
+  // sequence numbers and reorder-buffer ownership
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_next      <= '0;
+      readout_count      <= '0;
+      predecode_sequence <= '0;
+      xfer_pending       <= 1'b0;
+      xfer_allowed       <= 1'b0;
+    end else begin
+      if (cap_last) begin
+        sequence_next      <= sequence_next + 4'd1;
+        predecode_sequence <= sequence_next;
+        xfer_pending       <= 1'b1;
+      end else if (xfer_done) begin
+        xfer_pending <= 1'b0;
+      end
+      if (readout_done) begin
+        readout_count <= readout_count + 4'd1;
+      end
+      xfer_allowed <= 4'(predecode_sequence - readout_count) < 4'd8;
+    end
+  end
+
+  assign xfer_slot = predecode_sequence[2:0];
+
+  // uncorrectable flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rob_uncorr <= '0;
+    end else begin
+      if (bf_done) begin
+        rob_uncorr[predecode_sequence[2:0]] <= !bf_success;
+      end
+      if (engine_done) begin
+        rob_uncorr[engine_rob_slot] <= !engine_clean;
+      end
+    end
+  end
+
+  // window schedule
+  always_ff @(posedge clk) begin
+    if (cap_last) begin
+      window_fifo_cycle[window_write_pointer] <= now + WINDOW_FROM_LAST;
+      window_fifo_slot[window_write_pointer]  <= sequence_next[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_read_pointer  <= '0;
+      window_write_pointer <= '0;
+      window_count         <= '0;
+    end else begin
+      if (cap_last) begin
+        window_write_pointer <= window_write_pointer + 3'd1;
+      end
+      if (window_take) begin
+        window_read_pointer <= window_read_pointer + 3'd1;
+      end
+      if (cap_last && !window_take) begin
+        window_count <= window_count + 4'd1;
+      end else if (window_take && !cap_last) begin
+        window_count <= window_count - 4'd1;
+      end
+    end
+  end
+
+  assign window_valid  = window_count != 4'd0;
+  assign window_cycle  = window_fifo_cycle[window_read_pointer];
+  assign window_slot   = window_fifo_slot[window_read_pointer];
+  assign window_uncorr = rob_uncorr[window_fifo_slot[window_read_pointer]];
+
+  // event pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else begin
+      events <= '0;
+      events[EV_CAPTURED]   <= cap_begin;
+      events[EV_PREDECODED] <= bf_done && bf_success;
+      events[EV_SPILLED]    <= spill;
+      events[EV_CORRECTED]  <= engine_done && engine_clean;
+      events[EV_FLAGGED]    <= flagged_event;
+      events[EV_OVERFLOW]   <= overflow;
+      events[EV_DEADLINE]   <= refuse || engine_deadline_stop;
+      events[EV_COLLISION]  <= collision_event;
+      events[EV_PARITY]     <= parity_error;
+    end
+  end
+
+  // checks
+  a_engine_busy_after_take : assert property (@(posedge clk) disable iff (!rst_n)
+    job_start |=> !engine_idle);
+
+  a_window_fifo_room : assert property (@(posedge clk) disable iff (!rst_n)
+    cap_last |-> window_count != 4'd8 || window_take);
+
+  a_unload_before_readout : assert property (@(posedge clk) disable iff (!rst_n)
+    window_take |-> !(engine_owns_rob && engine_rob_slot == window_slot));
+
+  a_xfer_before_readout : assert property (@(posedge clk) disable iff (!rst_n)
+    window_take |-> !(xfer_pending && predecode_sequence[2:0] == window_slot));
+
+  a_queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    spill |-> queue_count != 2'd3 || queue_pop);
+
+endmodule
