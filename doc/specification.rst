@@ -43,7 +43,11 @@ from a fixed seed. The generator holds it to these rules and fails otherwise:
 Each row is one layer of 128 checks, processed in the table's row order, and
 each layer's circulants in the table's column order. The table is in
 :doc:`matrix`, generated with the RTL package ``rtl/ldpc_matrix_pkg.sv`` and
-the model's ``model/matrix.json``.
+the model's ``model/matrix.json``. The generator also places one payload
+column last in a layer, absent from the next layer and first in the layer
+after that, so that the pending-write mask below is exercised by every
+codeword. That column costs a few stall cycles an iteration, and
+:doc:`matrix` gives it with the stall figures.
 
 Number formats
 --------------
@@ -106,7 +110,7 @@ pipeline drains between iterations, so an iteration's first column sees every
 flip of the one before. After each iteration S is tested: zero ends the
 codeword as a success, and after four iterations a nonzero S ends it as a
 failure. BF_THRESHOLD and BF_LIMIT are those in force at the codeword's start
-beat.
+beat. A threshold of 0 acts as 1, and a threshold above 4 never flips a bit.
 
 Then the pre-decoder transfers payload columns 0 to 113 of the hard-decision
 store into the codeword's reorder-buffer slot, with the flag set on a
@@ -144,6 +148,11 @@ deadline. Its result carries the flag unless the last iteration was clean.
 The engine does not test the syndrome in any other way, so a codeword that
 becomes correct during its last allowed iteration is still flagged.
 
+The result is the hard decisions of the posteriors after the last iteration
+run. ITER_LIMIT is clamped to 1 to 8 when the engine takes the codeword.
+When the deadline and ITER_LIMIT end the same iteration, the stop is counted
+as the iteration limit and DEADLINE_STOPS does not count it.
+
 Engine schedule
 ~~~~~~~~~~~~~~~
 
@@ -161,7 +170,19 @@ when its write issues. A read of a column whose bit is set stalls until the
 cycle after that write, and every later read waits with it. The generator and
 the model compute this schedule with one shared routine
 (``model/schedule.py``), which also gives ITER_SPAN, the longest span of any
-iteration from its first read to its last write.
+iteration from its first read to its last write. The span is taken over eight
+iterations run back to back, the first starting with an empty mask, and the
+values for 64 and 32 lanes are ``ITER_SPAN_64`` and ``ITER_SPAN_32`` in
+``rtl/ldpc_matrix_pkg.sv``.
+
+Reads issue on one phase of CPC and writes on another (LAT is odd at 64
+lanes and 3 mod 4 at 32), so a read and a write never share a cycle, also
+after a stall. The schedule is the same for every codeword: iteration i
+issues its first read at t + 1,000 + S(i) for a take in cycle t, where S(i)
+is the routine's offset of iteration i, and ends with its last write at
+t + 1,000 + E(i). Reads of the next iteration that issue before the engine
+decides to stop are discarded. Each lane FIFO holds the circulants read and
+not yet written, at most 32.
 
 ===============================  ======  ====================================
 step                             cycles  rule
@@ -175,8 +196,8 @@ The load reads one LLR word in each cycle in which capture does not write,
 so it ends within 960 cycles. The first read of iteration 1 issues exactly
 1,000 cycles after the engine took the codeword. The unload begins after the
 last write and ends within 280 cycles, however the reorder-buffer port is
-shared. The engine takes its next codeword no earlier than 320 cycles after
-the last write.
+shared. The engine is idle again in cycle E + 320, E being the cycle of the
+last write, and can take its next codeword in that cycle.
 
 Slots and deadlines
 -------------------
@@ -190,6 +211,11 @@ abandoned.
 When pre-decoding fails, the codeword joins the engine queue if fewer than
 three slots are waiting or loading. Otherwise it retires with the
 pre-decoder's result, flagged, and SLOT_OVERFLOWS counts it.
+
+For the queue-entry test of a failed codeword in cycle d, a codeword counts
+as waiting from the cycle after its own entry, as loading from its take t
+to t + 999, and a refused codeword counts up to and including the cycle of
+its refusal.
 
 The deadline of a codeword is DL = L + 15,360 - 320 = L + 15,040. The engine,
 when idle, takes the oldest waiting codeword in cycle t only if

@@ -1,0 +1,158 @@
+Verification
+============
+
+The reference model in ``model/`` is written in Python 3.11 with NumPy. It
+decides from a test scenario every own codeword, its LLRs, the cycle of each
+window, the payload it carries, its flag and the counters at the end, and the
+testbench compares the RTL against these files at the ports.
+
+Model
+-----
+
+=========================  ===================================================================
+file                       contents
+=========================  ===================================================================
+``make_matrix.py``         seeded generator of the matrix, its checks and the three outputs
+``schedule.py``            engine read and write schedule, stalls, ITER_SPAN, FIFO occupancy
+``ldpc.py``                encoder, syndrome, pre-decoder, min-sum engine, codeword maker
+``timing.py``              timing constants, read from ``rtl/baguio_pkg.sv``
+``block.py``               whole-block model of one instance for one scenario
+``make_vectors.py``        writes the expected files of every case
+``spill_random.py``        queue model with randomly placed spills
+=========================  ===================================================================
+
+``timing.py`` takes BF_T0, BF_ITER, CAP_LAST_DELAY and the other constants
+from the RTL package and stops with an error when a constant that the model
+depends on (such as RETIRE_DELAY or LOAD_CYCLES) has another value. The
+pre-decoder and the engine are bit-exact with the specification. The engine
+runs the layers one after another, which gives the same numbers as the
+pipelined RTL because the pending-write mask lets no read overtake a write.
+
+The commands are::
+
+  python3 model/make_matrix.py
+  python3 model/make_vectors.py [tests/cases/NAME ...]
+  python3 model/block.py tests/cases/NAME/scenario.txt
+  python3 model/spill_random.py [--lanes 32]
+  python3 -m pytest tests/test_model.py
+
+``block.py`` prints one line per own codeword (decision, engine take,
+iterations, last write, window, flag and path) and the counters.
+
+Checks of the model
+-------------------
+
+``make_matrix.py`` stops when the matrix breaks a rule of the Code section
+and ``schedule.py`` asserts on every schedule that no read hits a pending
+column and that no read and write share a cycle. ``tests/test_model.py``
+checks that encoded codewords have a zero syndrome, that the pre-decoder
+corrects a single weak error, that the engine corrects a codeword that the
+pre-decoder cannot, that the schedule at 64 and 32 lanes never reads a
+pending column, and that the committed matrix files equal a fresh
+generation. The syndrome test was seen to fail on a codeword with one bit
+flipped.
+
+Test cases
+----------
+
+Each case is a folder ``tests/cases/NAME/`` with a hand-written
+``scenario.txt`` and four files that ``make_vectors.py`` writes next to it.
+Times are core cycles from cycle 0, the first rising edge of ``core_clk``.
+Numbers are decimal unless written with ``0x``, and ``#`` starts a comment.
+
+=====================================  ===============================================================
+command                                meaning
+=====================================  ===============================================================
+``seed N``                             seed of the line filler and the noise
+``lanes N``                            LANES of the build under test
+``phase P``                            PHASE of the instance
+``line START COUNT GAP``               COUNT codewords of 480 beats from START, GAP idle cycles between
+``noise spill_every N``                every N-th own codeword is kind ``e``, the others kind ``b``
+``noise pattern S``                    one kind letter per own codeword, repeated
+``at T write ADDR DATA``               AHB write at the first fabric edge at or after T
+``at T read ADDR DATA``                AHB read, DATA is compared (``x`` for any)
+``at T core_reset N``                  ``core_rst_n`` low for N cycles from T
+``at T fabric_reset N``                ``fabric_rst_n`` low for N cycles from T
+``at T collide N``                     a valid ``chain_in`` word N cycles into the next own window
+``end T``                              end of the run
+=====================================  ===============================================================
+
+The kinds of own codeword are ``c`` (clean), ``b`` (the pre-decoder corrects
+it with flips), ``e`` (the pre-decoder fails and the engine corrects it) and
+``h`` (the pre-decoder fails and the engine does not converge in eight
+iterations). Codewords on the line are numbered from 0 after the last SYNC.
+
+==================  =========================================================================
+file                contents
+==================  =========================================================================
+``stim.hex``        beats of the own codewords in line order, 480 lines a codeword, each
+                    ``line_in_data[143:0]`` as 36 hex digits, most significant first
+``expect.txt``      per own codeword: own index, line index, first and last beat cycle,
+                    window cycle (L + 15,360, or -1 for an idle window) and flag
+``payload.hex``     per codeword with a window, in ``expect.txt`` order, 456 lines of
+                    ``chain_out_data`` as 8 hex digits
+``counters.txt``    the nine counters at the end, then ``spill_pct`` and ``codeword_cycles``
+==================  =========================================================================
+
+Beats of codewords that are not own are filler made by the testbench. The
+figure ``codeword_cycles`` is the mean distance between the first and last
+own window, and ``spill_pct`` is SPILLED over CAPTURED in percent.
+
+Making codewords
+~~~~~~~~~~~~~~~~
+
+Each own codeword is drawn from a generator seeded with the scenario seed,
+its own index and an attempt number. The payload is random and encoded, the
+channel LLRs have the right sign and a magnitude above BF_LIMIT, and errors
+are added by kind. Kind ``b`` flips 2 to 12 bits of payload columns of weight
+at least BF_THRESHOLD to a weak magnitude, kind ``e`` flips 40 to 119 bits at
+a magnitude just above BF_LIMIT, and kind ``h`` flips 1,800 bits at
+magnitude 4 to 7. Attempts go on until the pre-decoder and the engine,
+with the configuration in force at the start beat, give the kind, so the
+cases are reproducible.
+
+Rules the model fixes
+~~~~~~~~~~~~~~~~~~~~~
+
+Some cycles are left open by the specification, such as when the core takes a
+configuration set or when an event reaches a counter. The model stops with an
+error when a scenario depends on them:
+
+* a configuration write or a fabric reset that changes whether a start is own,
+  or the BF_THRESHOLD or BF_LIMIT of an own codeword, or the ITER_LIMIT of an
+  engine take, less than 200 cycles before that start or take;
+* a write that falls inside an own capture is counted from the cycle after
+  its last beat;
+* a line start less than 200 cycles after a SYNC, or capture enabled before
+  any SYNC;
+* after a core reset, a start that would be own less than 200 cycles after
+  the release;
+* a core reset in the middle of a window;
+* an event less than 110 cycles from a CTRL.CLEAR, from a fabric reset or
+  from the end of the run, and a window that runs past the end.
+
+A core reset drops every own codeword that has started and whose window has
+not, and the events those codewords would have made after the reset. A
+``collide`` hits the first own window that is not idle and starts at or after
+T, and an offset of 480 or more hits nothing. PARITY_ERRORS is always zero,
+because the model drives no corrupted LLR word. The reorder-buffer port
+order is not modeled, since it changes no output that the testbench sees.
+
+Random spill placement
+----------------------
+
+The sustained workload spills every fifth own codeword. With the same share
+placed at random, a burst can fill the queue. ``spill_random.py`` runs the
+queue and deadline rules alone on 100,000 codewords at full line rate, with
+every spill failing the pre-decoder after four iterations and running as
+many engine iterations as the deadline allows, up to eight.
+
+=====  =====  ======  ==============  =================  ===============
+lanes  share  spills  slot overflows  deadline refusals  mean iterations
+=====  =====  ======  ==============  =================  ===============
+64     20%    19,955  309 (1.55%)     678 (3.40%)        6.33
+32     10%    9,987   13 (0.13%)      765 (7.66%)        4.76
+=====  =====  ======  ==============  =================  ===============
+
+These figures were taken with BF_T0 = 9 and BF_ITER = 279 and seed 1
+(``python3 model/spill_random.py`` and ``--lanes 32``).

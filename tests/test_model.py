@@ -1,0 +1,77 @@
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import ldpc  # noqa: E402
+import make_matrix  # noqa: E402
+from schedule import Schedule  # noqa: E402
+
+
+def random_codeword(seed):
+    rng = np.random.default_rng(seed)
+    payload = rng.integers(0, 2, ldpc.PAYLOAD_COLUMNS * ldpc.Z, dtype=np.uint8)
+    return ldpc.encode(payload)
+
+
+def channel(bits, magnitude=5):
+    return ((1 - 2 * bits.astype(int)) * magnitude).astype(np.int8)
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_encoded_codeword_has_zero_syndrome(seed):
+    bits = random_codeword(seed)
+    assert not ldpc.syndrome(bits).any()
+
+
+def test_predecoder_corrects_single_weak_error():
+    bits = random_codeword(4)
+    llr = channel(bits)
+    column = next(j for j in range(ldpc.PAYLOAD_COLUMNS) if len(ldpc.matrix().columns[j]) == 4)
+    position = column * ldpc.Z + 17
+    llr[position] = -llr[position] // 5
+
+    result = ldpc.predecode(llr, threshold=3, limit=2)
+    assert result.success and result.iterations == 1
+    assert np.array_equal(result.bits, bits)
+
+
+def test_engine_corrects_what_predecoder_cannot():
+    bits = random_codeword(5)
+    llr = channel(bits)
+    rng = np.random.default_rng(5)
+    errors = rng.choice(ldpc.N, 60, replace=False)
+    # magnitude 3 is above BF_LIMIT, so the pre-decoder never flips these bits
+    llr[errors] = -np.sign(llr[errors]) * 3
+
+    assert not ldpc.predecode(llr, threshold=3, limit=2).success
+    run = ldpc.min_sum(llr)
+    assert run.clean[-1]
+    assert np.array_equal(run.bits[-1], bits)
+
+
+@pytest.mark.parametrize("lanes", [64, 32])
+def test_schedule_never_reads_pending_column(lanes):
+    schedule = Schedule(ldpc.matrix().schedule_layers(), lanes)
+    last_read = {}
+    writes = {}
+    for cycle, iteration, layer, k, column in schedule.writes:
+        writes[iteration, layer, column] = cycle
+    for cycle, iteration, layer, k, column in schedule.reads:
+        if column in last_read:
+            assert cycle > writes[last_read[column]]
+        last_read[column] = (iteration, layer, column)
+    assert max(schedule.stalls) <= make_matrix.MAX_STALLS_64 or lanes == 32
+    assert schedule.fifo_peak() <= make_matrix.FIFO_DEPTH
+
+
+def test_generated_files_match_fresh_generation(tmp_path):
+    for folder in ("model", "rtl", "doc"):
+        (tmp_path / folder).mkdir()
+    make_matrix.main(tmp_path, quiet=True)
+    for name in ("model/matrix.json", "rtl/ldpc_matrix_pkg.sv", "doc/matrix.rst"):
+        assert (tmp_path / name).read_text() == (ROOT / name).read_text(), name
