@@ -1,4 +1,7 @@
-module ms_engine #(
+module ms_engine
+  import baguio_pkg::*;
+  import ldpc_matrix_pkg::*;
+#(
   parameter int LANES = 64
 ) (
   input  logic         clk,
@@ -36,5 +39,609 @@ module ms_engine #(
   input  logic         unload_grant,
   output logic         unload_done
 );
+
+
+  localparam int CPC       = Z / LANES;
+  localparam int PART_BITS = (CPC > 2) ? 2 : 1;
+  localparam logic [15:0] ITER_SPAN = (LANES == 64) ? 16'(ITER_SPAN_64) : 16'(ITER_SPAN_32);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    ITERATE,
+    DRAIN
+  } state_t;
+
+  state_t      state;
+  logic [9:0]  phase_count;
+  logic [15:0] deadline;
+  logic [3:0]  iter_limit;
+  logic        deadline_ok;
+  logic        run;
+  logic        stop;
+  logic        lane_clk;
+
+  // job control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      phase_count <= '0;
+      load_done   <= 1'b0;
+      run         <= 1'b0;
+    end else begin
+      load_done <= 1'b0;
+      run       <= 1'b0;
+      phase_count <= phase_count + 10'd1;
+      case (state)
+        IDLE: begin
+          if (job_start) begin
+            state       <= LOAD;
+            phase_count <= 10'd1;
+          end
+        end
+        LOAD: begin
+          if (phase_count == 10'(LOAD_CYCLES - 2)) begin
+            load_done <= 1'b1;
+            run       <= 1'b1;
+          end
+          if (phase_count == 10'(LOAD_CYCLES - 1)) begin
+            state <= ITERATE;
+          end
+        end
+        ITERATE: begin
+          if (stop) begin
+            state       <= DRAIN;
+            phase_count <= 10'd1;
+          end
+        end
+        DRAIN: begin
+          if (phase_count == 10'(UNLOAD_RESERVE - 1)) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign engine_idle = (state == IDLE);
+
+  always_ff @(posedge clk) begin
+    if (job_start && (state == IDLE)) begin
+      deadline <= job_deadline;
+      if (job_iter_limit == '0) begin
+        iter_limit <= 4'd1;
+      end else if (job_iter_limit > 4'(MAX_ITER)) begin
+        iter_limit <= 4'(MAX_ITER);
+      end else begin
+        iter_limit <= job_iter_limit;
+      end
+    end
+  end
+
+  // evaluated one cycle ahead against now + 1
+  always_ff @(posedge clk) begin
+    deadline_ok <= ($signed(deadline - (now + 16'd1 + ITER_SPAN)) >= 0);
+  end
+
+  // schedule
+  logic            read_issue;
+  logic [7:0]      read_column;
+  logic [6:0]      read_shift;
+  logic [4:0]      read_layer;
+  logic [4:0]      read_pos;
+  logic            read_first;
+  logic            read_last;
+  logic            read_first_iter;
+  logic            read_bank;
+  logic [3:0]      read_iteration;
+  logic            read_halt_deadline;
+  logic            launch;
+  logic [7:0]      launch_column;
+  logic [6:0]      launch_shift;
+  logic [4:0]      launch_layer;
+  logic [4:0]      launch_pos;
+  logic            launch_iter_last;
+  logic            launch_bank;
+  logic [3:0]      launch_iteration;
+  logic            write_issue;
+  logic [COLS-1:0] write_mask;
+
+  ms_schedule #(
+    .LANES(LANES)
+  ) u_schedule (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .job_start         (job_start && (state == IDLE)),
+    .run               (run),
+    .stop              (stop),
+    .iter_limit        (iter_limit),
+    .deadline_ok       (deadline_ok),
+    .read_issue        (read_issue),
+    .read_column       (read_column),
+    .read_shift        (read_shift),
+    .read_layer        (read_layer),
+    .read_pos          (read_pos),
+    .read_first        (read_first),
+    .read_last         (read_last),
+    .read_first_iter   (read_first_iter),
+    .read_bank         (read_bank),
+    .read_iteration    (read_iteration),
+    .read_halt_deadline(read_halt_deadline),
+    .launch            (launch),
+    .launch_column     (launch_column),
+    .launch_shift      (launch_shift),
+    .launch_layer      (launch_layer),
+    .launch_pos        (launch_pos),
+    .launch_iter_last  (launch_iter_last),
+    .launch_bank       (launch_bank),
+    .launch_iteration  (launch_iteration),
+    .write_issue       (write_issue),
+    .write_mask        (write_mask)
+  );
+
+  // read pipeline tags, stage n holds the read issued n cycles earlier
+  typedef struct packed {
+    logic       valid;
+    logic [6:0] shift;
+    logic [4:0] layer;
+    logic [4:0] pos;
+    logic       first;
+    logic       last;
+    logic       first_iter;
+    logic       bank;
+    logic       iter_parity;
+  } read_tag_t;
+
+  read_tag_t read_tag [1:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_tag[1].valid <= 1'b0;
+      read_tag[2].valid <= 1'b0;
+      read_tag[3].valid <= 1'b0;
+    end else begin
+      read_tag[1] <= '{valid: read_issue, shift: read_shift, layer: read_layer, pos: read_pos,
+                       first: read_first, last: read_last, first_iter: read_first_iter,
+                       bank: read_bank, iter_parity: read_iteration[0]};
+      read_tag[2] <= read_tag[1];
+      read_tag[3] <= read_tag[2];
+    end
+  end
+
+  // posterior store
+  logic         loader_write;
+  logic [7:0]   loader_column;
+  logic [767:0] loader_data;
+  logic         unload_read;
+  logic [7:0]   unload_column;
+  logic [767:0] write_data;
+  logic [7:0]   write_column;
+  logic         post_ce;
+  logic         post_we;
+  logic [7:0]   post_addr;
+  logic [767:0] post_wdata;
+  logic [767:0] post_rdata;
+
+  assign post_we    = loader_write || write_issue;
+  assign post_ce    = post_we || read_issue || unload_read;
+  assign post_wdata = loader_write ? loader_data : write_data;
+
+  always_comb begin
+    if (loader_write) begin
+      post_addr = loader_column;
+    end else if (write_issue) begin
+      post_addr = write_column;
+    end else if (unload_read) begin
+      post_addr = unload_column;
+    end else begin
+      post_addr = read_column;
+    end
+  end
+
+  sram_256x128 u_post0 (
+    .clk  (clk),
+    .ce   (post_ce),
+    .we   (post_we),
+    .addr (post_addr),
+    .wdata(post_wdata[127:0]),
+    .rdata(post_rdata[127:0])
+  );
+
+  sram_256x128 u_post1 (
+    .clk  (clk),
+    .ce   (post_ce),
+    .we   (post_we),
+    .addr (post_addr),
+    .wdata(post_wdata[255:128]),
+    .rdata(post_rdata[255:128])
+  );
+
+  sram_256x128 u_post2 (
+    .clk  (clk),
+    .ce   (post_ce),
+    .we   (post_we),
+    .addr (post_addr),
+    .wdata(post_wdata[383:256]),
+    .rdata(post_rdata[383:256])
+  );
+
+  sram_256x128 u_post3 (
+    .clk  (clk),
+    .ce   (post_ce),
+    .we   (post_we),
+    .addr (post_addr),
+    .wdata(post_wdata[511:384]),
+    .rdata(post_rdata[511:384])
+  );
+
+  sram_256x128 u_post4 (
+    .clk  (clk),
+    .ce   (post_ce),
+    .we   (post_we),
+    .addr (post_addr),
+    .wdata(post_wdata[639:512]),
+    .rdata(post_rdata[639:512])
+  );
+
+  sram_256x128 u_post5 (
+    .clk  (clk),
+    .ce   (post_ce),
+    .we   (post_we),
+    .addr (post_addr),
+    .wdata(post_wdata[767:640]),
+    .rdata(post_rdata[767:640])
+  );
+
+  // load
+  ms_loader u_loader (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .job_start   (job_start && (state == IDLE)),
+    .job_llr_slot(job_llr_slot),
+    .llr_rd_en   (llr_rd_en),
+    .llr_rd_addr (llr_rd_addr),
+    .llr_rd_grant(llr_rd_grant),
+    .llr_rd_data (llr_rd_data),
+    .post_write  (loader_write),
+    .post_column (loader_column),
+    .post_data   (loader_data),
+    .parity_error(parity_error)
+  );
+
+  // rotation into check order
+  logic [767:0] check_word;
+
+  ms_rotator u_read_rotator (
+    .clk     (clk),
+    .in_valid(read_tag[2].valid),
+    .amount  (read_tag[2].shift),
+    .data_in (post_rdata),
+    .data_out(check_word)
+  );
+
+  // message store, read one cycle after the posterior
+  logic [127:0] old_sign_word;
+  logic [127:0] old_min_word;
+  logic         message_write;
+  logic [4:0]   message_layer;
+  logic [4:0]   message_pos;
+  logic [127:0] message_sign;
+  logic [127:0] message_plane;
+
+  ms_message_store u_message_store (
+    .clk        (clk),
+    .read       (read_tag[1].valid),
+    .read_layer (read_tag[1].layer),
+    .read_pos   (read_tag[1].pos),
+    .sign_word  (old_sign_word),
+    .min_word   (old_min_word),
+    .write      (message_write),
+    .write_layer(message_layer),
+    .write_pos  (message_pos),
+    .write_sign (message_sign),
+    .write_plane(message_plane)
+  );
+
+  // lane cycles: CPC of them per read, from four cycles after the issue
+  logic                 post_valid;
+  logic [PART_BITS-1:0] post_part;
+  logic                 post_first_iter;
+  logic [4:0]           post_pos;
+  logic                 post_first;
+  logic                 post_last;
+  logic                 post_bank;
+  logic                 post_iter_parity;
+  logic                 select_valid;
+  logic [PART_BITS-1:0] select_part;
+  logic                 select_first;
+  logic                 select_last;
+  logic [4:0]           select_pos;
+  logic                 select_bank;
+  logic                 select_iter_parity;
+  logic [31:0] fifo_write_pointer;
+  logic [31:0] fifo_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_valid   <= 1'b0;
+      post_part    <= '0;
+      select_valid <= 1'b0;
+    end else begin
+      if (read_tag[3].valid) begin
+        post_valid <= 1'b1;
+        post_part  <= '0;
+        post_first_iter  <= read_tag[3].first_iter;
+        post_pos         <= read_tag[3].pos;
+        post_first       <= read_tag[3].first;
+        post_last        <= read_tag[3].last;
+        post_bank        <= read_tag[3].bank;
+        post_iter_parity <= read_tag[3].iter_parity;
+      end else if (post_valid && (post_part != PART_BITS'(CPC - 1))) begin
+        post_part <= post_part + 1'b1;
+      end else begin
+        post_valid <= 1'b0;
+      end
+      select_valid       <= post_valid;
+      select_part        <= post_part;
+      select_first       <= post_first;
+      select_last        <= post_last;
+      select_pos         <= post_pos;
+      select_bank        <= post_bank;
+      select_iter_parity <= post_iter_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (job_start && (state == IDLE))) begin
+      fifo_write_pointer <= 32'd1;
+      fifo_read_pointer  <= 32'd1;
+    end else begin
+      if (select_valid && (select_part == PART_BITS'(CPC - 1))) begin
+        fifo_write_pointer <= {fifo_write_pointer[30:0], fifo_write_pointer[31]};
+      end
+      if (launch) begin
+        fifo_read_pointer <= {fifo_read_pointer[30:0], fifo_read_pointer[31]};
+      end
+    end
+  end
+
+  // write pipeline, stage n holds the launch of n cycles earlier
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] column;
+    logic [6:0] shift;
+    logic [4:0] layer;
+    logic [4:0] pos;
+    logic       bank;
+    logic       iter_last;
+    logic       iter_parity;
+    logic [3:0] iteration;
+  } write_tag_t;
+
+  write_tag_t write_tag [1:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_tag[1].valid <= 1'b0;
+      write_tag[2].valid <= 1'b0;
+      write_tag[3].valid <= 1'b0;
+      write_tag[4].valid <= 1'b0;
+    end else begin
+      write_tag[1] <= '{valid: launch && !stop, column: launch_column, shift: launch_shift,
+                        layer: launch_layer, pos: launch_pos, bank: launch_bank,
+                        iter_last: launch_iter_last, iter_parity: launch_iteration[0],
+                        iteration: launch_iteration};
+      write_tag[2] <= write_tag[1];
+      write_tag[3] <= write_tag[2];
+      write_tag[4] <= write_tag[3];
+      if (stop) begin
+        write_tag[2].valid <= 1'b0;
+        write_tag[3].valid <= 1'b0;
+        write_tag[4].valid <= 1'b0;
+      end
+    end
+  end
+
+  // lanes
+  clock_gate u_lane_gate (
+    .clk        (clk),
+    .enable     (state == ITERATE),
+    .test_enable(scan_en),
+    .gclk       (lane_clk)
+  );
+
+  logic [LANES-1:0] lane_odd;
+  logic [LANES-1:0] lane_changed;
+  logic [767:0]     update_word;
+  logic [127:0]     update_sign;
+  logic [127:0]     update_plane;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [CPC*6-1:0] lane_post;
+    logic [CPC-1:0]   lane_old_sign;
+    logic [CPC-1:0]   lane_prefetch;
+    logic [CPC*6-1:0] lane_value;
+    logic [CPC-1:0]   lane_sign;
+    logic [CPC-1:0]   lane_plane;
+
+    for (genvar part = 0; part < CPC; part++) begin : g_part
+      assign lane_post[part*6 +: 6]                 = check_word[(lane + LANES*part)*6 +: 6];
+      assign lane_old_sign[part]                    = old_sign_word[lane + LANES*part];
+      assign lane_prefetch[part]                    = old_min_word[lane + LANES*part];
+      assign update_word[(lane + LANES*part)*6 +: 6] = lane_value[part*6 +: 6];
+      assign update_sign[lane + LANES*part]          = lane_sign[part];
+      assign update_plane[lane + LANES*part]         = lane_plane[part];
+    end
+
+    ms_lane #(
+      .CPC      (CPC),
+      .PART_BITS(PART_BITS)
+    ) u_lane (
+      .clk              (lane_clk),
+      .post_valid       (post_valid),
+      .post_part        (post_part),
+      .post_first_iter  (post_first_iter),
+      .post_pos         (post_pos),
+      .post_value       (lane_post),
+      .post_old_sign    (lane_old_sign),
+      .select_valid     (select_valid),
+      .select_part      (select_part),
+      .select_first     (select_first),
+      .select_last      (select_last),
+      .select_pos       (select_pos),
+      .select_bank      (select_bank),
+      .fifo_write_select(fifo_write_pointer),
+      .odd_parity       (lane_odd[lane]),
+      .prefetch_write   (post_valid && (post_part == '0) && (post_pos < 5'd13)),
+      .prefetch_plane   (post_pos[3:0]),
+      .prefetch_bits    (lane_prefetch),
+      .old_load         (post_valid && (post_part == PART_BITS'(CPC - 1)) && post_last),
+      .pop              (launch),
+      .pop_select       (fifo_read_pointer),
+      .update_valid     (write_tag[1].valid),
+      .update_pos       (write_tag[1].pos),
+      .update_bank      (write_tag[1].bank),
+      .new_value        (lane_value),
+      .new_sign         (lane_sign),
+      .plane_bits       (lane_plane),
+      .sign_changed     (lane_changed[lane])
+    );
+  end
+
+  // rotation back into column order
+  ms_rotator u_write_rotator (
+    .clk     (clk),
+    .in_valid(write_tag[2].valid),
+    .amount  (-write_tag[2].shift),
+    .data_in (update_word),
+    .data_out(write_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (write_tag[2].valid) begin
+      message_sign  <= update_sign;
+      message_plane <= update_plane;
+    end
+  end
+
+  assign message_write = write_tag[3].valid;
+  assign message_layer = write_tag[3].layer;
+  assign message_pos   = write_tag[3].pos;
+
+  always_ff @(posedge clk) begin
+    write_mask <= COLS'(1) << write_tag[3].column;
+  end
+
+  assign write_issue  = write_tag[4].valid;
+  assign write_column = write_tag[4].column;
+
+  // clean tracking per iteration parity
+  logic [1:0] read_dirty;
+  logic [1:0] write_dirty;
+  logic       odd_seen;
+  logic       select_parity;
+  logic       odd_parity_tag;
+  logic       clean;
+  logic       at_limit;
+  logic       stop_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (job_start && (state == IDLE))) begin
+      read_dirty     <= '0;
+      write_dirty    <= '0;
+      odd_seen       <= 1'b0;
+      select_parity  <= 1'b0;
+      odd_parity_tag <= 1'b0;
+    end else begin
+      odd_seen       <= |lane_odd;
+      select_parity  <= select_iter_parity;
+      odd_parity_tag <= select_parity;
+      if (read_issue && read_first && (read_layer == '0)) begin
+        read_dirty[read_iteration[0]]  <= 1'b0;
+        write_dirty[read_iteration[0]] <= 1'b0;
+      end
+      if (odd_seen) begin
+        read_dirty[odd_parity_tag] <= 1'b1;
+      end
+      if (write_tag[2].valid && (|lane_changed)) begin
+        write_dirty[write_tag[2].iter_parity] <= 1'b1;
+      end
+    end
+  end
+
+  // stop decision, made with the last write of an iteration in stage 3 and taken at the write
+  assign clean    = !read_dirty[write_tag[3].iter_parity] && !write_dirty[write_tag[3].iter_parity];
+  assign at_limit = (write_tag[3].iteration >= iter_limit);
+  assign stop_next = write_tag[3].valid && write_tag[3].iter_last && (clean || at_limit || read_halt_deadline);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop                 <= 1'b0;
+      engine_clean         <= 1'b0;
+      engine_deadline_stop <= 1'b0;
+      engine_iterations    <= '0;
+    end else begin
+      stop <= stop_next && !stop;
+      if (stop_next && !stop) begin
+        engine_clean         <= clean;
+        engine_deadline_stop <= !clean && !at_limit && read_halt_deadline;
+        engine_iterations    <= write_tag[3].iteration;
+      end
+    end
+  end
+
+  assign engine_done = stop;
+
+  // unload
+  ms_unload u_unload (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (stop),
+    .read        (unload_read),
+    .read_column (unload_column),
+    .read_data   (post_rdata),
+    .unload_req  (unload_req),
+    .unload_word (unload_word),
+    .unload_data (unload_data),
+    .unload_grant(unload_grant),
+    .unload_done (unload_done)
+  );
+
+  // checks
+  logic unload_finished;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop) begin
+      unload_finished <= 1'b0;
+    end else if (unload_done) begin
+      unload_finished <= 1'b1;
+    end
+  end
+
+  pending_read: assert property (@(posedge clk) disable iff (!rst_n)
+    read_issue |-> !(|(u_schedule.read_onehot & u_schedule.pending)));
+
+  port_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_issue && write_issue) && !(read_issue && loader_write) && !(write_issue && loader_write));
+
+  unload_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == DRAIN) && (phase_count == 10'(UNLOAD_RESERVE - 1)) |-> unload_finished || unload_done);
+
+  next_iteration_decided: assert property (@(posedge clk) disable iff (!rst_n)
+    stop_next || !(write_tag[3].valid && write_tag[3].iter_last)
+      || (read_iteration > write_tag[3].iteration + 4'd1) || (read_pos != '0) || (read_layer != '0));
+
+  logic [5:0] fifo_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (job_start && (state == IDLE))) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count + 6'(select_valid && (select_part == '0)) - 6'(launch);
+    end
+  end
+
+  fifo_depth: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == ITERATE) |-> (fifo_count <= 6'd32));
 
 endmodule

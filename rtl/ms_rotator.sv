@@ -1,0 +1,46 @@
+module ms_rotator (
+  input  logic         clk,
+  input  logic         in_valid,
+  input  logic [6:0]   amount,
+  input  logic [767:0] data_in,
+  output logic [767:0] data_out
+);
+
+  // item i of the output is item (i + amount) mod 128 of the input, 6 bits an item
+  logic [767:0] by1;
+  logic [767:0] by2;
+  logic [767:0] by4;
+  logic [767:0] by8;
+  logic [767:0] low_stage;
+  logic [2:0]   high_amount;
+  logic         low_valid;
+  logic [767:0] by16;
+  logic [767:0] by32;
+  logic [767:0] by64;
+
+  // low four steps
+  assign by1 = amount[0] ? {data_in[5:0],  data_in[767:6]}  : data_in;
+  assign by2 = amount[1] ? {by1[11:0],     by1[767:12]}     : by1;
+  assign by4 = amount[2] ? {by2[23:0],     by2[767:24]}     : by2;
+  assign by8 = amount[3] ? {by4[47:0],     by4[767:48]}     : by4;
+
+  always_ff @(posedge clk) begin
+    low_valid <= in_valid;
+    if (in_valid) begin
+      low_stage   <= by8;
+      high_amount <= amount[6:4];
+    end
+  end
+
+  // high three steps
+  assign by16 = high_amount[0] ? {low_stage[95:0], low_stage[767:96]} : low_stage;
+  assign by32 = high_amount[1] ? {by16[191:0],     by16[767:192]}     : by16;
+  assign by64 = high_amount[2] ? {by32[383:0],     by32[767:384]}     : by32;
+
+  always_ff @(posedge clk) begin
+    if (low_valid) begin
+      data_out <= by64;
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+module ms_unload (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  output logic         read,
+  output logic [7:0]   read_column,
+  input  logic [767:0] read_data,
+
+  output logic         unload_req,
+  output logic [6:0]   unload_word,
+  output logic [127:0] unload_data,
+  input  logic         unload_grant,
+  output logic         unload_done
+);
+
+  localparam int WORDS = 114;
+
+  logic         active;
+  logic         arriving [2];
+  logic [127:0] queue [4];
+  logic [1:0]   head;
+  logic [1:0]   tail;
+  logic [2:0]   count;
+  logic [2:0]   in_flight;
+  logic         take;
+  logic [127:0] hard;
+
+  // at most four words queued or in flight, so a read every cycle keeps pace with the grant
+  assign in_flight   = 3'(arriving[0]) + 3'(arriving[1]);
+  assign read        = active && (read_column < 8'(WORDS)) && ((count + in_flight) < 3'd4);
+  assign unload_req  = (count != '0);
+  assign unload_data = queue[head];
+  assign take        = unload_req && unload_grant;
+
+  always_comb begin
+    for (int index = 0; index < 128; index++) begin
+      hard[index] = read_data[index*6 + 5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arriving[1]) begin
+      queue[tail] <= hard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      read_column <= '0;
+      arriving[0] <= 1'b0;
+      arriving[1] <= 1'b0;
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      unload_word <= '0;
+      unload_done <= 1'b0;
+    end else begin
+      if (start) begin
+        active      <= 1'b1;
+        read_column <= '0;
+        head        <= '0;
+        tail        <= '0;
+        count       <= '0;
+        unload_word <= '0;
+      end else begin
+        if (read) begin
+          read_column <= read_column + 8'd1;
+        end
+        if (arriving[1]) begin
+          tail <= tail + 2'd1;
+        end
+        if (take) begin
+          head        <= head + 2'd1;
+          unload_word <= unload_word + 7'd1;
+        end
+        count <= count + 3'(arriving[1]) - 3'(take);
+        if (take && (unload_word == 7'(WORDS - 1))) begin
+          active <= 1'b0;
+        end
+      end
+      arriving[0] <= read;
+      arriving[1] <= arriving[0];
+      unload_done <= take && (unload_word == 7'(WORDS - 1));
+    end
+  end
+
+endmodule
