@@ -1,0 +1,192 @@
+Floorplan, clocks and power
+===========================
+
+Baguio-LDPC is one ASAP7 block that the ONU abuts four times in a row, west to
+east. The line bus and the output chain enter on the west edge and leave on the
+east edge at the same heights and layers, so that neighbouring instances join
+by abutment. The floorplan follows the data flow: capture and the LLR store in
+the west, the pre-decoder in the south-west, the min-sum engine in the centre,
+and the reorder buffer and chain insertion in the east.
+
+The flow is OpenROAD-flow-scripts with the settings in ``flow/config.mk`` and
+the scripts in ``flow/``. The tools that run each step are listed in
+``tools/README.rst``.
+
+Outline
+-------
+
+The die is a rectangle 1.3 times as wide as tall. Its width is a whole number
+of 12.288 um periods of the M7 reservation, and the core is inset by 2.16 um
+(8 rows) on every side. ``flow/floorplan.tcl`` sizes it from the netlist:
+cell area, counted with every flop at the area of its scan twin, plus the
+macro area, over 62% gives the core area.
+
+====================================  =============================
+quantity                              value
+====================================  =============================
+macros, 4 x 20.33 x 166.6 um          13,548 um2
+macros, 16 x 16.72 x 84 um            22,472 um2
+cells at 85,000 (estimate)            about 19,000 um2
+core area at 62%                      about 88,700 um2
+core width, 1.3 x height              about 339.6 um
+die width (28 periods)                344.064 um
+die height (980 rows + margins)       264.600 um
+core                                  339.744 x 260.280 um
+====================================  =============================
+
+The height has a floor of its own. Three posterior macros are stacked in one
+column, which needs 3 x 84 um plus four 2 um halos, 260 um of core or 264.32 um
+of die, and so a die width of at least 343.6 um. Both limits give 28 periods,
+so the outline stays at 344.064 x 264.600 um until the cell area passes about
+21,000 um2, where it grows to 29 periods.
+
+Macro placement
+---------------
+
+Macros are found by name (the wrapper instance above ``u_macro``) and placed
+with ``FIRM`` status on the M4 track grid in y, so that their pins meet the
+tracks. The fakeram views have every signal pin on the left edge (M4) and
+block M1 to M4 over the whole macro. A macro whose logic lies to its east is
+therefore mirrored (``MY``), and one whose logic lies to its west stays
+``R0``.
+
+=================================  ======  ======  =============================
+macros                             x (um)  orient  y (um)
+=================================  ======  ======  =============================
+``u_llr_store/u_bank0``            2.16    MY      95.81 (top at the north edge)
+``u_llr_store/u_bank1``            42.48   R0      95.81
+``u_llr_store/u_bank2``            66.82   MY      95.81
+``u_llr_store/u_bank3``            107.14  R0      95.81
+``u_bf_decoder/u_hd_store``        32.16   MY      2.16
+``u_bf_decoder/u_weak_store``      76.85   R0      2.16
+``u_ms_engine/.../u_post0..2``     131.47  MY      2.16, 90.29, 178.42
+``u_ms_engine/.../u_post3..5``     202.27  R0      2.16, 90.29, 178.42
+``u_ms_engine/.../u_msg0..1``      223.01  MY      2.16, 90.14
+``u_ms_engine/.../u_msg2..3``      263.71  R0      2.16, 90.14
+``u_rob/u_bank0..1``               284.45  MY      178.42, 90.43
+``u_rob/u_bank2..3``               325.15  R0      178.42, 90.43
+=================================  ======  ======  =============================
+
+The coordinates are those of the 344.064 x 264.600 um outline. The LLR macros form two facing pairs with capture and loader logic in a 20 um
+channel between each pair. The posterior columns face the lane array, which
+takes the channel between them (54 um at this outline). The message and
+reorder-buffer macros form facing pairs with 24 um channels, laid out from the
+east edge, and the lane channel takes what remains. The script stops if the
+lane channel falls below 30 um.
+
+A fakeram_256x128 has 267 signal pins (128 + 128 + 8 + 3) on its 84 um edge.
+A facing pair puts 534 pins into one 24 um channel, against about 500 M5 and
+660 M3 tracks across it. Rows under 14 um beside a macro get no tap, so a
+channel must be at least 14 um plus two 2 um halos (18 um). Macros that stand
+back to back are 4 um apart, which leaves no row between them.
+
+Pins
+----
+
+=========================================  ======  =================================
+ports                                      edge    layer and place
+=========================================  ======  =================================
+``line_in_*``, ``chain_in_*``              west    M4 and M6 in turn, one band
+``line_out_*``, ``chain_out_*``            east    the partner's y and layer
+``core_clk``, ``core_rst_n``               south   M5, under the lane channel
+``scan_en``, ``test_mode``, ``scan_*``     south   M5, under the lane channel
+``fabric_clk``, ``fabric_rst_n``, AHB      south   M5, south-east
+=========================================  ======  =================================
+
+The 181 west pins are 0.24 um apart in the order data, valid, start (line) and
+data, valid, start, uncorr (chain), so pins on one layer are 0.48 um apart.
+The band is 43.4 um tall and centred between the south edge and the lowest
+LLR and reorder-buffer macro, where the edge registers can sit. Bit i of
+``line_out_*`` is placed at exactly the y and layer of bit i of ``line_in_*``.
+The crossing runs on M6 over the macros, and M4 serves only the stubs beside
+the edge registers.
+
+M7 reservation
+--------------
+
+The ONU routes north-south buses over the row on M7, and a third of the M7
+tracks must stay free of the block. M7 (0.064 um pitch) is blocked for the
+block's own signals in stripes of 64 tracks (4.096 um) every 192 tracks
+(12.288 um), the first starting at the west die edge, with one more stripe
+ending at the east die edge. At 28 periods this reserves 1,856 of 5,376
+tracks (34.5%). The blockages are written by ``flow/m7_stripes.tcl`` before
+the power grid.
+
+Power grid
+----------
+
+==========  ===============================  ==========================
+layer       strap                            pitch
+==========  ===============================  ==========================
+M1, M2      0.018 um rails on every row      0.54 um
+M5          0.12 um, 0.072 um apart          5.4 um
+M6          0.288 um, 0.096 um apart         5.4 um
+M7          0.544 um, 1.5 um apart           12.288 um, block pins
+==========  ===============================  ==========================
+
+The M7 pair sits 5.0 um to 7.6 um from the start of each period, clear of the
+reserved stripe and of the east-edge stripe. The M6 to M7 vias use a cut pitch
+of 0.34 x 0.08 um, because the default arrays break the V6 spacing rule. The
+SRAMs join the grid through M5 vias onto their M4 supply pins. Static IR drop
+must stay within 3% of the supply on each rail, with 2.5 mW for each
+fakeram7_2048x39 and 1.2 mW for each fakeram_256x128.
+
+Clock tree
+----------
+
+Both trees enter from the south edge. Before the tree is built, the SRAM clock
+pins are disconnected, and afterwards each is joined to the leaf net of the
+nearest register of its clock, so that the SRAMs are not placed on a macro
+tree of their own. Clock wires are estimated on M5. After the tree the SDC is
+read again with ``::clock_tree_built`` set to 1, so that the port budgets count
+from the mean arrival, and timing is repaired. Insertion delay must stay
+within 380 ps and skew within 60 ps.
+
+Scan
+----
+
+Every ``DFFHQN`` flop is swapped for the ``SDFH`` of the same drive and Vt
+right after the floorplan, with SE on ``scan_en``. The reset synchronizer
+(``u_core_reset_sync``) and the first stage of every two-flop synchronizer
+(``stage1`` of a ``*sync*`` instance) keep their plain flops and are never
+stitched. After the first global placement the scan flops are stitched by
+location into 16 chains.
+
+========  ==============  ==========================================
+chain     clock           flops
+========  ==============  ==========================================
+0 to 14   ``core_clk``    vertical strips of equal count, west to east
+15        ``fabric_clk``  every fabric flop
+========  ==============  ==========================================
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, from QN to SI. SDFH has
+only QN, so each flop inverts the shifted data. ``scan_en`` gets its own
+buffer tree from the placement repair.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a placed DEF in OpenROAD and fails on
+any of these:
+
+======================  =====================================================
+item                    rule
+======================  =====================================================
+aspect_ratio            die width over height is 1.3 within 0.01
+die_width_periods       die width is a whole number of 12.288 um
+utilization             cells, taps and macros over the core, 55 to 70%
+macro_count             20 macros
+macros_placed           inside the core, apart, pins towards their logic
+macro_halos             no cell within 2 um of a macro
+pin_sides               sides and layers as in the pin table
+pin_partners            every east pin at its west partner's y and layer
+m7_reserved             at least a third of the M7 tracks under blockages
+m7_straps               no M7 supply shape in a blockage
+routing_layers          the settings route from M1 or above to M7
+scan_chains             16 chains from scan_in[i] to scan_out[i], no synchronizer
+scan_coverage           every scan flop on one chain
+======================  =====================================================
+
+The logic side of a macro is the mean x of the cells on its own data nets,
+which have three terminals or fewer. Routing uses M2 to M7 for signals, and
+M1 carries the cell pins and rails.

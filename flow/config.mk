@@ -1,0 +1,61 @@
+export DESIGN_NAME     = baguio_ldpc
+export DESIGN_NICKNAME = baguio_ldpc
+export PLATFORM        = asap7
+
+BAGUIO_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export BAGUIO_FLOW = $(BAGUIO_HOME)/flow
+export WORK_HOME  ?= $(BAGUIO_HOME)/build/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BAGUIO_HOME)/build/synth/baguio_ldpc.v
+export SDC_FILE            ?= $(BAGUIO_HOME)/constraints/func.sdc
+export BAGUIO_SDC          ?= $(SDC_FILE)
+
+# slow corner, LVT with SLVT for repair
+export CORNER        = WC
+export ASAP7_USE_VT  = LVT SLVT
+
+# SRAM views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+# The first outline comes from these. The footprint script then widens the die to whole
+# M7 periods and keeps the height at width / 1.3.
+export CORE_UTILIZATION     = 62
+export CORE_ASPECT_RATIO    = 0.76923
+export BAGUIO_MACRO_HALO    = 2.0
+export CORE_MARGIN          = 2.16
+export FOOTPRINT_TCL        = $(BAGUIO_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(BAGUIO_FLOW)/scan_swap.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+# M7 reservation for the north-south buses of the row: 64 of every 192 tracks
+export BAGUIO_M7_PERIOD     = 12.288
+export BAGUIO_M7_RESERVED   = 4.096
+
+# power grid
+export PRE_PDN_TCL          = $(BAGUIO_FLOW)/m7_stripes.tcl
+export PDN_TCL              = $(BAGUIO_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(BAGUIO_FLOW)/scan_stitch.tcl
+export BAGUIO_SCAN_CHAINS   = 16
+
+# clock tree
+export PRE_CTS_TCL            = $(BAGUIO_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(BAGUIO_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export NUM_CORES ?= 4
