@@ -21,8 +21,8 @@ package baguio_pkg;
   // pre-decoder
   localparam int BF_LAG      = 4;
   localparam int BF_MAX_ITER = 4;
-  localparam int BF_T0       = 24;
-  localparam int BF_ITER     = 284;
+  localparam int BF_T0       = 9;
+  localparam int BF_ITER     = 279;
 
   // engine
   localparam int LOAD_CYCLES = 1000;

@@ -1,4 +1,6 @@
-module capture (
+module capture
+  import baguio_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -36,5 +38,208 @@ module capture (
   output logic [127:0] col_hd,
   output logic [127:0] col_weak
 );
+
+  logic [1:0]   codeword_count;
+  logic         line_start;
+  logic         own_start;
+  logic         capturing;
+  logic [8:0]   beat;
+  logic         beat_accept;
+  logic [8:0]   beat_number;
+  logic         last_accept;
+  logic [1:0]   slot;
+  logic [3:0]   limit;
+  logic [2:0]   threshold;
+  logic [3:0]   limit_now;
+
+  logic [35:0]  tap_hd;
+  logic [35:0]  tap_weak;
+  logic [155:0] tap_word;
+
+  logic         beat_valid;
+  logic         beat_last;
+  logic [35:0]  beat_hd;
+  logic [35:0]  beat_weak;
+  logic [6:0]   position;
+  logic [7:0]   column;
+  logic [127:0] partial_hd;
+  logic [127:0] partial_weak;
+  logic [127:0] merged_hd;
+  logic [127:0] merged_weak;
+  logic [127:0] window;
+  logic [127:0] upper;
+  logic [7:0]   position_next;
+  logic         column_done;
+
+  // codeword counter, cleared only by CTRL.SYNC
+  assign line_start = tap_valid & tap_start;
+
+  always_ff @(posedge clk) begin
+    if (sync_clear) begin
+      codeword_count <= '0;
+    end else if (line_start) begin
+      codeword_count <= codeword_count + 2'd1;
+    end
+  end
+
+  // framing
+  assign own_start   = line_start & cfg_enable & (codeword_count == cfg_phase) & free_slot_valid;
+  assign cap_abort   = line_start & capturing;
+  assign cap_begin   = own_start;
+  assign beat_accept = own_start | (tap_valid & capturing & ~tap_start);
+  assign beat_number = own_start ? 9'd0 : beat;
+  assign last_accept = beat_accept & (beat_number == 9'(BEATS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capturing <= 1'b0;
+      beat      <= '0;
+    end else begin
+      if (own_start) begin
+        capturing <= 1'b1;
+      end else if (cap_abort | last_accept) begin
+        capturing <= 1'b0;
+      end
+      if (beat_accept) begin
+        beat <= beat_number + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_start) begin
+      slot      <= free_slot;
+      limit     <= cfg_limit;
+      threshold <= cfg_threshold;
+    end
+  end
+
+  assign capture_busy  = capturing | own_start;
+  assign cap_slot      = own_start ? free_slot : slot;
+  assign cap_threshold = own_start ? cfg_threshold : threshold;
+  assign limit_now     = own_start ? cfg_limit : limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_last <= 1'b0;
+    end else begin
+      cap_last <= last_accept;
+    end
+  end
+
+  // hard decisions, weak flags and parity of the tap beat
+  always_comb begin
+    for (int k = 0; k < LLRS_PER_BEAT; k++) begin
+      logic [3:0] llr;
+      logic [3:0] magnitude;
+      llr         = tap_data[4*k +: 4];
+      magnitude   = llr[3] ? (~llr + 4'd1) : llr;
+      tap_hd[k]   = llr[3];
+      tap_weak[k] = magnitude <= limit_now;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      tap_word[39*m +: 36] = tap_data[36*m +: 36];
+      for (int p = 0; p < 3; p++) begin
+        tap_word[39*m + 36 + p] = ^tap_data[36*m + 12*p +: 12];
+      end
+    end
+  end
+
+  // LLR store write, one cycle after the tap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_we <= 1'b0;
+    end else begin
+      llr_we <= beat_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_accept) begin
+      llr_addr  <= {cap_slot, beat_number};
+      llr_wdata <= tap_word;
+    end
+  end
+
+  // beat register for column assembly
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last  <= 1'b0;
+    end else begin
+      beat_valid <= beat_accept;
+      beat_last  <= last_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_accept) begin
+      beat_hd   <= tap_hd;
+      beat_weak <= tap_weak;
+    end
+  end
+
+  // column assembly: beat t lands at bit 36t mod 128 of the open column
+  always_comb begin
+    logic [127:0] hd_wide;
+    logic [127:0] weak_wide;
+    logic [127:0] ones_wide;
+    hd_wide   = {92'd0, beat_hd};
+    weak_wide = {92'd0, beat_weak};
+    ones_wide = {92'd0, {36{1'b1}}};
+    for (int i = 0; i < Z; i++) begin
+      upper[i] = 7'(i) >= position;
+    end
+    window      = (ones_wide << position) | (ones_wide >> (7'd0 - position));
+    merged_hd   = (hd_wide << position) | (hd_wide >> (7'd0 - position));
+    merged_weak = (weak_wide << position) | (weak_wide >> (7'd0 - position));
+    merged_hd   = (merged_hd & window) | (partial_hd & ~window);
+    merged_weak = (merged_weak & window) | (partial_weak & ~window);
+  end
+
+  assign position_next = {1'b0, position} + 8'd36;
+  assign column_done   = position_next[7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= '0;
+      column   <= '0;
+    end else if (own_start) begin
+      position <= '0;
+      column   <= '0;
+    end else if (beat_valid) begin
+      position <= position_next[6:0];
+      if (column_done) begin
+        column <= column + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      partial_hd   <= merged_hd;
+      partial_weak <= merged_weak;
+    end
+  end
+
+  // a column still in the beat register is dropped when its codeword is abandoned
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_valid <= 1'b0;
+    end else begin
+      col_valid <= beat_valid & column_done & ~cap_abort & (capturing | beat_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid & column_done) begin
+      col_index <= column;
+      col_hd    <= (merged_hd & upper) | (partial_hd & ~upper);
+      col_weak  <= (merged_weak & upper) | (partial_weak & ~upper);
+    end
+  end
 
 endmodule
