@@ -114,7 +114,10 @@ beat. A threshold of 0 acts as 1, and a threshold above 4 never flips a bit.
 
 Then the pre-decoder transfers payload columns 0 to 113 of the hard-decision
 store into the codeword's reorder-buffer slot, with the flag set on a
-failure.
+failure. The transfer starts once the slot manager allows it, moves one word
+in each cycle in which the reorder buffer grants it, and its end is signalled
+one cycle after the last grant. An abandoned capture ends the pre-decoder's
+work on that codeword with no decision.
 
 Min-sum engine
 --------------
@@ -275,8 +278,9 @@ BF_LIMIT and ITER_LIMIT to the core again and again through a request and
 acknowledge handshake. The core takes a received set in any cycle in which
 capture is not inside an own codeword, so a change waits for the end of a
 capture in progress and applies at once while the line is idle. PHASE is
-taken only when the ENABLE in force is 0. STATUS.CAPTURE_ENABLED shows the
-ENABLE in force. To change PHASE, software writes ENABLE = 0, waits for
+taken only when the ENABLE in force is 0. A received set is taken only
+after two handshakes in a row have brought the same value, so a set torn by a
+fabric reset is never used. STATUS.CAPTURE_ENABLED shows the ENABLE in force. To change PHASE, software writes ENABLE = 0, waits for
 STATUS.CAPTURE_ENABLED = 0, then writes the new PHASE with ENABLE = 1.
 ITER_LIMIT is taken by the engine when it takes a codeword.
 
@@ -303,7 +307,10 @@ Status counters and interrupts
 The core reports events to the fabric domain, each counted by a 32-bit
 counter and latched in IRQ_STATUS. An event is reported once per codeword or
 window. The core holds up to 15 unreported events of each kind and reports
-one every eight core cycles, so none is lost at the rates the line allows.
+one every 16 core cycles, so none is lost at the rates the line allows. Each
+report is a pulse, high for eight core cycles and low for at least eight, and
+the fabric side counts its rising edges. A core reset can only end a pulse, so
+it never adds a count, and the events it drops are not reported.
 
 Floorplan, clocks and power
 ---------------------------

@@ -3,8 +3,8 @@
 const
   LLR_SLOTS: 3;
   QUEUE_LIMIT: 2;   -- a failure joins the queue while fewer than this many slots wait or load
-  ROB_SLOTS: 2;
-  IDS: 8;           -- codeword numbers kept modulo IDS
+  ROB_SLOTS: 3;
+  IDS: ROB_SLOTS + 2;
 
 type
   slot_t: 0..LLR_SLOTS-1;
@@ -122,8 +122,10 @@ end;
 -- capture
 -- The pre-decoder finishes its decision and transfer within 1,440 cycles
 -- of L, before the next own start at L + 1,441, so a start waits for it.
+-- Codeword q + ROB_SLOTS starts before the window of q has ended, and no
+-- later one does, so at most ROB_SLOTS + 1 codewords are numbered at once.
 rule "capture start"
-  !capturing() & !pre_busy & !cw[next_q].live
+  !capturing() & !pre_busy & age(next_q) <= ROB_SLOTS
 ==>
 var found: boolean;
 begin
@@ -357,6 +359,9 @@ invariant "engine slot"
 
 invariant "in-flight numbers stay apart"
   age(next_q) = 0 | cw[next_read].live;
+
+invariant "number free at a start"
+  capturing() | pre_busy | age(next_q) > ROB_SLOTS | !cw[next_q].live;
 
 liveness "slots drain"
   forall s: slot_t do slot_state[s] = Free endforall
