@@ -325,7 +325,7 @@ module slot_manager
       events[EV_CORRECTED]  <= engine_done && engine_clean;
       events[EV_FLAGGED]    <= flagged_event;
       events[EV_OVERFLOW]   <= overflow;
-      events[EV_DEADLINE]   <= refuse || engine_deadline_stop;
+      events[EV_DEADLINE]   <= refuse || (engine_done && engine_deadline_stop);
       events[EV_COLLISION]  <= collision_event;
       events[EV_PARITY]     <= parity_error;
     end
