@@ -1,7 +1,7 @@
 module baguio_ldpc
   import baguio_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES = 32
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
