@@ -1,0 +1,15 @@
+# synthesis: $(call synthesize,OUT_DIR,SDC,SOURCES)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3)
+
+# lint: $(call lint,TOP,SOURCES,MACRO_MODELS)
+lint = gatesyn lint --rules chip --top $(1) $(addprefix --ours ,$(3)) $(2)
+
+# simulation: $(call simulate,TOP,SOURCES,SEED,PLUSARGS)
+simulate = poppy sim $(2) --top $(1) --seed $(3) $(4)
+
+# equivalence: $(call prove,JOB_FILE)
+prove = eqcheck --config $(1)
+
+# place and route through the stock flow
+OPENROAD_EXE = /usr/local/bin/laypnr
+FLOW_TOOLS = OPENROAD_EXE=$(OPENROAD_EXE)
