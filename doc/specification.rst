@@ -37,8 +37,8 @@ from a fixed seed. The generator holds it to these rules and fails otherwise:
 * at most 24 circulants in a row and at most 4 in a column;
 * at most 480 circulants in all;
 * a row order and an in-row column order for which the engine's schedule
-  (below) stalls at most 40 cycles an iteration at 64 lanes, and every lane
-  FIFO stays within its depth.
+  (below) stalls at most 40 cycles an iteration at 64 lanes, and no layer
+  stalls beyond its allowance after its first read, at 64 and at 32 lanes.
 
 Each row is one layer of 128 checks, processed in the table's row order, and
 each layer's circulants in the table's column order. The table is in
@@ -162,36 +162,50 @@ Engine schedule
 All engine timing is data-independent except the number of iterations. At
 LANES = 64 each posterior word feeds two lane cycles and CPC (cycles per
 circulant) is 2; at 32 lanes CPC is 4. Reads of the posterior store issue
-one every CPC cycles, in layer order and in-layer order, with no gap between
-layers or iterations except stalls. The writes of a layer issue one every CPC
-cycles in the same order. Its first write issues LAT cycles after its last
-read, but never before the previous layer's last write plus CPC. LAT is 11 at
-64 lanes and 15 at 32.
+only in read slots, the cycles that are 0 modulo CPC counted from the first
+read of iteration 1. One circulant is read in each slot, in layer order and
+in-layer order, with no gap between layers or iterations except stalls.
+
+The write of every circulant issues exactly DQ cycles after its read:
+
+    DQ = CPC x (MAX_ROW_WEIGHT - 1) + LAT
+
+LAT is 11 at 64 lanes and 15 at 32, so DQ is 57 and 107 cycles. Because DQ
+is not a multiple of CPC, a write never shares a cycle with a read, and two
+writes never share a cycle because their reads do not.
 
 A 135-bit pending-write mask has a bit set when a column is read and cleared
-when its write issues. A read of a column whose bit is set stalls until the
-cycle after that write, and every later read waits with it. The generator and
-the model compute this schedule with one shared routine
+when its write issues. A read of a column whose bit is set waits for the
+first read slot after the cycle of that write, and every later read waits
+with it, so a stall skips whole read slots. A layer of w circulants may stall
+at most MAX_ROW_WEIGHT - w read slots after its first read. Its last read
+then falls within CPC x (MAX_ROW_WEIGHT - 1) cycles of its first, and the
+layer's minima are complete before its first write. A stall before a layer's
+first read is not limited. The generator orders the matrix to keep this rule
+and the RTL asserts it.
+
+The generator and the model compute this schedule with one shared routine
 (``model/schedule.py``), which also gives ITER_SPAN, the longest span of any
 iteration from its first read to its last write. The span is taken over eight
 iterations run back to back, the first starting with an empty mask, and the
 values for 64 and 32 lanes are ``ITER_SPAN_64`` and ``ITER_SPAN_32`` in
-``rtl/ldpc_matrix_pkg.sv``.
+``rtl/ldpc_matrix_pkg.sv``. The schedule is the same for every codeword:
+iteration i issues its first read at t + 1,000 + S(i) for a take in cycle t,
+where S(i) is the routine's offset of iteration i, and ends with its last
+write at t + 1,000 + E(i). Reads of the next iteration that issue before the
+engine decides to stop are discarded.
 
-Reads issue on one phase of CPC and writes on another (LAT is odd at 64
-lanes and 3 mod 4 at 32), so a read and a write never share a cycle, also
-after a stall. The schedule is the same for every codeword: iteration i
-issues its first read at t + 1,000 + S(i) for a take in cycle t, where S(i)
-is the routine's offset of iteration i, and ends with its last write at
-t + 1,000 + E(i). Reads of the next iteration that issue before the engine
-decides to stop are discarded. Each lane FIFO holds the circulants read and
-not yet written, at most 32.
+The lane FIFO is a fixed delay. It is a shift register that advances once in
+every read slot, whether or not a read issued, and a skipped slot carries an
+empty entry, so it needs no read multiplexer and no write decoder. Its length
+is set by DQ and the pipeline around it. The number of circulants in flight
+(read and not yet written) is given in :doc:`matrix`.
 
 ===============================  ======  ====================================
 step                             cycles  rule
 ===============================  ======  ====================================
 load                             1,000   fixed; the LLR slot is freed at its end
-iteration                        ~1,000  960 at 64 lanes plus stalls
+iteration                        ~1,900  476 read slots plus stalls, at 32 lanes
 unload reservation               320     the engine is busy this long after the last write
 ===============================  ======  ====================================
 

@@ -13,7 +13,7 @@ Model
 file                       contents
 =========================  ===================================================================
 ``make_matrix.py``         seeded generator of the matrix, its checks and the three outputs
-``schedule.py``            engine read and write schedule, stalls, ITER_SPAN, FIFO occupancy
+``schedule.py``            engine read and write schedule, stalls, layer allowance, ITER_SPAN
 ``ldpc.py``                encoder, syndrome, pre-decoder, min-sum engine, codeword maker
 ``timing.py``              timing constants, read from ``rtl/baguio_pkg.sv``
 ``block.py``               whole-block model of one instance for one scenario
@@ -42,15 +42,19 @@ iterations, last write, window, flag and path) and the counters.
 Checks of the model
 -------------------
 
-``make_matrix.py`` stops when the matrix breaks a rule of the Code section
-and ``schedule.py`` asserts on every schedule that no read hits a pending
-column and that no read and write share a cycle. ``tests/test_model.py``
-checks that encoded codewords have a zero syndrome, that the pre-decoder
-corrects a single weak error, that the engine corrects a codeword that the
-pre-decoder cannot, that the schedule at 64 and 32 lanes never reads a
-pending column, and that the committed matrix files equal a fresh
-generation. The syndrome test was seen to fail on a codeword with one bit
-flipped.
+``make_matrix.py`` stops when the matrix breaks a rule of the Code section.
+``schedule.py`` asserts on every schedule that no read hits a pending
+column, that no read shares a cycle with a write and no two writes share a
+cycle, and that no layer stalls more than its allowance after its first
+read. ``tests/test_model.py`` checks that encoded codewords have a zero
+syndrome, that the pre-decoder corrects a single weak error, that the engine
+corrects a codeword that the pre-decoder cannot, and that the committed
+matrix files equal a fresh generation. At 64 and 32 lanes it checks that the
+schedule never reads a pending column, that every write issues DQ cycles
+after its read, and that no layer stalls beyond its allowance. An order that
+reads parity column 114 last in layer 0 and second in layer 1 must fail the
+allowance, both in the routine and in the generator's check. The syndrome
+test was seen to fail on a codeword with one bit flipped.
 
 Test cases
 ----------
@@ -64,7 +68,7 @@ Numbers are decimal unless written with ``0x``, and ``#`` starts a comment.
 command                                meaning
 =====================================  ===============================================================
 ``seed N``                             seed of the line filler and the noise
-``lanes N``                            LANES of the build under test
+``lanes N``                            LANES of the build under test, read back from CAPABILITY
 ``phase P``                            PHASE of the instance
 ``line START COUNT GAP``               COUNT codewords of 480 beats from START, GAP idle cycles between
 ``noise spill_every N``                every N-th own codeword is kind ``e``, the others kind ``b``
@@ -141,8 +145,9 @@ order is not modeled, since it changes no output that the testbench sees.
 Random spill placement
 ----------------------
 
-The sustained workload spills every fifth own codeword. With the same share
-placed at random, a burst can fill the queue. ``spill_random.py`` runs the
+The sustained workload spills every tenth own codeword at 32 lanes (every
+fifth at 64). With the same share placed at random, a burst can fill the
+queue. ``spill_random.py`` runs the
 queue and deadline rules alone on 100,000 codewords at full line rate, with
 every spill failing the pre-decoder after four iterations and running as
 many engine iterations as the deadline allows, up to eight.
@@ -150,8 +155,8 @@ many engine iterations as the deadline allows, up to eight.
 =====  =====  ======  ==============  =================  ===============
 lanes  share  spills  slot overflows  deadline refusals  mean iterations
 =====  =====  ======  ==============  =================  ===============
-64     20%    19,955  309 (1.55%)     678 (3.40%)        6.33
-32     10%    9,987   13 (0.13%)      765 (7.66%)        4.76
+64     20%    19,955  311 (1.56%)     543 (2.72%)        6.26
+32     10%    9,987   13 (0.13%)      698 (6.99%)        4.68
 =====  =====  ======  ==============  =================  ===============
 
 These figures were taken with BF_T0 = 9 and BF_ITER = 279 and seed 1

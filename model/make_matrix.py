@@ -6,18 +6,16 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from schedule import Schedule  # noqa: E402
+from schedule import MAX_ROW_WEIGHT, Schedule  # noqa: E402
 
 SEED = 20261
 Z = 128
 ROWS = 21
 COLUMNS = 135
 PAYLOAD_COLUMNS = 114
-MAX_ROW_WEIGHT = 24
 MAX_COL_WEIGHT = 4
 MAX_CIRCULANTS = 480
 MAX_STALLS_64 = 40
-FIFO_DEPTH = 32
 
 # weight 3 on 21 payload columns keeps the total under 480 circulants
 WEIGHT_THREE_COLUMNS = 21
@@ -173,10 +171,9 @@ def first_order(column_rows_of, r):
 
 
 def cost(layers):
-    fast = Schedule(layers, 64)
-    slow = Schedule(layers, 32)
-    peak = max(fast.fifo_peak(), slow.fifo_peak())
-    over = max(0, peak - FIFO_DEPTH)
+    fast = Schedule(layers, 64, strict=False)
+    slow = Schedule(layers, 32, strict=False)
+    over = sum(slots - allowed for schedule in (fast, slow) for _, _, slots, allowed in schedule.long_layers())
     return (over, max(fast.stalls), sum(fast.stalls) + sum(slow.stalls)), fast, slow
 
 
@@ -291,13 +288,14 @@ def check(shift, layers):
     if has_four_cycle(shift):
         problems.append("4-cycle")
 
-    fast = Schedule(layers, 64)
-    slow = Schedule(layers, 32)
+    fast = Schedule(layers, 64, strict=False)
+    slow = Schedule(layers, 32, strict=False)
     if max(fast.stalls) > MAX_STALLS_64:
         problems.append(f"{max(fast.stalls)} stall cycles in an iteration at 64 lanes")
     for schedule in (fast, slow):
-        if schedule.fifo_peak() > FIFO_DEPTH:
-            problems.append(f"lane FIFO needs {schedule.fifo_peak()} at {schedule.lanes} lanes")
+        for iteration, layer, slots, allowed in schedule.long_layers():
+            problems.append(f"layer {layer} of iteration {iteration + 1} stalls {slots} read slots "
+                            f"inside the layer at {schedule.lanes} lanes, {allowed} allowed")
     if problems:
         raise MatrixError("; ".join(problems))
     return fast, slow
@@ -399,10 +397,12 @@ def write_rst(path, shift, layers, figures):
         ("girth", figures["girth"]),
         ("stall cycles an iteration, 64 lanes", figures["stalls_64"]),
         ("stall cycles an iteration, 32 lanes", figures["stalls_32"]),
+        ("read slots stalled inside a layer, 64 lanes", str(figures["layer_stall_64"])),
+        ("read slots stalled inside a layer, 32 lanes", str(figures["layer_stall_32"])),
         ("ITER_SPAN at 64 lanes", str(figures["iter_span_64"])),
         ("ITER_SPAN at 32 lanes", str(figures["iter_span_32"])),
-        ("largest FIFO occupancy, 64 lanes", str(figures["fifo_peak_64"])),
-        ("largest FIFO occupancy, 32 lanes", str(figures["fifo_peak_32"])),
+        ("circulants in flight, 64 lanes", str(figures["fifo_peak_64"])),
+        ("circulants in flight, 32 lanes", str(figures["fifo_peak_32"])),
         ("column read last in layer L and first in L + 2", figures["r1"]),
     ]
     width = max(len(a) for a, _ in table)
@@ -412,8 +412,10 @@ def write_rst(path, shift, layers, figures):
     lines += [a.ljust(width) + "  " + b for a, b in table]
     lines += [rule, ""]
     lines += [
-        "FIFO occupancy counts the circulants read and not yet written back, over",
-        "eight iterations run back to back.",
+        "Stalls are taken over eight iterations run back to back. A layer of w",
+        f"circulants may stall up to {MAX_ROW_WEIGHT} - w read slots after its first read, and the",
+        "figure gives the largest such stall of any layer. Circulants in flight are",
+        "those read and not yet written back, which the lane FIFO carries.",
         "",
         "Shifts",
         "------",
@@ -457,6 +459,8 @@ def main(root=ROOT, quiet=False):
         "girth": "6" if has_six_cycle(shift) else "at least 8",
         "stalls_64": stall_text(fast.stalls),
         "stalls_32": stall_text(slow.stalls),
+        "layer_stall_64": fast.largest_layer_stall(),
+        "layer_stall_32": slow.largest_layer_stall(),
         "iter_span_64": int(fast.iter_span),
         "iter_span_32": int(slow.iter_span),
         "fifo_peak_64": fast.fifo_peak(),

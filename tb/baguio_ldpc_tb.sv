@@ -12,7 +12,6 @@ module baguio_ldpc_tb;
   localparam int ERROR_LIMIT   = 10;
   localparam int IRQ_SETTLE    = 4;
   localparam int WATCHDOG_SLACK = 20000;
-  localparam int LANES_EXPECTED = 64;
 
   // register map
   localparam logic [11:0] REG_CTRL         = 12'h000;
@@ -134,6 +133,7 @@ module baguio_ldpc_tb;
   string case_name;
   string case_folder;
   int    seed = 1;
+  int    lanes_expected = 64;
   int    end_cycle = -1;
   bit    loaded = 1'b0;
 
@@ -222,6 +222,8 @@ module baguio_ldpc_tb;
       end
       if (words[0] == "seed") begin
         seed = number(words[1]);
+      end else if (words[0] == "lanes" && count >= 2) begin
+        lanes_expected = number(words[1]);
       end else if (words[0] == "line" && count >= 4) begin
         line_start.push_back(number(words[1]));
         line_codewords.push_back(number(words[2]));
@@ -247,7 +249,7 @@ module baguio_ldpc_tb;
         end else begin
           finish_fail({"scenario line not understood: ", text});
         end
-      end else if (words[0] != "lanes" && words[0] != "phase" && words[0] != "noise") begin
+      end else if (words[0] != "phase" && words[0] != "noise") begin
         finish_fail({"scenario line not understood: ", text});
       end
     end
@@ -595,7 +597,7 @@ module baguio_ldpc_tb;
       end
     end
     ahb_read(REG_IRQ_STATUS, 32'(irq_expected));
-    ahb_read(REG_CAPABILITY, 32'h0000_0800 | 32'(8'(LANES_EXPECTED)));
+    ahb_read(REG_CAPABILITY, 32'h0000_0800 | 32'(8'(lanes_expected)));
     capability = last_read;
     $display("counters: %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d",
              COUNTER_NAME[0], counter_read[0], COUNTER_NAME[1], counter_read[1], COUNTER_NAME[2], counter_read[2],

@@ -66,7 +66,48 @@ def test_schedule_never_reads_pending_column(lanes):
             assert cycle > writes[last_read[column]]
         last_read[column] = (iteration, layer, column)
     assert max(schedule.stalls) <= make_matrix.MAX_STALLS_64 or lanes == 32
-    assert schedule.fifo_peak() <= make_matrix.FIFO_DEPTH
+
+
+@pytest.mark.parametrize("lanes", [64, 32])
+def test_schedule_writes_at_fixed_delay(lanes):
+    schedule = Schedule(ldpc.matrix().schedule_layers(), lanes)
+    assert schedule.dq == {64: 57, 32: 107}[lanes]
+    for read, write in zip(schedule.reads, schedule.writes):
+        assert read[0] % schedule.cpc == 0
+        assert write[0] - read[0] == schedule.dq
+        assert read[1:] == write[1:]
+
+
+@pytest.mark.parametrize("lanes", [64, 32])
+def test_no_layer_stalls_beyond_its_allowance(lanes):
+    schedule = Schedule(ldpc.matrix().schedule_layers(), lanes)
+    assert not schedule.long_layers()
+    for iteration, layer, slots, allowed in schedule.layer_stalls:
+        assert slots <= allowed == make_matrix.MAX_ROW_WEIGHT - len(schedule.layers[layer])
+
+
+@pytest.mark.parametrize("lanes", [64, 32])
+def test_bad_order_stalls_inside_a_layer(lanes):
+    layers = ldpc.matrix().schedule_layers()
+    # parity column 114 is in layers 0 and 1: last in one and second in the other
+    layers[0].remove(114)
+    layers[0].append(114)
+    layers[1].remove(114)
+    layers[1].insert(1, 114)
+    schedule = Schedule(layers, lanes, strict=False)
+    assert any(layer == 1 for _, layer, _, _ in schedule.long_layers())
+    with pytest.raises(AssertionError, match="stalls"):
+        Schedule(layers, lanes)
+    with pytest.raises(make_matrix.MatrixError, match="inside the layer"):
+        make_matrix.check(shift_table(), layers)
+
+
+def shift_table():
+    shift = -np.ones((ldpc.ROWS, ldpc.COLUMNS), dtype=int)
+    for r, layer in enumerate(ldpc.matrix().layers):
+        for j, s in layer:
+            shift[r][j] = s
+    return shift
 
 
 def test_generated_files_match_fresh_generation(tmp_path):
