@@ -81,10 +81,12 @@ proc place_sram {pattern x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-set left $margin
-set right [expr {$die_width - $margin}]
-set bottom $margin
-set top [expr {$die_height - $margin}]
+# the rows end on whole sites, a little inside the requested core
+set core [$block getCoreArea]
+set left [um [$core xMin]]
+set right [um [$core xMax]]
+set bottom [um [$core yMin]]
+set top [um [$core yMax]]
 
 set llr_width 20.33
 set llr_height 166.6
