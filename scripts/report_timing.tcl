@@ -1,4 +1,4 @@
-# usage: ODB=... SDC=... OUT=... laypnr -exit -no_init scripts/report_timing.tcl
+# usage: ODB=... SDC=... OUT=... $(OPENROAD_EXE) -exit -no_init scripts/report_timing.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lib [glob $platform/lib/NLDM/*_SS_*.lib*] {
   if {[regexp {_(L|SL)VT_} $lib] || [regexp {SEQ_(LVT|SLVT)_SS} $lib]} {

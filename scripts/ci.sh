@@ -1,0 +1,38 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name (log $log_dir/$name.log)"
+        tail -30 "$log_dir/$name.log"
+    fi
+}
+
+# model and generated files
+step model_tests python3 -m pytest -q tests/test_model.py
+step vectors_current bash -c 'python3 model/make_matrix.py >/dev/null && python3 model/make_vectors.py && git diff --exit-code --stat -- tests/cases rtl/ldpc_matrix_pkg.sv'
+
+# function: lock, design, bench and mutants
+step signoff_function signoff run signoff/baguio_ldpc.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+
+# layout at full size as far as the flow goes today
+step synthesis make synth
+step placement make place
+step early signoff run signoff/baguio_ldpc.toml --early build/flow/results/asap7/baguio_ldpc/base/3_place.def --out build/ci/signoff_early
+step floorplan_check make check-floorplan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
