@@ -44,4 +44,28 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan swap: $swapped flops to SDFH, $kept synchronizer flops kept"
+# Clock gates that synthesis inferred have their test enable tied low. They must pass the
+# clock in shift, so their SE goes to scan_en and the tie cells that drove it are removed.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq $scan_enable} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set driver [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIELO* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+puts "scan swap: $swapped flops to SDFH, $kept synchronizer flops kept, $gates clock gates on scan_en"

@@ -96,7 +96,7 @@ module scan_shift_tb;
           continue;
         end
 
-        // a chain that has not filled yet still shows the unknown start of its last flop
+        // One cycle before the first bit is due, the last flop still holds its unknown start value.
         if (due < 0 ? (due == -1 && scan_out[chain] !== 1'bx) : scan_out[chain] !== expected) begin
           if (errors[chain] < 4) begin
             $display("chain %0d, cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
