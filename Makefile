@@ -65,3 +65,5 @@ early: $(PLACED_DEF)
 
 signoff: flow
 	signoff run $(SIGNOFF_CONFIG)
+
+include scripts/checks.mk

@@ -33,6 +33,8 @@ step synthesis make synth
 step placement make place
 step early signoff run signoff/baguio_ldpc.toml --early build/flow/results/asap7/baguio_ldpc/base/3_place.def --out build/ci/signoff_early
 step floorplan_check make check-floorplan
+step reset_check make reset-check
+step scan_shift make scan-shift
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
