@@ -31,7 +31,7 @@ step signoff_function signoff run signoff/baguio_ldpc.toml --only lock,design,be
 # layout at full size as far as the flow goes today
 step synthesis make synth
 step placement make place
-step early signoff run signoff/baguio_ldpc.toml --early build/flow/results/asap7/baguio_ldpc/base/3_place.def --out build/ci/signoff_early
+step early make early
 step floorplan_check make check-floorplan
 step reset_check make reset-check
 step scan_shift make scan-shift
