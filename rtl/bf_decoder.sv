@@ -38,7 +38,6 @@ module bf_decoder
   typedef struct packed {
     logic       issue;
     logic       phase;
-    logic       writeback;
     logic [7:0] column;
     logic       valid_a;
     logic [4:0] row_a;
@@ -50,7 +49,24 @@ module bf_decoder
 
   localparam int PAIRS       = 2 * COLS;
   localparam int DECIDE_STEP = BF_ITER - 1;
-  localparam int ZERO_GROUPS = ROWS * Z / 16;
+  localparam int STAGES      = 6;
+
+  // rows that ever take a circulant on the given scatter lane (0 for a, 1 for b)
+  function automatic logic [ROWS-1:0] lane_rows(int lane);
+    logic [ROWS-1:0] rows;
+    rows = '0;
+    for (int j = 0; j < COLS; j++) begin
+      for (int place = lane; place < 4; place += 2) begin
+        if (ldpc_matrix_pkg::COL_WEIGHT[j] > place) begin
+          rows[ldpc_matrix_pkg::COL_ROW[j][place]] = 1'b1;
+        end
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [ROWS-1:0] LANE_A_ROWS = lane_rows(0);
+  localparam logic [ROWS-1:0] LANE_B_ROWS = lane_rows(1);
 
   state_t       state;
   logic         gclk;
@@ -65,66 +81,44 @@ module bf_decoder
   logic         issue_active;
   logic [8:0]   issue_index;
   logic         issue_now;
+  logic         issue_read;
   logic         feed_column;
+  logic         feed_first;
   logic         feed_second;
+  logic         feed_lookup;
 
   logic [7:0]   table_column;
   logic         table_phase;
   pair_t        lookup;
-
-  pair_t        ctl_select;
-  pair_t        ctl_coarse;
-  pair_t        ctl_fine;
-  pair_t        ctl_count;
-  pair_t        ctl_flip;
-  pair_t        ctl_scatter;
-  logic         apply_issue;
-  logic         apply_phase;
-  logic         apply_valid_a;
-  logic [4:0]   apply_row_a;
-  logic [2:0]   apply_fine_a;
-  logic         apply_valid_b;
-  logic [4:0]   apply_row_b;
-  logic [2:0]   apply_fine_b;
+  pair_t        ctl [1:STAGES];
+  pair_t        scatter;
+  pair_t        held;
 
   logic [127:0] syndrome [ROWS];
-  logic [ZERO_GROUPS-1:0] zero_part;
+  logic         any_syndrome;
+  logic         any_nonzero;
   logic         syndrome_nonzero;
 
   logic [127:0] row_a_word;
   logic [127:0] row_b_word;
-  logic [127:0] select_a;
-  logic [127:0] select_b;
-  logic [127:0] coarse_a;
-  logic [127:0] coarse_b;
-  logic [127:0] coarse_rotated_a;
-  logic [127:0] coarse_rotated_b;
-  logic [127:0] fine_rotated_a;
-  logic [127:0] fine_rotated_b;
+  logic [127:0] rotated_a;
+  logic [127:0] rotated_b;
   logic [127:0] gathered_a;
   logic [127:0] gathered_b;
-  logic [127:0] partial_low;
-  logic [127:0] partial_high;
+  logic [127:0] first_a;
+  logic [127:0] first_b;
   logic [127:0] flip;
-
+  logic [127:0] flip_early;
+  logic [127:0] flip_late;
   logic [127:0] scatter_bits;
-  logic [127:0] scatter_coarse_a;
-  logic [127:0] scatter_coarse_b;
-  logic [127:0] scatter_rotated_a;
-  logic [127:0] scatter_rotated_b;
+
   logic [127:0] spread_a;
   logic [127:0] spread_b;
   logic [127:0] hold_a;
   logic [127:0] hold_b;
-  logic [ROWS-1:0] hold_rows_a;
-  logic [ROWS-1:0] hold_rows_b;
-  logic [ROWS-1:0] rows_c;
-  logic [ROWS-1:0] rows_d;
   logic [ROWS-1:0] mask_a;
   logic [ROWS-1:0] mask_b;
-  logic [ROWS-1:0] mask_c;
-  logic [ROWS-1:0] mask_d;
-  logic         apply;
+  logic         undo;
 
   logic         hd_ce;
   logic         hd_we;
@@ -233,17 +227,20 @@ module bf_decoder
 
   // column table, shared by the capture feed and the iterations
   assign feed_column = col_valid & ~cap_begin & ~cap_abort;
+  assign feed_lookup = feed_first | feed_second;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || cap_begin || cap_abort) begin
+      feed_first  <= 1'b0;
       feed_second <= 1'b0;
     end else begin
-      feed_second <= feed_column;
+      feed_first  <= feed_column;
+      feed_second <= feed_first;
     end
   end
 
   always_comb begin
-    if (feed_column | feed_second) begin
+    if (feed_lookup) begin
       table_column = col_index;
       table_phase  = feed_second;
     end else begin
@@ -263,203 +260,155 @@ module bf_decoder
     .shift_b(lookup.shift_b)
   );
 
-  assign lookup.issue     = 1'b1;
-  assign lookup.phase     = table_phase;
-  assign lookup.writeback = ~(feed_column | feed_second);
-  assign lookup.column    = table_column;
+  assign lookup.issue  = 1'b1;
+  assign lookup.phase  = table_phase;
+  assign lookup.column = table_column;
 
-  // control pipeline
+  // control pipeline, with the feed joining at the scatter
   always_ff @(posedge clk) begin
     if (!rst_n || cap_begin || cap_abort) begin
-      ctl_select  <= '0;
-      ctl_coarse  <= '0;
-      ctl_fine    <= '0;
-      ctl_count   <= '0;
-      ctl_flip    <= '0;
-      ctl_scatter <= '0;
-      apply_issue <= 1'b0;
+      ctl     <= '{default: '0};
+      scatter <= '0;
     end else begin
-      ctl_select       <= lookup;
-      ctl_select.issue <= issue_now & ~(feed_column | feed_second);
-      ctl_coarse       <= ctl_select;
-      ctl_fine         <= ctl_coarse;
-      ctl_count        <= ctl_fine;
-      ctl_flip         <= ctl_count;
-      if (feed_column | feed_second) begin
-        ctl_scatter <= lookup;
-      end else begin
-        ctl_scatter <= ctl_flip;
+      ctl[1]       <= lookup;
+      ctl[1].issue <= issue_now & ~feed_lookup;
+      for (int s = 2; s <= STAGES; s++) begin
+        ctl[s] <= ctl[s-1];
       end
-      apply_issue <= ctl_scatter.issue;
+      scatter <= feed_lookup ? lookup : ctl[STAGES];
     end
   end
 
   always_ff @(posedge clk) begin
-    apply_phase   <= ctl_scatter.phase;
-    apply_valid_a <= ctl_scatter.valid_a;
-    apply_row_a   <= ctl_scatter.row_a;
-    apply_fine_a  <= ctl_scatter.shift_a[2:0];
-    apply_valid_b <= ctl_scatter.valid_b;
-    apply_row_b   <= ctl_scatter.row_b;
-    apply_fine_b  <= ctl_scatter.shift_b[2:0];
+    held <= scatter;
   end
 
-  // gather: row select, then rotation by -shift in two steps
+  // gather: row select and rotation by -shift in one cycle.
+  // The first pair of column j - 3 is written in the cycle before the second select of column j,
+  // so that write is taken back out of the selected row to keep the lag at four columns.
+  assign undo = held.issue & ~held.phase;
+
   always_comb begin
-    row_a_word = '0;
-    row_b_word = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      row_a_word = row_a_word | (syndrome[r] & {Z{ctl_select.row_a == 5'(r)}});
-      row_b_word = row_b_word | (syndrome[r] & {Z{ctl_select.row_b == 5'(r)}});
+    row_a_word = syndrome[ctl[1].row_a];
+    row_b_word = syndrome[ctl[1].row_b];
+    if (undo & held.valid_a & (held.row_a == ctl[1].row_a)) begin
+      row_a_word = row_a_word ^ hold_a;
+    end
+    if (undo & held.valid_b & (held.row_b == ctl[1].row_a)) begin
+      row_a_word = row_a_word ^ hold_b;
+    end
+    if (undo & held.valid_a & (held.row_a == ctl[1].row_b)) begin
+      row_b_word = row_b_word ^ hold_a;
+    end
+    if (undo & held.valid_b & (held.row_b == ctl[1].row_b)) begin
+      row_b_word = row_b_word ^ hold_b;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    select_a <= row_a_word;
-    select_b <= row_b_word;
-  end
-
-  bf_rotator u_gather_coarse_a (
-    .data   (select_a),
-    .amount ((7'd0 - ctl_coarse.shift_a) & 7'h78),
-    .rotated(coarse_rotated_a)
+  bf_rotator #(.BACKWARD(1'b1)) u_gather_a (
+    .data   (row_a_word),
+    .amount (ctl[1].shift_a),
+    .rotated(rotated_a)
   );
 
-  bf_rotator u_gather_coarse_b (
-    .data   (select_b),
-    .amount ((7'd0 - ctl_coarse.shift_b) & 7'h78),
-    .rotated(coarse_rotated_b)
+  bf_rotator #(.BACKWARD(1'b1)) u_gather_b (
+    .data   (row_b_word),
+    .amount (ctl[1].shift_b),
+    .rotated(rotated_b)
   );
 
+  assign gathered_a = rotated_a & {Z{ctl[1].valid_a}};
+  assign gathered_b = rotated_b & {Z{ctl[1].valid_b}};
+
+  // the first pair waits a cycle for the second, whose cycle completes the count
   always_ff @(posedge gclk) begin
-    coarse_a <= coarse_rotated_a;
-    coarse_b <= coarse_rotated_b;
-  end
-
-  bf_rotator u_gather_fine_a (
-    .data   (coarse_a),
-    .amount ((7'd0 - ctl_fine.shift_a) & 7'h07),
-    .rotated(fine_rotated_a)
-  );
-
-  bf_rotator u_gather_fine_b (
-    .data   (coarse_b),
-    .amount ((7'd0 - ctl_fine.shift_b) & 7'h07),
-    .rotated(fine_rotated_b)
-  );
-
-  always_ff @(posedge gclk) begin
-    gathered_a <= fine_rotated_a & {Z{ctl_fine.valid_a}};
-    gathered_b <= fine_rotated_b & {Z{ctl_fine.valid_b}};
-  end
-
-  // counts: the first pair is summed, the second completes the count
-  always_ff @(posedge gclk) begin
-    if (ctl_count.issue & ~ctl_count.phase) begin
-      partial_low  <= gathered_a ^ gathered_b;
-      partial_high <= gathered_a & gathered_b;
-    end
+    first_a <= gathered_a;
+    first_b <= gathered_b;
   end
 
   always_comb begin
     for (int b = 0; b < Z; b++) begin
       logic [2:0] count;
-      count   = {1'b0, partial_high[b], partial_low[b]} + {2'd0, gathered_a[b]} + {2'd0, gathered_b[b]};
+      count   = {2'd0, first_a[b]} + {2'd0, first_b[b]} + {2'd0, gathered_a[b]} + {2'd0, gathered_b[b]};
       flip[b] = weak_rdata[b] & (count >= threshold_min);
     end
   end
 
+  // flips wait for the scatter, moving on once a column
   always_ff @(posedge gclk) begin
-    if (ctl_count.issue & ctl_count.phase) begin
-      scatter_bits <= flip;
-    end else if (feed_column) begin
+    if (ctl[1].issue & ctl[1].phase) begin
+      flip_early <= flip;
+    end
+    if (ctl[3].issue & ctl[3].phase) begin
+      flip_late <= flip_early;
+    end
+    if (feed_column) begin
       scatter_bits <= col_hd;
+    end else if (ctl[5].issue & ctl[5].phase) begin
+      scatter_bits <= flip_late;
     end
   end
 
-  // scatter: rotation by +shift in two steps, then all four rows at once
-  bf_rotator u_scatter_coarse_a (
+  // scatter: rotation by +shift, one pair a cycle
+  bf_rotator u_scatter_a (
     .data   (scatter_bits),
-    .amount ({ctl_scatter.shift_a[6:3], 3'd0}),
-    .rotated(scatter_rotated_a)
-  );
-
-  bf_rotator u_scatter_coarse_b (
-    .data   (scatter_bits),
-    .amount ({ctl_scatter.shift_b[6:3], 3'd0}),
-    .rotated(scatter_rotated_b)
-  );
-
-  always_ff @(posedge gclk) begin
-    scatter_coarse_a <= scatter_rotated_a;
-    scatter_coarse_b <= scatter_rotated_b;
-  end
-
-  bf_rotator u_scatter_fine_a (
-    .data   (scatter_coarse_a),
-    .amount ({4'd0, apply_fine_a}),
+    .amount (scatter.shift_a),
     .rotated(spread_a)
   );
 
-  bf_rotator u_scatter_fine_b (
-    .data   (scatter_coarse_b),
-    .amount ({4'd0, apply_fine_b}),
+  bf_rotator u_scatter_b (
+    .data   (scatter_bits),
+    .amount (scatter.shift_b),
     .rotated(spread_b)
   );
 
+  // last first-pair write, kept for the gather
+  always_ff @(posedge gclk) begin
+    hold_a <= spread_a;
+    hold_b <= spread_b;
+  end
+
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      rows_c[r] = apply_valid_a & (apply_row_a == 5'(r));
-      rows_d[r] = apply_valid_b & (apply_row_b == 5'(r));
-      mask_a[r] = apply & hold_rows_a[r];
-      mask_b[r] = apply & hold_rows_b[r];
-      mask_c[r] = apply & rows_c[r];
-      mask_d[r] = apply & rows_d[r];
+      mask_a[r] = LANE_A_ROWS[r] & scatter.issue & scatter.valid_a & (scatter.row_a == 5'(r));
+      mask_b[r] = LANE_B_ROWS[r] & scatter.issue & scatter.valid_b & (scatter.row_b == 5'(r));
     end
   end
 
-  assign apply    = apply_issue & apply_phase;
-
-  always_ff @(posedge gclk) begin
-    if (apply_issue & ~apply_phase) begin
-      hold_a      <= spread_a;
-      hold_b      <= spread_b;
-      hold_rows_a <= rows_c;
-      hold_rows_b <= rows_d;
-    end
-  end
-
-  // syndrome register. All four rows of a column are written in one cycle, seven cycles after its
-  // first select, which gives the lag of exactly four columns. A column never holds two circulants
-  // of one row, so the four masks never meet in a row.
+  // syndrome register. The first pair of a column is written six cycles after its first select and
+  // the second pair a cycle later. A column never holds two circulants of one row, so the two masks
+  // never meet in a row.
   always_ff @(posedge gclk) begin
     for (int r = 0; r < ROWS; r++) begin
       if (cap_begin) begin
         syndrome[r] <= '0;
       end else begin
-        syndrome[r] <= syndrome[r]
-                     ^ ((hold_a & {Z{mask_a[r]}})
-                     | (hold_b & {Z{mask_b[r]}})
-                     | (spread_a & {Z{mask_c[r]}})
-                     | (spread_b & {Z{mask_d[r]}}));
+        syndrome[r] <= syndrome[r] ^ ((spread_a & {Z{mask_a[r]}}) | (spread_b & {Z{mask_b[r]}}));
       end
     end
   end
 
-  // zero test over two stages
-  always_ff @(posedge gclk) begin
-    for (int g = 0; g < ZERO_GROUPS; g++) begin
-      zero_part[g] <= |syndrome[g / 8][16 * (g % 8) +: 16];
+  // zero test, delayed a cycle to line up with the decision
+  always_comb begin
+    any_syndrome = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      any_syndrome = any_syndrome | (|syndrome[r]);
     end
-    syndrome_nonzero <= |zero_part;
   end
 
-  // hard-decision and weak-flag stores
+  always_ff @(posedge gclk) begin
+    syndrome_nonzero <= any_nonzero;
+    any_nonzero      <= any_syndrome;
+  end
+
+  // hard-decision and weak-flag stores, read as a column issues and written back three cycles later
+  assign issue_read = issue_now & ~issue_index[0] & ~feed_lookup;
+
   always_comb begin
     hd_ce    = 1'b0;
     hd_we    = 1'b0;
-    hd_addr  = ctl_fine.column;
-    hd_wdata = hd_rdata ^ scatter_bits;
+    hd_addr  = ctl[2].column;
+    hd_wdata = hd_rdata ^ flip_early;
     weak_ce  = 1'b0;
     weak_we  = 1'b0;
     if (feed_column) begin
@@ -469,13 +418,13 @@ module bf_decoder
       hd_wdata = col_hd;
       weak_ce  = 1'b1;
       weak_we  = 1'b1;
-    end else if (ctl_fine.issue & ~ctl_fine.phase) begin
+    end else if (issue_read) begin
       hd_ce   = 1'b1;
+      hd_addr = issue_index[8:1];
       weak_ce = 1'b1;
-    end else if (ctl_scatter.issue & ctl_scatter.writeback & ~ctl_scatter.phase) begin
+    end else if (ctl[2].issue & ctl[2].phase) begin
       hd_ce   = 1'b1;
       hd_we   = 1'b1;
-      hd_addr = ctl_scatter.column;
     end else if (read_issue) begin
       hd_ce   = 1'b1;
       hd_addr = {1'b0, read_word};
