@@ -43,7 +43,34 @@ module ms_engine
 
   localparam int CPC       = Z / LANES;
   localparam int PART_BITS = (CPC > 2) ? 2 : 1;
+  localparam int LAT       = (LANES == 64) ? 11 : 15;
+  localparam int DQ        = CPC * (MAX_ROW_WEIGHT - 1) + LAT;
   localparam logic [15:0] ITER_SPAN = (LANES == 64) ? 16'(ITER_SPAN_64) : 16'(ITER_SPAN_32);
+
+  // Part p of a read in cycle R reaches the compare-select stage in R + 5 + p, and the
+  // write-back takes the whole entry in R + DQ - 3, so the lane FIFO is a delay of
+  // DQ - 8 cycles counted from part 0.
+  localparam int SELECT_DELAY = 5;
+  localparam int UPDATE_DELAY = DQ - 3;
+  localparam int FIFO_DEPTH   = (UPDATE_DELAY - SELECT_DELAY - 1) / CPC + 1;
+  localparam int SHIFT_PHASE  = SELECT_DELAY % CPC;
+
+  // Layer l + 2 overwrites the final minima of layer l in the same bank, which the
+  // writes of layer l read until DQ after its last read. Rows of 12 or more circulants
+  // keep the two apart at either lane count.
+  function automatic int lightest_layer();
+    int weight = MAX_ROW_WEIGHT;
+    for (int layer = 0; layer < ROWS; layer++) begin
+      if (LAYER_WEIGHT[layer] < weight) begin
+        weight = LAYER_WEIGHT[layer];
+      end
+    end
+    return weight;
+  endfunction
+
+  if (2 * CPC * lightest_layer() + CPC + SELECT_DELAY + 3 <= DQ) begin : g_layer_too_light
+    $error("layers too light for two banks of final minima");
+  end
 
   typedef enum logic [1:0] {
     IDLE,
@@ -124,6 +151,7 @@ module ms_engine
   end
 
   // schedule
+  logic [1:0]      slot_phase;
   logic            read_issue;
   logic [7:0]      read_column;
   logic [6:0]      read_shift;
@@ -135,6 +163,7 @@ module ms_engine
   logic            read_bank;
   logic [3:0]      read_iteration;
   logic            read_halt_deadline;
+  logic            read_pending;
   logic            launch;
   logic [7:0]      launch_column;
   logic [6:0]      launch_shift;
@@ -144,7 +173,7 @@ module ms_engine
   logic            launch_bank;
   logic [3:0]      launch_iteration;
   logic            write_issue;
-  logic [COLS-1:0] write_mask;
+  logic [7:0]      write_column;
 
   ms_schedule #(
     .LANES(LANES)
@@ -156,6 +185,7 @@ module ms_engine
     .stop              (stop),
     .iter_limit        (iter_limit),
     .deadline_ok       (deadline_ok),
+    .slot_phase        (slot_phase),
     .read_issue        (read_issue),
     .read_column       (read_column),
     .read_shift        (read_shift),
@@ -167,6 +197,7 @@ module ms_engine
     .read_bank         (read_bank),
     .read_iteration    (read_iteration),
     .read_halt_deadline(read_halt_deadline),
+    .read_pending      (read_pending),
     .launch            (launch),
     .launch_column     (launch_column),
     .launch_shift      (launch_shift),
@@ -176,7 +207,7 @@ module ms_engine
     .launch_bank       (launch_bank),
     .launch_iteration  (launch_iteration),
     .write_issue       (write_issue),
-    .write_mask        (write_mask)
+    .write_column      (write_column)
   );
 
   // read pipeline tags, stage n holds the read issued n cycles earlier
@@ -215,7 +246,6 @@ module ms_engine
   logic         unload_read;
   logic [7:0]   unload_column;
   logic [767:0] write_data;
-  logic [7:0]   write_column;
   logic         post_ce;
   logic         post_we;
   logic [7:0]   post_addr;
@@ -358,8 +388,7 @@ module ms_engine
   logic [4:0]           select_pos;
   logic                 select_bank;
   logic                 select_iter_parity;
-  logic [31:0] fifo_write_pointer;
-  logic [31:0] fifo_read_pointer;
+  logic                 fifo_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -391,19 +420,7 @@ module ms_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || (job_start && (state == IDLE))) begin
-      fifo_write_pointer <= 32'd1;
-      fifo_read_pointer  <= 32'd1;
-    end else begin
-      if (select_valid && (select_part == PART_BITS'(CPC - 1))) begin
-        fifo_write_pointer <= {fifo_write_pointer[30:0], fifo_write_pointer[31]};
-      end
-      if (launch) begin
-        fifo_read_pointer <= {fifo_read_pointer[30:0], fifo_read_pointer[31]};
-      end
-    end
-  end
+  assign fifo_shift = (slot_phase == 2'(SHIFT_PHASE));
 
   // write pipeline, stage n holds the launch of n cycles earlier
   typedef struct packed {
@@ -474,8 +491,9 @@ module ms_engine
     end
 
     ms_lane #(
-      .CPC      (CPC),
-      .PART_BITS(PART_BITS)
+      .CPC       (CPC),
+      .PART_BITS (PART_BITS),
+      .FIFO_DEPTH(FIFO_DEPTH)
     ) u_lane (
       .clk              (lane_clk),
       .post_valid       (post_valid),
@@ -490,14 +508,12 @@ module ms_engine
       .select_last      (select_last),
       .select_pos       (select_pos),
       .select_bank      (select_bank),
-      .fifo_write_select(fifo_write_pointer),
+      .fifo_shift       (fifo_shift),
       .odd_parity       (lane_odd[lane]),
       .prefetch_write   (post_valid && (post_part == '0) && (post_pos < 5'd13)),
       .prefetch_plane   (post_pos[3:0]),
       .prefetch_bits    (lane_prefetch),
       .old_load         (post_valid && (post_part == PART_BITS'(CPC - 1)) && post_last),
-      .pop              (launch),
-      .pop_select       (fifo_read_pointer),
       .update_valid     (write_tag[1].valid),
       .update_pos       (write_tag[1].pos),
       .update_bank      (write_tag[1].bank),
@@ -527,10 +543,6 @@ module ms_engine
   assign message_write = write_tag[3].valid;
   assign message_layer = write_tag[3].layer;
   assign message_pos   = write_tag[3].pos;
-
-  always_ff @(posedge clk) begin
-    write_mask <= COLS'(1) << write_tag[3].column;
-  end
 
   assign write_issue  = write_tag[4].valid;
   assign write_column = write_tag[4].column;
@@ -619,7 +631,7 @@ module ms_engine
   end
 
   pending_read: assert property (@(posedge clk) disable iff (!rst_n)
-    read_issue |-> !(|(u_schedule.read_onehot & u_schedule.pending)));
+    read_issue |-> !read_pending);
 
   port_conflict: assert property (@(posedge clk) disable iff (!rst_n)
     !(read_issue && write_issue) && !(read_issue && loader_write) && !(write_issue && loader_write));
@@ -631,17 +643,23 @@ module ms_engine
     stop_next || !(write_tag[3].valid && write_tag[3].iter_last)
       || (read_iteration > write_tag[3].iteration + 4'd1) || (read_pos != '0) || (read_layer != '0));
 
-  logic [5:0] fifo_count;
+  // Slots since the layer's first read. A layer of w circulants may skip at most
+  // MAX_ROW_WEIGHT - w of them, or its first write comes before its minima are final.
+  logic [4:0] layer_slots;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (job_start && (state == IDLE))) begin
-      fifo_count <= '0;
-    end else begin
-      fifo_count <= fifo_count + 6'(select_valid && (select_part == '0)) - 6'(launch);
+      layer_slots <= '0;
+    end else if (slot_phase == '0) begin
+      if (read_issue && read_first) begin
+        layer_slots <= 5'd1;
+      end else if (layer_slots != '1) begin
+        layer_slots <= layer_slots + 5'd1;
+      end
     end
   end
 
-  fifo_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == ITERATE) |-> (fifo_count <= 6'd32));
+  layer_stall: assert property (@(posedge clk) disable iff (!rst_n)
+    read_issue && !read_first |-> (layer_slots - read_pos) <= 5'(MAX_ROW_WEIGHT - LAYER_WEIGHT[read_layer]));
 
 endmodule

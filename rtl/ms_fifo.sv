@@ -1,44 +1,35 @@
 module ms_fifo #(
   parameter int PARTS = 2,
   parameter int WIDTH = 7,
-  parameter int DEPTH = 32
+  parameter int DEPTH = 25
 ) (
   input  logic                   clk,
 
+  // entry 0 fills one part a cycle
   input  logic                   write,
-  input  logic [DEPTH-1:0]       write_select,
   input  logic [1:0]             write_part,
   input  logic [WIDTH-1:0]       write_data,
 
-  input  logic                   read,
-  input  logic [DEPTH-1:0]       read_select,
+  // advances once per read slot, read or not
+  input  logic                   shift,
   output logic [PARTS*WIDTH-1:0] read_data
 );
 
   logic [PARTS*WIDTH-1:0] entry [DEPTH];
-  logic [PARTS*WIDTH-1:0] selected;
 
-  // one part of one entry a cycle
+  // Odd entries hold the complement. The flops have only an inverted output, and a
+  // chain of equal values would need an inverter for every bit of every stage.
   always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (write && write_select[index]) begin
-        entry[index][write_part*WIDTH +: WIDTH] <= write_data;
+    if (shift) begin
+      for (int index = 1; index < DEPTH; index++) begin
+        entry[index] <= ~entry[index - 1];
       end
     end
-  end
-
-  // one-hot read, registered
-  always_comb begin
-    selected = '0;
-    for (int index = 0; index < DEPTH; index++) begin
-      selected = selected | (entry[index] & {(PARTS*WIDTH){read_select[index]}});
+    if (write) begin
+      entry[0][write_part*WIDTH +: WIDTH] <= write_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read) begin
-      read_data <= selected;
-    end
-  end
+  assign read_data = (DEPTH % 2 == 1) ? entry[DEPTH - 1] : ~entry[DEPTH - 1];
 
 endmodule

@@ -1,6 +1,7 @@
 module ms_lane #(
-  parameter int CPC       = 2,
-  parameter int PART_BITS = 1
+  parameter int CPC        = 2,
+  parameter int PART_BITS  = 1,
+  parameter int FIFO_DEPTH = 25
 ) (
   input  logic               clk,
 
@@ -19,7 +20,7 @@ module ms_lane #(
   input  logic               select_last,
   input  logic [4:0]         select_pos,
   input  logic               select_bank,
-  input  logic [31:0]        fifo_write_select,
+  input  logic               fifo_shift,
   output logic               odd_parity,
 
   // messages of the next layer
@@ -29,8 +30,6 @@ module ms_lane #(
   input  logic               old_load,
 
   // write-back
-  input  logic               pop,
-  input  logic [31:0]        pop_select,
   input  logic               update_valid,
   input  logic [4:0]         update_pos,
   input  logic               update_bank,
@@ -170,16 +169,14 @@ module ms_lane #(
   ms_fifo #(
     .PARTS(CPC),
     .WIDTH(7),
-    .DEPTH(32)
+    .DEPTH(FIFO_DEPTH)
   ) u_fifo (
-    .clk         (clk),
-    .write       (select_valid),
-    .write_select(fifo_write_select),
-    .write_part  (2'(select_part)),
-    .write_data  ({hd_reg, q_reg}),
-    .read        (pop),
-    .read_select (pop_select),
-    .read_data   (fifo_out)
+    .clk       (clk),
+    .write     (select_valid),
+    .write_part(2'(select_part)),
+    .write_data({hd_reg, q_reg}),
+    .shift     (fifo_shift),
+    .read_data (fifo_out)
   );
 
   // old messages, loaded plane by plane one layer ahead

@@ -13,7 +13,8 @@ module ms_schedule
   input  logic [3:0]      iter_limit,
   input  logic            deadline_ok,
 
-  // posterior reads
+  // posterior reads, in read slots only
+  output logic [1:0]      slot_phase,
   output logic            read_issue,
   output logic [7:0]      read_column,
   output logic [6:0]      read_shift,
@@ -25,6 +26,7 @@ module ms_schedule
   output logic            read_bank,
   output logic [3:0]      read_iteration,
   output logic            read_halt_deadline,
+  output logic            read_pending,
 
   // write launches, four cycles ahead of the posterior write
   output logic            launch,
@@ -38,41 +40,56 @@ module ms_schedule
 
   // posterior write issue
   input  logic            write_issue,
-  input  logic [COLS-1:0] write_mask
+  input  logic [7:0]      write_column
 );
 
   localparam int CPC  = Z / LANES;
   localparam int LAT  = (LANES == 64) ? 11 : 15;
+  localparam int DQ   = CPC * (MAX_ROW_WEIGHT - 1) + LAT;
   localparam int LEAD = 4;
 
-  logic [COLS-1:0] pending;
-  logic            read_halted;
+  // a read in slot cycle R launches its write in R + DQ - LEAD
+  localparam int LAUNCH_DELAY  = DQ - LEAD;
+  localparam int ISSUED_LENGTH = (LAUNCH_DELAY - 1) / CPC + 1;
+  localparam int LAUNCH_PHASE  = LAUNCH_DELAY % CPC;
 
-  // read position
-  logic [8:0]      read_k;
-  logic [2:0]      read_gap;
+  logic [COLS-1:0] pending;
+  logic [255:0]    pending_wide;
   logic            read_running;
-  logic [COLS-1:0] read_onehot;
-  logic            read_weight_last;
+  logic            read_halted;
+  logic [8:0]      read_k;
+  logic            read_slot;
   logic            read_eligible;
   logic            read_new_iter;
   logic            over_limit;
+
+  // slot phase, zero in iteration 1's first read
+  always_ff @(posedge clk) begin
+    if (!rst_n || run || (slot_phase == 2'(CPC - 1))) begin
+      slot_phase <= '0;
+    end else begin
+      slot_phase <= slot_phase + 2'd1;
+    end
+  end
+
+  assign read_slot = (slot_phase == '0);
 
   // lookups one cycle behind read_k; reads are at least two cycles apart
   always_ff @(posedge clk) begin
     read_column <= 8'(CIRC_COL[read_k]);
     read_shift  <= 7'(CIRC_SHIFT[read_k]);
-    read_onehot <= COLS'(1) << CIRC_COL[read_k];
   end
 
-  assign read_weight_last = (read_pos == 5'(LAYER_WEIGHT[read_layer] - 1));
-  assign read_first       = (read_pos == '0);
-  assign read_last        = read_weight_last;
-  assign read_first_iter  = (read_iteration == 4'd1);
-  assign read_new_iter    = read_first && (read_layer == '0) && !read_first_iter;
-  assign over_limit       = (read_iteration > iter_limit);
+  // widened so that no column index leaves the vector
+  assign pending_wide    = 256'(pending);
+  assign read_pending    = pending_wide[read_column];
+  assign read_first      = (read_pos == '0);
+  assign read_last       = (read_pos == 5'(LAYER_WEIGHT[read_layer] - 1));
+  assign read_first_iter = (read_iteration == 4'd1);
+  assign read_new_iter   = read_first && (read_layer == '0) && !read_first_iter;
+  assign over_limit      = (read_iteration > iter_limit);
 
-  assign read_eligible = read_running && !read_halted && (read_gap >= 3'(CPC)) && !(|(read_onehot & pending));
+  assign read_eligible = read_running && !read_halted && read_slot && !read_pending;
   assign read_issue    = read_eligible && !(read_new_iter && (over_limit || !deadline_ok));
 
   always_ff @(posedge clk) begin
@@ -82,7 +99,6 @@ module ms_schedule
       read_layer         <= '0;
       read_iteration     <= 4'd1;
       read_bank          <= 1'b0;
-      read_gap           <= 3'(CPC);
       read_running       <= 1'b0;
       read_halted        <= 1'b0;
       read_halt_deadline <= 1'b0;
@@ -101,12 +117,7 @@ module ms_schedule
         read_halted <= 1'b1;
       end
       if (read_issue) begin
-        read_gap <= 3'd1;
-      end else if (read_gap < 3'(CPC)) begin
-        read_gap <= read_gap + 3'd1;
-      end
-      if (read_issue) begin
-        if (read_weight_last) begin
+        if (read_last) begin
           read_pos  <= '0;
           read_bank <= ~read_bank;
           if (read_layer == 5'(ROWS - 1)) begin
@@ -130,41 +141,43 @@ module ms_schedule
     if (!rst_n || job_start) begin
       pending <= '0;
     end else begin
-      pending <= (pending | (read_issue ? read_onehot : '0)) & ~(write_issue ? write_mask : '0);
+      if (read_issue) begin
+        pending[read_column] <= 1'b1;
+      end
+      if (write_issue) begin
+        pending[write_column] <= 1'b0;
+      end
     end
   end
 
-  // a layer may start writing LAT cycles after its last read
-  logic [3:0] ready_timer;
-  logic       ready_timing;
-  logic       ready_fire;
-  logic [1:0] ready_layers;
-  logic [2:0] launch_gap;
-  logic       writing;
-  logic       launch_new;
+  // one bit per read slot, so every write follows its read by exactly DQ
+  logic [ISSUED_LENGTH-1:0] issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      issued <= '0;
+    end else if (read_slot) begin
+      issued <= {issued[ISSUED_LENGTH-2:0], read_issue};
+    end
+  end
+
+  // write order, the same as the read order
   logic [8:0] write_k;
-  logic       write_weight_last;
+  logic       write_last;
   logic       stop_seen;
 
-  assign ready_fire = ready_timing && (ready_timer == '0);
-  assign launch_new = !writing && ((ready_layers != '0) || ready_fire) && (launch_gap >= 3'(CPC));
-  assign launch     = !stop_seen && (launch_new || (writing && (launch_gap >= 3'(CPC))));
+  assign launch = issued[ISSUED_LENGTH-1] && (slot_phase == 2'(LAUNCH_PHASE)) && !stop_seen;
 
   always_ff @(posedge clk) begin
     launch_column <= 8'(CIRC_COL[write_k]);
     launch_shift  <= 7'(CIRC_SHIFT[write_k]);
   end
 
-  assign write_weight_last = (launch_pos == 5'(LAYER_WEIGHT[launch_layer] - 1));
-  assign launch_iter_last  = write_weight_last && (launch_layer == 5'(ROWS - 1));
+  assign write_last       = (launch_pos == 5'(LAYER_WEIGHT[launch_layer] - 1));
+  assign launch_iter_last = write_last && (launch_layer == 5'(ROWS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
-      ready_timer      <= '0;
-      ready_timing     <= 1'b0;
-      ready_layers     <= '0;
-      launch_gap       <= 3'(CPC);
-      writing          <= 1'b0;
       write_k          <= '0;
       launch_pos       <= '0;
       launch_layer     <= '0;
@@ -175,27 +188,8 @@ module ms_schedule
       if (stop) begin
         stop_seen <= 1'b1;
       end
-      if (read_issue && read_last) begin
-        ready_timing <= 1'b1;
-        ready_timer  <= 4'(LAT - LEAD - 1);
-      end else if (ready_fire) begin
-        ready_timing <= 1'b0;
-      end else if (ready_timing) begin
-        ready_timer <= ready_timer - 4'd1;
-      end
-      if (ready_fire && !(launch && launch_new)) begin
-        ready_layers <= ready_layers + 2'd1;
-      end else if (!ready_fire && launch && launch_new) begin
-        ready_layers <= ready_layers - 2'd1;
-      end
       if (launch) begin
-        launch_gap <= 3'd1;
-      end else if (launch_gap < 3'(CPC)) begin
-        launch_gap <= launch_gap + 3'd1;
-      end
-      if (launch) begin
-        writing <= !write_weight_last;
-        if (write_weight_last) begin
+        if (write_last) begin
           launch_pos  <= '0;
           launch_bank <= ~launch_bank;
           if (launch_layer == 5'(ROWS - 1)) begin

@@ -19,8 +19,6 @@ module ms_unload (
   logic         active;
   logic         arriving [2];
   logic [127:0] queue [4];
-  logic [1:0]   head;
-  logic [1:0]   tail;
   logic [2:0]   count;
   logic [2:0]   in_flight;
   logic         take;
@@ -30,7 +28,7 @@ module ms_unload (
   assign in_flight   = 3'(arriving[0]) + 3'(arriving[1]);
   assign read        = active && (read_column < 8'(WORDS)) && ((count + in_flight) < 3'd4);
   assign unload_req  = (count != '0);
-  assign unload_data = queue[head];
+  assign unload_data = queue[0];
   assign take        = unload_req && unload_grant;
 
   always_comb begin
@@ -39,9 +37,14 @@ module ms_unload (
     end
   end
 
+  // the head stays in entry 0, so unload_data comes straight from a register
   always_ff @(posedge clk) begin
-    if (arriving[1]) begin
-      queue[tail] <= hard;
+    for (int index = 0; index < 4; index++) begin
+      if (arriving[1] && (count - 3'(take) == 3'(index))) begin
+        queue[index] <= hard;
+      end else if (take && (index < 3)) begin
+        queue[index] <= queue[(index + 1) % 4];
+      end
     end
   end
 
@@ -51,8 +54,6 @@ module ms_unload (
       read_column <= '0;
       arriving[0] <= 1'b0;
       arriving[1] <= 1'b0;
-      head        <= '0;
-      tail        <= '0;
       count       <= '0;
       unload_word <= '0;
       unload_done <= 1'b0;
@@ -60,19 +61,13 @@ module ms_unload (
       if (start) begin
         active      <= 1'b1;
         read_column <= '0;
-        head        <= '0;
-        tail        <= '0;
         count       <= '0;
         unload_word <= '0;
       end else begin
         if (read) begin
           read_column <= read_column + 8'd1;
         end
-        if (arriving[1]) begin
-          tail <= tail + 2'd1;
-        end
         if (take) begin
-          head        <= head + 2'd1;
           unload_word <= unload_word + 7'd1;
         end
         count <= count + 3'(arriving[1]) - 3'(take);
