@@ -32,12 +32,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.723, "target_ns": 0.723},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.723,
+      "target_ns": 0.723
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": true}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "baguio_ldpc_tb",
@@ -45,10 +61,14 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_2048x39.sv",
       "tb/models/ICGx2_ASAP7_75t_L.sv",
+      "tb/models/AO22x2_ASAP7_75t_L.sv",
+      "tb/models/INVx2_ASAP7_75t_L.sv",
       "tb/baguio_ldpc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -66,9 +86,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/block.py",
-  "macros": ["fakeram_256x128", "fakeram7_2048x39"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_codeword_cycles", "claimed": 1920},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_codeword_cycles",
+    "claimed": 1920
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,9 +11,13 @@ export SYNTH_NETLIST_FILES ?= $(BAGUIO_HOME)/build/synth/baguio_ldpc.v
 export SDC_FILE            ?= $(BAGUIO_HOME)/constraints/func.sdc
 export BAGUIO_SDC          ?= $(SDC_FILE)
 
-# slow corner, LVT with SLVT for repair
+# slow corner for setup, fast corner for hold, LVT with SLVT for repair
 export CORNER        = WC
 export ASAP7_USE_VT  = LVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
 
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \

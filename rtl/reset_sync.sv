@@ -6,6 +6,7 @@ module reset_sync (
 );
 
   logic [1:0] stages;
+  logic       test_mode_n;
 
   // asserted at once, released after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -16,7 +17,20 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset port straight through
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // Scan drives the reset port straight through. The bypass is built from library
+  // cells so that synthesis cannot merge it into the logic behind it, where
+  // test_mode held at 0 would no longer block the port's paths.
+  INVx2_ASAP7_75t_L u_bypass_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass_select (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(test_mode_n),
+    .B2(stages[1]),
+    .Y (rst_out_n)
+  );
 
 endmodule
