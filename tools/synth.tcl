@@ -28,6 +28,9 @@ set_thread_count 8
 read_rtl -top baguio_ldpc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# the reset synchronizer's scan bypass stays as drawn
+set_dont_touch [get_cells -quiet *u_bypass_*]
+
 # An ICG whose enable is tied on would otherwise be removed.
 set clock_gates [get_cells -quiet *u_icg]
 if {[llength $clock_gates]} {
