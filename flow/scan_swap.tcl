@@ -47,10 +47,14 @@ foreach inst [$block getInsts] {
 # Clock gates that synthesis inferred have their test enable tied low. They must pass the
 # clock in shift, so their SE goes to scan_en and the tie cells that drove it are removed.
 set gates 0
+set clock_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
   }
+}
+set tie_nets {}
+foreach inst $clock_gates {
   set test_pin [$inst findITerm SE]
   set tie_net [$test_pin getNet]
   if {$tie_net eq $scan_enable} {
@@ -59,12 +63,18 @@ foreach inst [$block getInsts] {
   $test_pin disconnect
   $test_pin connect $scan_enable
   incr gates
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-    set driver [[lindex [$tie_net getITerms] 0] getInst]
-    if {[string match TIELO* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $tie_net
-    }
+  if {$tie_net ne "NULL" && [lsearch -exact $tie_nets $tie_net] < 0} {
+    lappend tie_nets $tie_net
+  }
+}
+foreach tie_net $tie_nets {
+  if {[llength [$tie_net getITerms]] != 1} {
+    continue
+  }
+  set driver [[lindex [$tie_net getITerms] 0] getInst]
+  if {[string match TIELO* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie_net
   }
 }
 
