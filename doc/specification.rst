@@ -195,11 +195,44 @@ where S(i) is the routine's offset of iteration i, and ends with its last
 write at t + 1,000 + E(i). Reads of the next iteration that issue before the
 engine decides to stop are discarded.
 
-The lane FIFO is a fixed delay. It is a shift register that advances once in
-every read slot, whether or not a read issued, and a skipped slot carries an
-empty entry, so it needs no read multiplexer and no write decoder. Its length
-is set by DQ and the pipeline around it. The number of circulants in flight
-(read and not yet written) is given in :doc:`matrix`.
+Between the read of a circulant and its write, the lanes need Q and the hard
+decision of P for every check of the circulant. The number of circulants in
+flight (read and not yet written) is given in :doc:`matrix`.
+
+At 32 lanes these values are not stored. A circulant holds the posterior
+store for four cycles, with its read in phase 0 and its write in phase 3, so
+phases 1 and 2 are free. The engine reads the column a second time in phase 1,
+DQ - 10 cycles after the first read, and reads the sign word of the edge a
+second time from the message store in phase 0, DQ - 7 cycles after the first
+read. The lanes recompute Q = sat31(P - R_k) from these words and from the old
+minima of the layer, which they keep in two banks from the layer's last read
+to its last write, and take the hard decision from the same P. Because the
+pending-write mask holds off every other write to the column, the second read
+returns the P of the first, and the results are those of a stored Q. The
+second reads follow the writes: none issues in or after the cycle of the stop,
+and none is made for a write that the stop discards.
+
+=================================  =========  =======  =====
+access                             store      cycle    phase
+=================================  =========  =======  =====
+read of the column                 posterior  R        0
+sign word and minima plane, read   message    R + 1    1
+second read of the column          posterior  R + 97   1
+second read of the sign word       message    R + 100  0
+sign word and minima plane, write  message    R + 106  2
+write of the column                posterior  R + 107  3
+=================================  =========  =======  =====
+
+The message store has four single-port macros. Its reads, second reads and
+writes fall in different phases, and the RTL asserts that no macro has two
+accesses in one cycle.
+
+At 64 lanes the read (phase 0) and the write (phase 1) take every cycle of the
+posterior store, so the lanes keep Q and the hard decision in a FIFO. It is a
+fixed delay, a shift register that advances once in every read slot, whether
+or not a read issued, and a skipped slot carries an empty entry, so it needs
+no read multiplexer and no write decoder. Its length is set by DQ and the
+pipeline around it.
 
 ===============================  ======  ====================================
 step                             cycles  rule

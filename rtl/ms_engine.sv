@@ -47,6 +47,10 @@ module ms_engine
   localparam int DQ        = CPC * (MAX_ROW_WEIGHT - 1) + LAT;
   localparam logic [15:0] ITER_SPAN = (LANES == 64) ? 16'(ITER_SPAN_64) : 16'(ITER_SPAN_32);
 
+  // At 32 lanes phases 1 and 2 of every slot are free on the posterior store, so the lanes
+  // read the posterior again before the write instead of holding q in a FIFO.
+  localparam bit REREAD = (CPC == 4);
+
   // Part p of a read in cycle R reaches the compare-select stage in R + 5 + p, and the
   // write-back takes the whole entry in R + DQ - 3, so the lane FIFO is a delay of
   // DQ - 8 cycles counted from part 0.
@@ -70,6 +74,12 @@ module ms_engine
 
   if (2 * CPC * lightest_layer() + CPC + SELECT_DELAY + 3 <= DQ) begin : g_layer_too_light
     $error("layers too light for two banks of final minima");
+  end
+
+  // A layer's old messages retire with the last part of its last read and pass to the write
+  // side in R + DQ - 5 of its first read. The layer stall rule keeps the two in that order.
+  if (REREAD && (CPC * (MAX_ROW_WEIGHT - 1) + SELECT_DELAY + CPC - 2 >= DQ - 5)) begin : g_retire_late
+    $error("old messages retire after the first write of their layer");
   end
 
   typedef enum logic [1:0] {
@@ -164,6 +174,10 @@ module ms_engine
   logic [3:0]      read_iteration;
   logic            read_halt_deadline;
   logic            read_pending;
+  logic            reread;
+  logic [7:0]      reread_column;
+  logic [6:0]      reread_shift;
+  logic            layer_turn_next;
   logic            launch;
   logic [7:0]      launch_column;
   logic [6:0]      launch_shift;
@@ -198,6 +212,10 @@ module ms_engine
     .read_iteration    (read_iteration),
     .read_halt_deadline(read_halt_deadline),
     .read_pending      (read_pending),
+    .reread            (reread),
+    .reread_column     (reread_column),
+    .reread_shift      (reread_shift),
+    .layer_turn_next   (layer_turn_next),
     .launch            (launch),
     .launch_column     (launch_column),
     .launch_shift      (launch_shift),
@@ -239,6 +257,26 @@ module ms_engine
     end
   end
 
+  // re-read tags, stage n holds the re-read issued n cycles earlier
+  typedef struct packed {
+    logic       valid;
+    logic [6:0] shift;
+  } reread_tag_t;
+
+  reread_tag_t reread_tag [1:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reread_tag[1].valid <= 1'b0;
+      reread_tag[2].valid <= 1'b0;
+      reread_tag[3].valid <= 1'b0;
+    end else begin
+      reread_tag[1] <= '{valid: reread, shift: reread_shift};
+      reread_tag[2] <= reread_tag[1];
+      reread_tag[3] <= reread_tag[2];
+    end
+  end
+
   // posterior store
   logic         loader_write;
   logic [7:0]   loader_column;
@@ -253,7 +291,7 @@ module ms_engine
   logic [767:0] post_rdata;
 
   assign post_we    = loader_write || write_issue;
-  assign post_ce    = post_we || read_issue || unload_read;
+  assign post_ce    = post_we || read_issue || reread || unload_read;
   assign post_wdata = loader_write ? loader_data : write_data;
 
   always_comb begin
@@ -263,6 +301,8 @@ module ms_engine
       post_addr = write_column;
     end else if (unload_read) begin
       post_addr = unload_column;
+    end else if (reread) begin
+      post_addr = reread_column;
     end else begin
       post_addr = read_column;
     end
@@ -338,15 +378,20 @@ module ms_engine
     .parity_error(parity_error)
   );
 
-  // rotation into check order
+  // rotation into check order, the re-read a cycle behind the read in its own register
   logic [767:0] check_word;
+  logic [767:0] reread_word;
 
-  ms_rotator u_read_rotator (
-    .clk     (clk),
-    .in_valid(read_tag[2].valid),
-    .amount  (read_tag[2].shift),
-    .data_in (post_rdata),
-    .data_out(check_word)
+  ms_rotator #(
+    .SECOND(REREAD)
+  ) u_read_rotator (
+    .clk       (clk),
+    .in_valid  (read_tag[2].valid || reread_tag[2].valid),
+    .in_second (reread_tag[2].valid),
+    .amount    (reread_tag[2].valid ? reread_tag[2].shift : read_tag[2].shift),
+    .data_in   (post_rdata),
+    .data_out  (check_word),
+    .second_out(reread_word)
   );
 
   // message store, read one cycle after the posterior
@@ -357,19 +402,27 @@ module ms_engine
   logic [4:0]   message_pos;
   logic [127:0] message_sign;
   logic [127:0] message_plane;
+  logic [127:0] reread_sign_word;
 
+  // The sign word is read again three cycles after the posterior, in phase 0, which the
+  // message store does not otherwise use. The launch position is then that of the re-read.
   ms_message_store u_message_store (
-    .clk        (clk),
-    .read       (read_tag[1].valid),
-    .read_layer (read_tag[1].layer),
-    .read_pos   (read_tag[1].pos),
-    .sign_word  (old_sign_word),
-    .min_word   (old_min_word),
-    .write      (message_write),
-    .write_layer(message_layer),
-    .write_pos  (message_pos),
-    .write_sign (message_sign),
-    .write_plane(message_plane)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .read        (read_tag[1].valid),
+    .read_layer  (read_tag[1].layer),
+    .read_pos    (read_tag[1].pos),
+    .sign_word   (old_sign_word),
+    .min_word    (old_min_word),
+    .reread      (reread_tag[3].valid),
+    .reread_layer(launch_layer),
+    .reread_pos  (launch_pos),
+    .reread_sign (reread_sign_word),
+    .write       (message_write),
+    .write_layer (message_layer),
+    .write_pos   (message_pos),
+    .write_sign  (message_sign),
+    .write_plane (message_plane)
   );
 
   // lane cycles: CPC of them per read, from four cycles after the issue
@@ -421,6 +474,20 @@ module ms_engine
   end
 
   assign fifo_shift = (slot_phase == 2'(SHIFT_PHASE));
+
+  // registered a cycle ahead, because these enables reach every lane
+  logic old_load;
+  logic layer_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_load   <= 1'b0;
+      layer_turn <= 1'b0;
+    end else begin
+      old_load   <= post_valid && (post_part == PART_BITS'(CPC - 2)) && post_last;
+      layer_turn <= layer_turn_next;
+    end
+  end
 
   // write pipeline, stage n holds the launch of n cycles earlier
   typedef struct packed {
@@ -475,7 +542,9 @@ module ms_engine
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [CPC*6-1:0] lane_post;
+    logic [CPC*6-1:0] lane_reread;
     logic [CPC-1:0]   lane_old_sign;
+    logic [CPC-1:0]   lane_reread_sign;
     logic [CPC-1:0]   lane_prefetch;
     logic [CPC*6-1:0] lane_value;
     logic [CPC-1:0]   lane_sign;
@@ -483,7 +552,9 @@ module ms_engine
 
     for (genvar part = 0; part < CPC; part++) begin : g_part
       assign lane_post[part*6 +: 6]                 = check_word[(lane + LANES*part)*6 +: 6];
+      assign lane_reread[part*6 +: 6]               = reread_word[(lane + LANES*part)*6 +: 6];
       assign lane_old_sign[part]                    = old_sign_word[lane + LANES*part];
+      assign lane_reread_sign[part]                 = reread_sign_word[lane + LANES*part];
       assign lane_prefetch[part]                    = old_min_word[lane + LANES*part];
       assign update_word[(lane + LANES*part)*6 +: 6] = lane_value[part*6 +: 6];
       assign update_sign[lane + LANES*part]          = lane_sign[part];
@@ -493,7 +564,8 @@ module ms_engine
     ms_lane #(
       .CPC       (CPC),
       .PART_BITS (PART_BITS),
-      .FIFO_DEPTH(FIFO_DEPTH)
+      .FIFO_DEPTH(FIFO_DEPTH),
+      .REREAD    (REREAD)
     ) u_lane (
       .clk              (lane_clk),
       .post_valid       (post_valid),
@@ -513,7 +585,13 @@ module ms_engine
       .prefetch_write   (post_valid && (post_part == '0) && (post_pos < 5'd13)),
       .prefetch_plane   (post_pos[3:0]),
       .prefetch_bits    (lane_prefetch),
-      .old_load         (post_valid && (post_part == PART_BITS'(CPC - 1)) && post_last),
+      .old_load         (old_load),
+      .recompute        (launch && !stop),
+      .recompute_first_iter(launch_iteration == 4'd1),
+      .recompute_pos    (launch_pos),
+      .recompute_turn   (layer_turn),
+      .reread_value     (lane_reread),
+      .reread_old_sign  (lane_reread_sign),
       .update_valid     (write_tag[1].valid),
       .update_pos       (write_tag[1].pos),
       .update_bank      (write_tag[1].bank),
@@ -525,12 +603,16 @@ module ms_engine
   end
 
   // rotation back into column order
+  logic [767:0] unused_write_second;
+
   ms_rotator u_write_rotator (
-    .clk     (clk),
-    .in_valid(write_tag[2].valid),
-    .amount  (-write_tag[2].shift),
-    .data_in (update_word),
-    .data_out(write_data)
+    .clk       (clk),
+    .in_valid  (write_tag[2].valid),
+    .in_second (1'b0),
+    .amount    (-write_tag[2].shift),
+    .data_in   (update_word),
+    .data_out  (write_data),
+    .second_out(unused_write_second)
   );
 
   always_ff @(posedge clk) begin
@@ -635,6 +717,9 @@ module ms_engine
 
   port_conflict: assert property (@(posedge clk) disable iff (!rst_n)
     !(read_issue && write_issue) && !(read_issue && loader_write) && !(write_issue && loader_write));
+
+  reread_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+    reread |-> !read_issue && !write_issue && !loader_write && !unload_read);
 
   unload_in_time: assert property (@(posedge clk) disable iff (!rst_n)
     (state == DRAIN) && (phase_count == 10'(UNLOAD_RESERVE - 1)) |-> unload_finished || unload_done);

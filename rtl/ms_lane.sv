@@ -1,7 +1,8 @@
 module ms_lane #(
   parameter int CPC        = 2,
   parameter int PART_BITS  = 1,
-  parameter int FIFO_DEPTH = 25
+  parameter int FIFO_DEPTH = 25,
+  parameter bit REREAD     = 1'b0
 ) (
   input  logic               clk,
 
@@ -29,6 +30,14 @@ module ms_lane #(
   input  logic [CPC-1:0]     prefetch_bits,
   input  logic               old_load,
 
+  // posterior read again before the write, in place of the FIFO
+  input  logic               recompute,
+  input  logic               recompute_first_iter,
+  input  logic [4:0]         recompute_pos,
+  input  logic               recompute_turn,
+  input  logic [CPC*6-1:0]   reread_value,
+  input  logic [CPC-1:0]     reread_old_sign,
+
   // write-back
   input  logic               update_valid,
   input  logic [4:0]         update_pos,
@@ -54,11 +63,12 @@ module ms_lane #(
   logic [4:0]        final_idx     [2][CPC];
   logic              final_sign    [2][CPC];
 
-  logic signed [5:0] q_reg;
+  logic              q_sign_reg;
   logic [3:0]        magnitude_reg;
   logic              hd_reg;
 
-  logic [CPC*7-1:0]  fifo_out;
+  logic [CPC*6-1:0]  write_q;
+  logic [CPC-1:0]    write_hd;
 
   function automatic logic [3:0] norm(input logic [3:0] m);
     return m - {2'b00, m[3:2]};
@@ -103,7 +113,7 @@ module ms_lane #(
 
   always_ff @(posedge clk) begin
     if (post_valid) begin
-      q_reg         <= q_next;
+      q_sign_reg    <= q_next[5];
       magnitude_reg <= (q_abs > 6'd15) ? 4'd15 : q_abs[3:0];
       hd_reg        <= p_in[5];
     end
@@ -145,7 +155,7 @@ module ms_lane #(
     end else if (magnitude_reg < base_min2) begin
       next_min2 = magnitude_reg;
     end
-    next_sign = base_sign ^ q_reg[5];
+    next_sign = base_sign ^ q_sign_reg;
     next_par  = base_par ^ hd_reg;
   end
 
@@ -166,18 +176,87 @@ module ms_lane #(
     odd_parity <= select_valid && select_last && next_par;
   end
 
-  ms_fifo #(
-    .PARTS(CPC),
-    .WIDTH(7),
-    .DEPTH(FIFO_DEPTH)
-  ) u_fifo (
-    .clk       (clk),
-    .write     (select_valid),
-    .write_part(2'(select_part)),
-    .write_data({hd_reg, q_reg}),
-    .shift     (fifo_shift),
-    .read_data (fifo_out)
-  );
+  if (REREAD) begin : g_recompute
+    logic [12:0]       retired_message [CPC];
+    logic [12:0]       write_message   [CPC];
+    logic signed [5:0] recompute_p     [CPC];
+    logic [3:0]        recompute_magnitude [CPC];
+    logic signed [6:0] recompute_r     [CPC];
+    logic signed [5:0] recompute_q     [CPC];
+
+    // The writes of a layer outlast its reads. Its old messages are kept from the last read
+    // and taken over for the writes in the cycle before the layer's first launch.
+    always_ff @(posedge clk) begin
+      for (int check = 0; check < CPC; check++) begin
+        if (old_load) begin
+          retired_message[check] <= old_message[check];
+        end
+        if (recompute_turn) begin
+          write_message[check] <= retired_message[check];
+        end
+      end
+    end
+
+    // q again from the re-read posterior, the same arithmetic as at the read
+    always_comb begin
+      for (int check = 0; check < CPC; check++) begin
+        recompute_p[check]         = reread_value[check*6 +: 6];
+        recompute_magnitude[check] = norm((recompute_pos == write_message[check][12:8]) ?
+                                          write_message[check][7:4] : write_message[check][3:0]);
+        if (recompute_first_iter) begin
+          recompute_r[check] = '0;
+        end else if (reread_old_sign[check]) begin
+          recompute_r[check] = -$signed({3'b000, recompute_magnitude[check]});
+        end else begin
+          recompute_r[check] = $signed({3'b000, recompute_magnitude[check]});
+        end
+        recompute_q[check] = sat31($signed({recompute_p[check][5], recompute_p[check]}) - recompute_r[check]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (recompute) begin
+        for (int check = 0; check < CPC; check++) begin
+          write_q[check*6 +: 6] <= recompute_q[check];
+          write_hd[check]       <= recompute_p[check][5];
+        end
+      end
+    end
+
+    logic unused_fifo_shift;
+    assign unused_fifo_shift = fifo_shift;
+  end else begin : g_fifo
+    logic [4:0]       q_low_reg;
+    logic [CPC*7-1:0] fifo_out;
+
+    always_ff @(posedge clk) begin
+      if (post_valid) begin
+        q_low_reg <= q_next[4:0];
+      end
+    end
+
+    ms_fifo #(
+      .PARTS(CPC),
+      .WIDTH(7),
+      .DEPTH(FIFO_DEPTH)
+    ) u_fifo (
+      .clk       (clk),
+      .write     (select_valid),
+      .write_part(2'(select_part)),
+      .write_data({hd_reg, q_sign_reg, q_low_reg}),
+      .shift     (fifo_shift),
+      .read_data (fifo_out)
+    );
+
+    for (genvar check = 0; check < CPC; check++) begin : g_check
+      assign write_q[check*6 +: 6] = fifo_out[check*7 +: 6];
+      assign write_hd[check]       = fifo_out[check*7 + 6];
+    end
+
+    logic unused_recompute;
+    assign unused_recompute = ^{recompute, recompute_first_iter, recompute_pos, recompute_turn,
+                                reread_value, reread_old_sign};
+  end
 
   // old messages, loaded plane by plane one layer ahead
   always_ff @(posedge clk) begin
@@ -202,7 +281,7 @@ module ms_lane #(
 
   always_comb begin
     for (int check = 0; check < CPC; check++) begin
-      update_q[check]         = fifo_out[check*7 +: 6];
+      update_q[check]         = write_q[check*6 +: 6];
       update_message[check]   = {final_idx[update_bank][check],
                                  final_min2[update_bank][check],
                                  final_min1[update_bank][check]};
@@ -212,7 +291,7 @@ module ms_lane #(
       update_r[check]         = update_sign[check] ? -$signed({3'b000, update_magnitude[check]})
                                                    : $signed({3'b000, update_magnitude[check]});
       update_p[check]         = sat31($signed({update_q[check][5], update_q[check]}) + update_r[check]);
-      changed[check]          = update_p[check][5] ^ fifo_out[check*7 + 6];
+      changed[check]          = update_p[check][5] ^ write_hd[check];
     end
   end
 

@@ -1,5 +1,6 @@
 module ms_message_store (
   input  logic         clk,
+  input  logic         rst_n,
 
   // sign word of (read_layer, read_pos) and min plane read_pos of the next layer
   input  logic         read,
@@ -7,6 +8,12 @@ module ms_message_store (
   input  logic [4:0]   read_pos,
   output logic [127:0] sign_word,
   output logic [127:0] min_word,
+
+  // sign word of (reread_layer, reread_pos) again, for the write-back at 32 lanes
+  input  logic         reread,
+  input  logic [4:0]   reread_layer,
+  input  logic [4:0]   reread_pos,
+  output logic [127:0] reread_sign,
 
   // sign word and min plane of (write_layer, write_pos)
   input  logic         write,
@@ -33,6 +40,8 @@ module ms_message_store (
   logic [7:0]   write_sign_address;
   logic [7:0]   write_min_address;
   logic         write_min;
+  logic [1:0]   reread_macro;
+  logic [7:0]   reread_address;
 
   function automatic logic [7:0] base(input logic [3:0] pair_row);
     return 8'(pair_row) * 8'(STRIDE);
@@ -49,12 +58,15 @@ module ms_message_store (
   assign write_min_macro    = {write_layer[0], ~write_pos[0]};
   assign write_sign_address = base(write_layer[4:1]) + 8'(write_pos[4:1]);
   assign write_min_address  = base(write_layer[4:1]) + 8'd12 + 8'(write_pos[4:1]);
+  assign reread_macro       = {reread_layer[0], reread_pos[0]};
+  assign reread_address     = base(reread_layer[4:1]) + 8'(reread_pos[4:1]);
 
   logic         macro_ce    [4];
   logic         macro_we    [4];
   logic [7:0]   macro_addr  [4];
   logic [127:0] macro_wdata [4];
   logic [127:0] macro_rdata [4];
+  logic [2:0]   macro_uses  [4];
 
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
@@ -62,6 +74,10 @@ module ms_message_store (
       macro_we[macro]    = 1'b0;
       macro_addr[macro]  = '0;
       macro_wdata[macro] = write_sign;
+      if (reread && (reread_macro == 2'(macro))) begin
+        macro_ce[macro]   = 1'b1;
+        macro_addr[macro] = reread_address;
+      end
       if (read && (read_sign_macro == 2'(macro))) begin
         macro_ce[macro]   = 1'b1;
         macro_addr[macro] = read_sign_address;
@@ -121,9 +137,11 @@ module ms_message_store (
   );
 
   // read data is in the wrappers two cycles after the read, selected and registered here
-  logic [1:0] sign_macro_delay [2];
-  logic [1:0] min_macro_delay  [2];
-  logic       read_delay       [2];
+  logic [1:0] sign_macro_delay   [2];
+  logic [1:0] min_macro_delay    [2];
+  logic       read_delay         [2];
+  logic [1:0] reread_macro_delay [2];
+  logic       reread_delay       [2];
 
   always_ff @(posedge clk) begin
     read_delay[0]       <= read;
@@ -137,5 +155,31 @@ module ms_message_store (
       min_word  <= macro_rdata[min_macro_delay[1]];
     end
   end
+
+  always_ff @(posedge clk) begin
+    reread_delay[0]       <= reread;
+    reread_delay[1]       <= reread_delay[0];
+    reread_macro_delay[0] <= reread_macro;
+    reread_macro_delay[1] <= reread_macro_delay[0];
+    if (reread_delay[1]) begin
+      reread_sign <= macro_rdata[reread_macro_delay[1]];
+    end
+  end
+
+  // every macro is single-port, so a cycle may give each at most one access
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      macro_uses[macro] = 3'(reread && (reread_macro == 2'(macro)))
+                        + 3'(read && (read_sign_macro == 2'(macro)))
+                        + 3'(read && read_min && (read_min_macro == 2'(macro)))
+                        + 3'(write && (write_sign_macro == 2'(macro)))
+                        + 3'(write && write_min && (write_min_macro == 2'(macro)));
+    end
+  end
+
+  one_access_0: assert property (@(posedge clk) disable iff (!rst_n) macro_uses[0] <= 3'd1);
+  one_access_1: assert property (@(posedge clk) disable iff (!rst_n) macro_uses[1] <= 3'd1);
+  one_access_2: assert property (@(posedge clk) disable iff (!rst_n) macro_uses[2] <= 3'd1);
+  one_access_3: assert property (@(posedge clk) disable iff (!rst_n) macro_uses[3] <= 3'd1);
 
 endmodule

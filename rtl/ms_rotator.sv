@@ -1,9 +1,13 @@
-module ms_rotator (
+module ms_rotator #(
+  parameter bit SECOND = 1'b0
+) (
   input  logic         clk,
   input  logic         in_valid,
+  input  logic         in_second,
   input  logic [6:0]   amount,
   input  logic [767:0] data_in,
-  output logic [767:0] data_out
+  output logic [767:0] data_out,
+  output logic [767:0] second_out
 );
 
   // item i of the output is item (i + amount) mod 128 of the input, 6 bits an item
@@ -14,6 +18,7 @@ module ms_rotator (
   logic [767:0] low_stage;
   logic [2:0]   high_amount;
   logic         low_valid;
+  logic         low_second;
   logic [767:0] by16;
   logic [767:0] by32;
   logic [767:0] by64;
@@ -37,10 +42,25 @@ module ms_rotator (
   assign by32 = high_amount[1] ? {by16[191:0],     by16[767:192]}     : by16;
   assign by64 = high_amount[2] ? {by32[383:0],     by32[767:384]}     : by32;
 
+  // a second output register lets the re-read share the shifter with the first read
   always_ff @(posedge clk) begin
-    if (low_valid) begin
+    if (low_valid && !low_second) begin
       data_out <= by64;
     end
+  end
+
+  if (SECOND) begin : g_second
+    always_ff @(posedge clk) begin
+      low_second <= in_second;
+      if (low_valid && low_second) begin
+        second_out <= by64;
+      end
+    end
+  end else begin : g_single
+    logic unused_in_second;
+    assign unused_in_second = in_second;
+    assign low_second = 1'b0;
+    assign second_out = '0;
   end
 
 endmodule

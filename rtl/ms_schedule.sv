@@ -28,6 +28,12 @@ module ms_schedule
   output logic            read_halt_deadline,
   output logic            read_pending,
 
+  // second read of the posterior for the write-back, at 32 lanes only
+  output logic            reread,
+  output logic [7:0]      reread_column,
+  output logic [6:0]      reread_shift,
+  output logic            layer_turn_next,
+
   // write launches, four cycles ahead of the posterior write
   output logic            launch,
   output logic [7:0]      launch_column,
@@ -52,6 +58,13 @@ module ms_schedule
   localparam int LAUNCH_DELAY  = DQ - LEAD;
   localparam int ISSUED_LENGTH = (LAUNCH_DELAY - 1) / CPC + 1;
   localparam int LAUNCH_PHASE  = LAUNCH_DELAY % CPC;
+
+  // At 32 lanes the posterior is read again ten cycles before the write, in phase 1, which
+  // neither reads nor writes use. At 64 lanes there is no free phase and the lanes keep a FIFO.
+  localparam bit REREAD        = (CPC == 4);
+  localparam int REREAD_DELAY  = DQ - 10;
+  localparam int REREAD_INDEX  = (REREAD_DELAY - 1) / CPC;
+  localparam int REREAD_PHASE  = REREAD_DELAY % CPC;
 
   logic [COLS-1:0] pending;
   logic [255:0]    pending_wide;
@@ -168,9 +181,55 @@ module ms_schedule
 
   assign launch = issued[ISSUED_LENGTH-1] && (slot_phase == 2'(LAUNCH_PHASE)) && !stop_seen;
 
-  always_ff @(posedge clk) begin
-    launch_column <= 8'(CIRC_COL[write_k]);
-    launch_shift  <= 7'(CIRC_SHIFT[write_k]);
+  if (REREAD) begin : g_reread
+    logic [7:0] held_column;
+    logic [6:0] held_shift;
+
+    assign reread = issued[REREAD_INDEX] && (slot_phase == 2'(REREAD_PHASE)) && !stop_seen && !stop;
+
+    // two cycles before the first launch of a layer
+    assign layer_turn_next = issued[ISSUED_LENGTH-1] && (slot_phase == 2'(LAUNCH_PHASE - 2))
+                          && (launch_pos == '0);
+
+    // write_k steps with the re-read, and the launch takes its column and shift six cycles later
+    always_ff @(posedge clk) begin
+      reread_column <= 8'(CIRC_COL[write_k]);
+      reread_shift  <= 7'(CIRC_SHIFT[write_k]);
+      if (reread) begin
+        held_column <= reread_column;
+        held_shift  <= reread_shift;
+      end
+      if (slot_phase == 2'(LAUNCH_PHASE)) begin
+        launch_column <= held_column;
+        launch_shift  <= held_shift;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || job_start) begin
+        write_k <= '0;
+      end else if (reread) begin
+        write_k <= (write_k == 9'(CIRCULANTS - 1)) ? '0 : write_k + 9'd1;
+      end
+    end
+  end else begin : g_no_reread
+    assign reread          = 1'b0;
+    assign reread_column   = '0;
+    assign reread_shift    = '0;
+    assign layer_turn_next = 1'b0;
+
+    always_ff @(posedge clk) begin
+      launch_column <= 8'(CIRC_COL[write_k]);
+      launch_shift  <= 7'(CIRC_SHIFT[write_k]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || job_start) begin
+        write_k <= '0;
+      end else if (launch) begin
+        write_k <= (write_last && (launch_layer == 5'(ROWS - 1))) ? '0 : write_k + 9'd1;
+      end
+    end
   end
 
   assign write_last       = (launch_pos == 5'(LAYER_WEIGHT[launch_layer] - 1));
@@ -178,7 +237,6 @@ module ms_schedule
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
-      write_k          <= '0;
       launch_pos       <= '0;
       launch_layer     <= '0;
       launch_bank      <= 1'b0;
@@ -194,15 +252,12 @@ module ms_schedule
           launch_bank <= ~launch_bank;
           if (launch_layer == 5'(ROWS - 1)) begin
             launch_layer     <= '0;
-            write_k          <= '0;
             launch_iteration <= launch_iteration + 4'd1;
           end else begin
             launch_layer <= launch_layer + 5'd1;
-            write_k      <= write_k + 9'd1;
           end
         end else begin
           launch_pos <= launch_pos + 5'd1;
-          write_k    <= write_k + 9'd1;
         end
       end
     end
