@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row gives the case that failed, its
 severity, the fix now in the specification, and the test or run that covers
-it. Rows R1 to R10 come from the first review and rows S1 to S3 from a
-second reading of the plan.
+it. Rows R1 to R10 come from the first review, rows S1 to S3 from a second
+reading of the plan, and rows A1 to A4 from the review of three later
+changes: LANES set to 32, the engine's fixed write delay, and the second
+posterior read that replaces the lane FIFO at 32 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,39 @@ second reading of the plan.
        STATUS.CAPTURE_ENABLED shows the ENABLE in force, which software reads
        as 0 before writing PHASE.
      - Bench run ``config``.
+   * - A1
+     - At 32 lanes the first synthesis gave 150,793 cells, 1.8 times the plan
+       and above the 110,000 that one sign-off level fits on this machine.
+       Halving the lanes saved only 2.2%, so the lanes do not set the size.
+     - high
+     - The fixed write delay turned the lane FIFO into a shift register and
+       the second posterior read removed it at 32 lanes: 117,488 cells. The
+       rest is mostly the pre-decoder (about 28,000) and the rotators.
+     - Open: the count is above the plan, listed in ``signoff/pending``;
+       runs r01 and r04.
+   * - A2
+     - At 32 lanes a codeword taken at L + 1,326, as late as the pre-decoder
+       allows, ends iteration 6 at L + 13,901, and iteration 7 would end at
+       L + 15,813, after the deadline at L + 15,040. ITER_LIMIT 7 and 8 act as
+       6, and the specification did not say so.
+     - medium
+     - The cap, its derivation and the spill share of one in ten are in the
+       specification. CAPABILITY[11:8] is defined as the largest ITER_LIMIT.
+     - Bench runs ``deadline`` and ``workload``.
+   * - A3
+     - After a clean stop the reads already made for the next iteration never
+       write, so their pending-write bits stay set, and the next codeword's
+       first read would wait for ever.
+     - medium
+     - The take of the next codeword clears the mask and the lanes; the
+       specification now says so. The RTL already did.
+     - Bench runs ``workload`` and ``hazard`` (clean stops followed by
+       further engine codewords).
+   * - A4
+     - The cycle of the stop was not defined. A discarded write of the next
+       iteration, issued after the stop, would change a column before the
+       unload.
+     - low
+     - The stop is decided in the cycle of the last write, and from that
+       cycle on no read, second read or write of the codeword issues.
+     - Unit bench of the engine; bench run ``hazard``.

@@ -82,7 +82,7 @@ offset   name                access  reset        fields
 0x008    BF_THRESHOLD        RW      0x0000_0003  [2:0] count threshold, 1 to 4 (0 reads back as 0 and acts as 1)
 0x00C    BF_LIMIT            RW      0x0000_0002  [3:0] weak-flag magnitude limit, 0 to 8
 0x010    ITER_LIMIT          RW      0x0000_0008  [3:0] engine iterations, 1 to 8 (0 acts as 1, above 8 as 8)
-0x014    CAPABILITY          RO      LANES        [7:0] LANES; [11:8] 8, the most iterations
+0x014    CAPABILITY          RO      LANES        [7:0] LANES; [11:8] 8, the largest ITER_LIMIT
 0x018    IRQ_STATUS          RW1C    0x0000_0000  [0] FLAGGED; [1] SLOT_OVERFLOW; [2] DEADLINE_STOP;
                                                   [3] CHAIN_COLLISION; [4] PARITY_ERROR
 0x01C    IRQ_ENABLE          RW      0x0000_0000  same bits; ahb_irq = OR of IRQ_STATUS and IRQ_ENABLE

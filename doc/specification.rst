@@ -195,6 +195,12 @@ where S(i) is the routine's offset of iteration i, and ends with its last
 write at t + 1,000 + E(i). Reads of the next iteration that issue before the
 engine decides to stop are discarded.
 
+The stop is decided in the cycle E of the iteration's last write. From that
+cycle on no read, second read or write of the codeword issues, and the reads
+already made for the next iteration are dropped without a write. Their
+pending-write bits stay set until the engine takes its next codeword, whose
+take clears the whole mask and the lanes before the load.
+
 Between the read of a circulant and its write, the lanes need Q and the hard
 decision of P for every check of the circulant. The number of circulants in
 flight (read and not yet written) is given in :doc:`matrix`.
@@ -275,6 +281,21 @@ and the next waiting codeword is considered in the next cycle. The engine
 starts iteration i + 1 (its first read) in cycle s only if
 s + ITER_SPAN <= DL, and otherwise stops after iteration i; DEADLINE_STOPS
 counts such a stop when iteration i was not clean.
+
+At 32 lanes the deadline caps the engine at six iterations. Iterations start
+every 1,912 cycles (476 read slots of four cycles and 8 stall cycles) and
+ITER_SPAN is 2,015. A codeword whose pre-decoder decides as late as the
+transfer allows is taken at L + 1,326 at the latest, so iteration 6 starts at
+L + 1,326 + 1,000 + 5 x 1,912 = L + 11,886 and ends at L + 13,901, while
+iteration 7 would end at L + 15,813, after DL. A seventh iteration needs a
+take by L + 553, which no failing codeword reaches, because four pre-decoder
+iterations alone take 1,116 cycles. With one codeword ahead of it in the
+queue a codeword gets four iterations. ITER_LIMIT values of 7 and 8 therefore
+act as 6 at 32 lanes, and a codeword that is not clean after six iterations
+counts in DEADLINE_STOPS. At 64 lanes eight iterations fit for any take up
+to L + 6,305. The engine sustains one spilled codeword in ten at 32 lanes:
+with spills 19,200 cycles apart the engine is idle again by L + 15,360,
+before the next spill is taken.
 
 Timing constants of the pre-decoder and queue, as the RTL implements them:
 
