@@ -18,7 +18,7 @@ corner (SS, 0.63 V, 100 C) unless a row says otherwise.
      - area
      - note
    * - r01_first_synthesis
-     - 1d7d1bc
+     - fee428d
      - synthesis
      - .
      - .
@@ -27,3 +27,23 @@ corner (SS, 0.63 V, 100 C) unless a row says otherwise.
      - .
      - 154,115 cells (64 lanes), 150,793 (32 lanes)
      - LANES set to 32, nearest the planned 85,000; both far above it
+   * - r02_first_placement
+     - 3a9e36d
+     - placement
+     - -1,039
+     - -298.8
+     - .
+     - .
+     - .
+     - 150,793 cells, 393 x 302 um
+     - pre-decoder column lookup and lane write-back
+   * - r03_first_route
+     - cc6d782
+     - GDS
+     - -66.9
+     - -29.2
+     - -2.2
+     - .
+     - 0
+     - 123,327 cells synthesized
+     - flow's own figures; lane write-back limits
