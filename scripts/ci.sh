@@ -28,9 +28,11 @@ step vectors_current bash -c 'python3 model/make_matrix.py >/dev/null && python3
 # function: lock, design, bench and mutants
 step signoff_function signoff run signoff/baguio_ldpc.toml --only lock,design,bench,mutants --out build/ci/signoff_function
 
-# layout at full size as far as the flow goes today
+# layout at full size, through detailed routing
 step synthesis make synth
-step placement make place
+step flow make flow
+step flow_report python3 scripts/check_flow.py build/flow/reports/asap7/baguio_ldpc/base build/flow/logs/asap7/baguio_ldpc/base signoff/pending
+step layout_checks signoff run signoff/baguio_ldpc.toml --only macros,grid,routing --out build/ci/signoff_layout
 step early make early
 step floorplan_check make check-floorplan
 step reset_check make reset-check
