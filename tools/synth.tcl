@@ -43,6 +43,9 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/baguio_ldpc.v
 
+# The equivalence check needs the hints on gated registers as well as the stages.
+write_hints $out_dir/hints
+
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt
 report_cell_usage -flat > $out_dir/cell_usage.rpt
