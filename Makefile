@@ -15,7 +15,7 @@ CASES := $(sort $(wildcard tests/cases/*/scenario.txt))
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/base
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all synth lint sim model vectors flow place early signoff check-floorplan ci FORCE
+.PHONY: all synth lint sim model vectors flow place early signoff check-floorplan ci equivalence FORCE
 
 all: synth
 
@@ -49,13 +49,28 @@ model:
 vectors:
 	python3 model/make_vectors.py
 
-# The flow copies the netlist into its results and would redo every stage on each call. Its copy
-# is marked old while it is newer than the netlist.
+# The flow copies the netlist into its results and would redo every stage on each call,
+# so its copy is kept once it exists. A changed netlist removes it with the other results.
 FLOW_COPIES := $(abspath $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc)
-FLOW_KEEP = $(shell test $(FLOW_RESULTS)/1_2_yosys.v -nt $(NETLIST) && echo $(addprefix -o ,$(FLOW_COPIES)))
+FLOW_KEEP = $$(test -f $(FLOW_RESULTS)/1_2_yosys.v && echo $(addprefix -o ,$(FLOW_COPIES)))
+
+# A change in the content of the flow's inputs starts the flow again from the floorplan.
+FLOW_INPUTS = $(NETLIST) constraints/func.sdc $(sort $(wildcard flow/*.tcl)) flow/config.mk
+FLOW_CHECK_INPUTS = scripts/flow_inputs.sh $(FLOW_RESULTS) $(BUILD)/flow/logs/asap7/$(TOP)/base \
+	$(BUILD)/flow/reports/asap7/$(TOP)/base $(FLOW_INPUTS)
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_TOOLS)
 
 flow: $(NETLIST)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_TOOLS) $(FLOW_KEEP)
+	$(FLOW_CHECK_INPUTS) && $(FLOW_MAKE) $(FLOW_KEEP)
+
+place: $(NETLIST)
+	$(FLOW_CHECK_INPUTS) && $(FLOW_MAKE) $(FLOW_KEEP) place
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def openroad -exit scripts/check_floorplan.tcl
+
+ci:
+	scripts/ci.sh
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB=$< DEF=$@ $(OPENROAD_EXE) -exit -no_init scripts/write_def.tcl
@@ -66,4 +81,19 @@ early: $(PLACED_DEF)
 signoff: flow
 	signoff run $(SIGNOFF_CONFIG)
 
+# The layout is proved from the flow's final netlist, or else from its latest database at
+# placement or later. Both proofs hold scan_en and test_mode at 0.
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
+EQUIVALENCE_RTL ?= $(RTL)
+SYNTH_HINTS ?= $(SYNTH_DIR)/hints
+LAYOUT_NETLIST ?= $(or $(wildcard $(FLOW_RESULTS)/6_final.v),$(lastword $(sort $(wildcard $(FLOW_RESULTS)/[3-6]_*.odb))))
+
+equivalence:
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	@test -d $(SYNTH_HINTS) || { echo "no hints in $(SYNTH_HINTS), synthesize again"; exit 1; }
+	@test -n "$(LAYOUT_NETLIST)" || { echo "no placed layout in $(FLOW_RESULTS)"; exit 1; }
+	$(call prove_equal,$(EQUIVALENCE_DIR)/synth,$(NETLIST),$(SYNTH_HINTS),$(EQUIVALENCE_RTL))
+	$(call prove_equal,$(EQUIVALENCE_DIR)/layout,$(LAYOUT_NETLIST),$(SYNTH_HINTS),$(EQUIVALENCE_RTL))
+
 include scripts/checks.mk
+include scripts/views.mk
