@@ -240,6 +240,38 @@ or not a read issued, and a skipped slot carries an empty entry, so it needs
 no read multiplexer and no write decoder. Its length is set by DQ and the
 pipeline around it.
 
+The lanes take one part of the circulant in each lane cycle, part p being the
+checks l + LANES x p of lane l. The rotated posterior word and the sign word
+turn by one part after every lane cycle, so a lane always finds its current
+part in the same place. The old messages are normalized as they load, and the
+old magnitude of a part (norm(min2) when k is the edge's idx, else
+norm(min1)) is selected one cycle before its Q is formed. The write side
+works the same way: the old magnitude for the second Q is selected in the
+cycle before the launch, and R' comes from the final minima at the launch,
+one cycle before P' is formed. The cycles below count from the read of the
+circulant in R.
+
+==============================================  ===============================
+lane step                                       cycle
+==============================================  ===============================
+old magnitude of part p selected                R + 3 + p
+Q of part p, and its magnitude                  R + 4 + p
+compare-select of part p                        R + 5 + p
+old messages of the next layer loaded           R + CPC + 2, last read of layer
+old minima passed to the write side (32 lanes)  R + DQ - 6, first read of layer
+old magnitude for the second Q (32 lanes)       R + DQ - 5
+launch: Q at 32 lanes, R' at both               R + DQ - 4
+P' = sat31(Q + R')                              R + DQ - 3
+==============================================  ===============================
+
+The final minima of a layer must be complete at its first launch. With the
+last read at most CPC x (MAX_ROW_WEIGHT - 1) cycles after the first, this
+needs CPC + 9 <= LAT, which holds with 13 <= 15 at 32 lanes and 11 <= 11 at
+64 lanes, so LAT cannot shrink at 64 lanes. The plane of position 12 must be
+fetched before the old messages load, so every layer needs at least 13
+circulants at 32 lanes and 14 at 64. The RTL checks both rules when it is
+elaborated.
+
 ===============================  ======  ====================================
 step                             cycles  rule
 ===============================  ======  ====================================

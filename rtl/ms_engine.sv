@@ -72,14 +72,26 @@ module ms_engine
     return weight;
   endfunction
 
-  if (2 * CPC * lightest_layer() + CPC + SELECT_DELAY + 3 <= DQ) begin : g_layer_too_light
+  if (2 * CPC * lightest_layer() + CPC + SELECT_DELAY + 4 <= DQ) begin : g_layer_too_light
     $error("layers too light for two banks of final minima");
   end
 
-  // A layer's old messages retire with the last part of its last read and pass to the write
-  // side in R + DQ - 5 of its first read. The layer stall rule keeps the two in that order.
-  if (REREAD && (CPC * (MAX_ROW_WEIGHT - 1) + SELECT_DELAY + CPC - 2 >= DQ - 5)) begin : g_retire_late
+  // The launch takes r' from the final minima, so they must be complete by R + DQ - 4 of the
+  // layer's first read, with the last read as late as the layer stall rule allows.
+  if (SELECT_DELAY + CPC + 4 > LAT) begin : g_minima_late
+    $error("final minima complete after the first launch of their layer");
+  end
+
+  // A layer's old messages retire in R + CPC + 2 of its last read and pass to the write side
+  // in R + DQ - 6 of its first read. The layer stall rule keeps the two in that order.
+  if (REREAD && (CPC * (MAX_ROW_WEIGHT - 1) + CPC + 2 >= DQ - 6)) begin : g_retire_late
     $error("old messages retire after the first write of their layer");
+  end
+
+  // The last plane of the next layer's messages is fetched by the read of position 12 and must
+  // be in place before the old messages load in R + CPC + 2 of the layer's last read.
+  if (CPC * (lightest_layer() - 13) + CPC + 2 < 5) begin : g_prefetch_late
+    $error("layers too light to prefetch the old messages");
   end
 
   typedef enum logic [1:0] {
@@ -186,6 +198,9 @@ module ms_engine
   logic            launch_iter_last;
   logic            launch_bank;
   logic [3:0]      launch_iteration;
+  logic [4:0]      lane_pos;
+  logic            lane_bank;
+  logic            lane_first_iter;
   logic            write_issue;
   logic [7:0]      write_column;
 
@@ -224,6 +239,9 @@ module ms_engine
     .launch_iter_last  (launch_iter_last),
     .launch_bank       (launch_bank),
     .launch_iteration  (launch_iteration),
+    .lane_pos          (lane_pos),
+    .lane_bank         (lane_bank),
+    .lane_first_iter   (lane_first_iter),
     .write_issue       (write_issue),
     .write_column      (write_column)
   );
@@ -241,19 +259,17 @@ module ms_engine
     logic       iter_parity;
   } read_tag_t;
 
-  read_tag_t read_tag [1:3];
+  read_tag_t read_tag [1:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_tag[1].valid <= 1'b0;
       read_tag[2].valid <= 1'b0;
-      read_tag[3].valid <= 1'b0;
     end else begin
       read_tag[1] <= '{valid: read_issue, shift: read_shift, layer: read_layer, pos: read_pos,
                        first: read_first, last: read_last, first_iter: read_first_iter,
                        bank: read_bank, iter_parity: read_iteration[0]};
       read_tag[2] <= read_tag[1];
-      read_tag[3] <= read_tag[2];
     end
   end
 
@@ -379,13 +395,17 @@ module ms_engine
   );
 
   // rotation into check order, the re-read a cycle behind the read in its own register
+  // The read word turns by one part in every lane cycle, so each lane finds its current
+  // check in place 0 and needs no part multiplexer.
   logic [767:0] check_word;
   logic [767:0] reread_word;
 
   ms_rotator #(
-    .SECOND(REREAD)
+    .SECOND    (REREAD),
+    .PART_ITEMS(LANES)
   ) u_read_rotator (
     .clk       (clk),
+    .shift     (post_valid),
     .in_valid  (read_tag[2].valid || reread_tag[2].valid),
     .in_second (reread_tag[2].valid),
     .amount    (reread_tag[2].valid ? reread_tag[2].shift : read_tag[2].shift),
@@ -406,9 +426,12 @@ module ms_engine
 
   // The sign word is read again three cycles after the posterior, in phase 0, which the
   // message store does not otherwise use. The launch position is then that of the re-read.
-  ms_message_store u_message_store (
+  ms_message_store #(
+    .LANES(LANES)
+  ) u_message_store (
     .clk         (clk),
     .rst_n       (rst_n),
+    .sign_shift  (post_valid),
     .read        (read_tag[1].valid),
     .read_layer  (read_tag[1].layer),
     .read_pos    (read_tag[1].pos),
@@ -426,9 +449,17 @@ module ms_engine
   );
 
   // lane cycles: CPC of them per read, from four cycles after the issue
+  // The next_* stage leads post_* by one cycle and gives the lanes the old minima early.
+  logic                 next_valid;
+  logic [PART_BITS-1:0] next_part;
+  logic                 next_first_iter;
+  logic [4:0]           next_pos;
+  logic                 next_first;
+  logic                 next_last;
+  logic                 next_bank;
+  logic                 next_iter_parity;
   logic                 post_valid;
   logic [PART_BITS-1:0] post_part;
-  logic                 post_first_iter;
   logic [4:0]           post_pos;
   logic                 post_first;
   logic                 post_last;
@@ -445,24 +476,33 @@ module ms_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      next_valid   <= 1'b0;
+      next_part    <= '0;
       post_valid   <= 1'b0;
       post_part    <= '0;
       select_valid <= 1'b0;
     end else begin
-      if (read_tag[3].valid) begin
-        post_valid <= 1'b1;
-        post_part  <= '0;
-        post_first_iter  <= read_tag[3].first_iter;
-        post_pos         <= read_tag[3].pos;
-        post_first       <= read_tag[3].first;
-        post_last        <= read_tag[3].last;
-        post_bank        <= read_tag[3].bank;
-        post_iter_parity <= read_tag[3].iter_parity;
-      end else if (post_valid && (post_part != PART_BITS'(CPC - 1))) begin
-        post_part <= post_part + 1'b1;
+      if (read_tag[2].valid) begin
+        next_valid       <= 1'b1;
+        next_part        <= '0;
+        next_first_iter  <= read_tag[2].first_iter;
+        next_pos         <= read_tag[2].pos;
+        next_first       <= read_tag[2].first;
+        next_last        <= read_tag[2].last;
+        next_bank        <= read_tag[2].bank;
+        next_iter_parity <= read_tag[2].iter_parity;
+      end else if (next_valid && (next_part != PART_BITS'(CPC - 1))) begin
+        next_part <= next_part + 1'b1;
       end else begin
-        post_valid <= 1'b0;
+        next_valid <= 1'b0;
       end
+      post_valid         <= next_valid;
+      post_part          <= next_part;
+      post_pos           <= next_pos;
+      post_first         <= next_first;
+      post_last          <= next_last;
+      post_bank          <= next_bank;
+      post_iter_parity   <= next_iter_parity;
       select_valid       <= post_valid;
       select_part        <= post_part;
       select_first       <= post_first;
@@ -484,7 +524,7 @@ module ms_engine
       old_load   <= 1'b0;
       layer_turn <= 1'b0;
     end else begin
-      old_load   <= post_valid && (post_part == PART_BITS'(CPC - 2)) && post_last;
+      old_load   <= next_valid && (next_part == PART_BITS'(CPC - 2)) && next_last;
       layer_turn <= layer_turn_next;
     end
   end
@@ -526,6 +566,11 @@ module ms_engine
     end
   end
 
+  // only place 0 of the turning words reaches the lanes
+  logic unused_turned;
+
+  assign unused_turned = ^{check_word[767:LANES*6], old_sign_word[127:LANES]};
+
   // lanes
   clock_gate u_lane_gate (
     .clk        (clk),
@@ -541,9 +586,7 @@ module ms_engine
   logic [127:0]     update_plane;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [CPC*6-1:0] lane_post;
     logic [CPC*6-1:0] lane_reread;
-    logic [CPC-1:0]   lane_old_sign;
     logic [CPC-1:0]   lane_reread_sign;
     logic [CPC-1:0]   lane_prefetch;
     logic [CPC*6-1:0] lane_value;
@@ -551,9 +594,7 @@ module ms_engine
     logic [CPC-1:0]   lane_plane;
 
     for (genvar part = 0; part < CPC; part++) begin : g_part
-      assign lane_post[part*6 +: 6]                 = check_word[(lane + LANES*part)*6 +: 6];
       assign lane_reread[part*6 +: 6]               = reread_word[(lane + LANES*part)*6 +: 6];
-      assign lane_old_sign[part]                    = old_sign_word[lane + LANES*part];
       assign lane_reread_sign[part]                 = reread_sign_word[lane + LANES*part];
       assign lane_prefetch[part]                    = old_min_word[lane + LANES*part];
       assign update_word[(lane + LANES*part)*6 +: 6] = lane_value[part*6 +: 6];
@@ -568,12 +609,12 @@ module ms_engine
       .REREAD    (REREAD)
     ) u_lane (
       .clk              (lane_clk),
+      .next_valid       (next_valid),
+      .next_first_iter  (next_first_iter),
+      .next_pos         (next_pos),
       .post_valid       (post_valid),
-      .post_part        (post_part),
-      .post_first_iter  (post_first_iter),
-      .post_pos         (post_pos),
-      .post_value       (lane_post),
-      .post_old_sign    (lane_old_sign),
+      .post_value       (check_word[lane*6 +: 6]),
+      .post_old_sign    (old_sign_word[lane]),
       .select_valid     (select_valid),
       .select_part      (select_part),
       .select_first     (select_first),
@@ -587,14 +628,13 @@ module ms_engine
       .prefetch_bits    (lane_prefetch),
       .old_load         (old_load),
       .recompute        (launch && !stop),
-      .recompute_first_iter(launch_iteration == 4'd1),
-      .recompute_pos    (launch_pos),
       .recompute_turn   (layer_turn),
       .reread_value     (lane_reread),
       .reread_old_sign  (lane_reread_sign),
+      .launch_first_iter(lane_first_iter),
+      .launch_pos       (lane_pos),
+      .launch_bank      (lane_bank),
       .update_valid     (write_tag[1].valid),
-      .update_pos       (write_tag[1].pos),
-      .update_bank      (write_tag[1].bank),
       .new_value        (lane_value),
       .new_sign         (lane_sign),
       .plane_bits       (lane_plane),
@@ -607,6 +647,7 @@ module ms_engine
 
   ms_rotator u_write_rotator (
     .clk       (clk),
+    .shift     (1'b0),
     .in_valid  (write_tag[2].valid),
     .in_second (1'b0),
     .amount    (-write_tag[2].shift),

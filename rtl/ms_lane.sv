@@ -6,13 +6,15 @@ module ms_lane #(
 ) (
   input  logic               clk,
 
-  // posterior stage
+  // old magnitude of the next part, a cycle ahead of its posterior
+  input  logic               next_valid,
+  input  logic               next_first_iter,
+  input  logic [4:0]         next_pos,
+
+  // posterior stage, the current part always in place 0
   input  logic               post_valid,
-  input  logic [PART_BITS-1:0] post_part,
-  input  logic               post_first_iter,
-  input  logic [4:0]         post_pos,
-  input  logic [CPC*6-1:0]   post_value,
-  input  logic [CPC-1:0]     post_old_sign,
+  input  logic [5:0]         post_value,
+  input  logic               post_old_sign,
 
   // compare-select stage
   input  logic               select_valid,
@@ -32,16 +34,17 @@ module ms_lane #(
 
   // posterior read again before the write, in place of the FIFO
   input  logic               recompute,
-  input  logic               recompute_first_iter,
-  input  logic [4:0]         recompute_pos,
   input  logic               recompute_turn,
   input  logic [CPC*6-1:0]   reread_value,
   input  logic [CPC-1:0]     reread_old_sign,
 
+  // launch, a cycle ahead of the write-back
+  input  logic               launch_first_iter,
+  input  logic [4:0]         launch_pos,
+  input  logic               launch_bank,
+
   // write-back
   input  logic               update_valid,
-  input  logic [4:0]         update_pos,
-  input  logic               update_bank,
   output logic [CPC*6-1:0]   new_value,
   output logic [CPC-1:0]     new_sign,
   output logic [CPC-1:0]     plane_bits,
@@ -49,8 +52,8 @@ module ms_lane #(
 );
 
   // message of a check: min1 in bits 3:0, min2 in 7:4, idx in 12:8
-  logic [12:0]       old_message      [CPC];
   logic [12:0]       prefetch_message [CPC];
+  logic [12:0]       old_message      [CPC];
 
   logic [3:0]        running_min1  [CPC];
   logic [3:0]        running_min2  [CPC];
@@ -63,6 +66,7 @@ module ms_lane #(
   logic [4:0]        final_idx     [2][CPC];
   logic              final_sign    [2][CPC];
 
+  logic [3:0]        old_magnitude;
   logic              q_sign_reg;
   logic [3:0]        magnitude_reg;
   logic              hd_reg;
@@ -84,38 +88,75 @@ module ms_lane #(
     return x[5:0];
   endfunction
 
+  function automatic logic [3:0] limit15(input logic signed [6:0] x);
+    return (x[6:4] != 3'b000) ? 4'd15 : x[3:0];
+  endfunction
+
+  // q - r, with r = sign ? -magnitude : +magnitude
+  function automatic logic signed [5:0] subtract_r(input logic signed [5:0] value,
+                                                   input logic sign, input logic [3:0] magnitude);
+    logic signed [6:0] wide;
+    wide = $signed({value[5], value});
+    if (sign) begin
+      return sat31(wide + $signed({3'b000, magnitude}));
+    end
+    return sat31(wide - $signed({3'b000, magnitude}));
+  endfunction
+
+  // old messages, loaded plane by plane one layer ahead
+  // The minima are normalized as they load. Each lane cycle turns the checks by one, so the
+  // part due next is always in place 0 and a whole read brings them back to check order.
+  always_ff @(posedge clk) begin
+    for (int check = 0; check < CPC; check++) begin
+      if (prefetch_write) begin
+        prefetch_message[check][prefetch_plane] <= prefetch_bits[check];
+      end
+      if (old_load) begin
+        old_message[check] <= {prefetch_message[check][12:8], norm(prefetch_message[check][7:4]),
+                               norm(prefetch_message[check][3:0])};
+      end else if (next_valid) begin
+        old_message[check] <= old_message[(check + 1) % CPC];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      if (next_first_iter) begin
+        old_magnitude <= '0;
+      end else if (next_pos == old_message[0][12:8]) begin
+        old_magnitude <= old_message[0][7:4];
+      end else begin
+        old_magnitude <= old_message[0][3:0];
+      end
+    end
+  end
+
   // q = sat31(p - r_old)
-  logic signed [5:0] p_in;
-  logic              old_sign_in;
-  logic [12:0]       old_in;
-  logic [3:0]        old_magnitude;
-  logic signed [6:0] r_old;
+  // |q| limited to 15 is taken from p - r_old and its negation, both formed at once, because
+  // the saturation at 31 cannot change it.
+  logic signed [6:0] p_wide;
+  logic signed [6:0] m_wide;
   logic signed [6:0] difference;
-  logic signed [5:0] q_next;
-  logic [5:0]        q_abs;
+  logic signed [6:0] negated;
 
   always_comb begin
-    p_in          = post_value[post_part*6 +: 6];
-    old_sign_in   = post_old_sign[post_part];
-    old_in        = old_message[post_part];
-    old_magnitude = norm((post_pos == old_in[12:8]) ? old_in[7:4] : old_in[3:0]);
-    if (post_first_iter) begin
-      r_old = '0;
-    end else if (old_sign_in) begin
-      r_old = -$signed({3'b000, old_magnitude});
+    p_wide = $signed({post_value[5], post_value});
+    m_wide = $signed({3'b000, old_magnitude});
+    if (post_old_sign) begin
+      difference = p_wide + m_wide;
+      negated    = -p_wide - m_wide;
     end else begin
-      r_old = $signed({3'b000, old_magnitude});
+      difference = p_wide - m_wide;
+      negated    = m_wide - p_wide;
     end
-    difference = $signed({p_in[5], p_in}) - r_old;
-    q_next     = sat31(difference);
-    q_abs      = q_next[5] ? -q_next : q_next;
   end
 
   always_ff @(posedge clk) begin
     if (post_valid) begin
-      q_sign_reg    <= q_next[5];
-      magnitude_reg <= (q_abs > 6'd15) ? 4'd15 : q_abs[3:0];
-      hd_reg        <= p_in[5];
+      q_sign_reg    <= difference[6];
+      magnitude_reg <= difference[6] ? limit15(negated) : limit15(difference);
+      hd_reg        <= post_value[5];
     end
   end
 
@@ -139,11 +180,11 @@ module ms_lane #(
       base_sign = 1'b0;
       base_par  = 1'b0;
     end else begin
-      base_min1 = running_min1[select_part];
-      base_min2 = running_min2[select_part];
-      base_idx  = running_idx[select_part];
-      base_sign = running_sign[select_part];
-      base_par  = running_par[select_part];
+      base_min1 = running_min1[0];
+      base_min2 = running_min2[0];
+      base_idx  = running_idx[0];
+      base_sign = running_sign[0];
+      base_par  = running_par[0];
     end
     next_min1 = base_min1;
     next_min2 = base_min2;
@@ -159,13 +200,21 @@ module ms_lane #(
     next_par  = base_par ^ hd_reg;
   end
 
+  // the running values turn by one part in every select cycle, the current part in place 0
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      running_min1[select_part] <= next_min1;
-      running_min2[select_part] <= next_min2;
-      running_idx[select_part]  <= next_idx;
-      running_sign[select_part] <= next_sign;
-      running_par[select_part]  <= next_par;
+      for (int check = 0; check < CPC - 1; check++) begin
+        running_min1[check] <= running_min1[check + 1];
+        running_min2[check] <= running_min2[check + 1];
+        running_idx[check]  <= running_idx[check + 1];
+        running_sign[check] <= running_sign[check + 1];
+        running_par[check]  <= running_par[check + 1];
+      end
+      running_min1[CPC - 1] <= next_min1;
+      running_min2[CPC - 1] <= next_min2;
+      running_idx[CPC - 1]  <= next_idx;
+      running_sign[CPC - 1] <= next_sign;
+      running_par[CPC - 1]  <= next_par;
     end
     if (select_valid && select_last) begin
       final_min1[select_bank][select_part] <= next_min1;
@@ -177,19 +226,18 @@ module ms_lane #(
   end
 
   if (REREAD) begin : g_recompute
-    logic [12:0]       retired_message [CPC];
-    logic [12:0]       write_message   [CPC];
-    logic signed [5:0] recompute_p     [CPC];
+    logic [12:0]       retired_message     [CPC];
+    logic [12:0]       write_message       [CPC];
     logic [3:0]        recompute_magnitude [CPC];
-    logic signed [6:0] recompute_r     [CPC];
-    logic signed [5:0] recompute_q     [CPC];
+    logic signed [5:0] recompute_p         [CPC];
+    logic signed [5:0] recompute_q         [CPC];
 
     // The writes of a layer outlast its reads. Its old messages are kept from the last read
-    // and taken over for the writes in the cycle before the layer's first launch.
+    // and taken over for the writes two cycles before the layer's first launch.
     always_ff @(posedge clk) begin
       for (int check = 0; check < CPC; check++) begin
         if (old_load) begin
-          retired_message[check] <= old_message[check];
+          retired_message[check] <= old_message[(check + 1) % CPC];
         end
         if (recompute_turn) begin
           write_message[check] <= retired_message[check];
@@ -197,20 +245,25 @@ module ms_lane #(
       end
     end
 
+    // launch_pos already holds the next launch in the cycle before it
+    always_ff @(posedge clk) begin
+      for (int check = 0; check < CPC; check++) begin
+        if (launch_first_iter) begin
+          recompute_magnitude[check] <= '0;
+        end else if (launch_pos == write_message[check][12:8]) begin
+          recompute_magnitude[check] <= write_message[check][7:4];
+        end else begin
+          recompute_magnitude[check] <= write_message[check][3:0];
+        end
+      end
+    end
+
     // q again from the re-read posterior, the same arithmetic as at the read
     always_comb begin
       for (int check = 0; check < CPC; check++) begin
-        recompute_p[check]         = reread_value[check*6 +: 6];
-        recompute_magnitude[check] = norm((recompute_pos == write_message[check][12:8]) ?
-                                          write_message[check][7:4] : write_message[check][3:0]);
-        if (recompute_first_iter) begin
-          recompute_r[check] = '0;
-        end else if (reread_old_sign[check]) begin
-          recompute_r[check] = -$signed({3'b000, recompute_magnitude[check]});
-        end else begin
-          recompute_r[check] = $signed({3'b000, recompute_magnitude[check]});
-        end
-        recompute_q[check] = sat31($signed({recompute_p[check][5], recompute_p[check]}) - recompute_r[check]);
+        recompute_p[check] = reread_value[check*6 +: 6];
+        recompute_q[check] = subtract_r(recompute_p[check], reread_old_sign[check],
+                                        recompute_magnitude[check]);
       end
     end
 
@@ -231,7 +284,7 @@ module ms_lane #(
 
     always_ff @(posedge clk) begin
       if (post_valid) begin
-        q_low_reg <= q_next[4:0];
+        q_low_reg <= 5'(sat31(difference));
       end
     end
 
@@ -254,44 +307,37 @@ module ms_lane #(
     end
 
     logic unused_recompute;
-    assign unused_recompute = ^{recompute, recompute_first_iter, recompute_pos, recompute_turn,
-                                reread_value, reread_old_sign};
+    assign unused_recompute = ^{recompute, recompute_turn, reread_value, reread_old_sign,
+                                launch_first_iter};
   end
 
-  // old messages, loaded plane by plane one layer ahead
+  // r' of the launch, ready for the write-back in the next cycle
+  logic [3:0]        update_magnitude  [CPC];
+  logic              update_final_sign [CPC];
+  logic [CPC-1:0]    update_plane;
+
   always_ff @(posedge clk) begin
     for (int check = 0; check < CPC; check++) begin
-      if (prefetch_write) begin
-        prefetch_message[check][prefetch_plane] <= prefetch_bits[check];
-      end
-      if (old_load) begin
-        old_message[check] <= prefetch_message[check];
-      end
+      update_magnitude[check]  <= norm((launch_pos == final_idx[launch_bank][check]) ?
+                                       final_min2[launch_bank][check] : final_min1[launch_bank][check]);
+      update_final_sign[check] <= final_sign[launch_bank][check];
+      update_plane[check]      <= {3'b000, final_idx[launch_bank][check], final_min2[launch_bank][check],
+                                   final_min1[launch_bank][check]}[launch_pos[3:0]];
     end
   end
 
   // p' = sat31(q + r') for every check of the lane
-  logic [3:0]        update_magnitude [CPC];
-  logic              update_sign      [CPC];
-  logic signed [6:0] update_r         [CPC];
-  logic signed [5:0] update_q         [CPC];
-  logic signed [5:0] update_p         [CPC];
-  logic [12:0]       update_message   [CPC];
+  logic              update_sign [CPC];
+  logic signed [5:0] update_q    [CPC];
+  logic signed [5:0] update_p    [CPC];
   logic [CPC-1:0]    changed;
 
   always_comb begin
     for (int check = 0; check < CPC; check++) begin
-      update_q[check]         = write_q[check*6 +: 6];
-      update_message[check]   = {final_idx[update_bank][check],
-                                 final_min2[update_bank][check],
-                                 final_min1[update_bank][check]};
-      update_magnitude[check] = norm((update_pos == final_idx[update_bank][check]) ?
-                                     final_min2[update_bank][check] : final_min1[update_bank][check]);
-      update_sign[check]      = final_sign[update_bank][check] ^ update_q[check][5];
-      update_r[check]         = update_sign[check] ? -$signed({3'b000, update_magnitude[check]})
-                                                   : $signed({3'b000, update_magnitude[check]});
-      update_p[check]         = sat31($signed({update_q[check][5], update_q[check]}) + update_r[check]);
-      changed[check]          = update_p[check][5] ^ write_hd[check];
+      update_q[check]    = write_q[check*6 +: 6];
+      update_sign[check] = update_final_sign[check] ^ update_q[check][5];
+      update_p[check]    = subtract_r(update_q[check], !update_sign[check], update_magnitude[check]);
+      changed[check]     = update_p[check][5] ^ write_hd[check];
     end
   end
 
@@ -300,8 +346,8 @@ module ms_lane #(
       for (int check = 0; check < CPC; check++) begin
         new_value[check*6 +: 6] <= update_p[check];
         new_sign[check]         <= update_sign[check];
-        plane_bits[check]       <= {3'b000, update_message[check]}[update_pos[3:0]];
       end
+      plane_bits <= update_plane;
     end
     sign_changed <= update_valid && (|changed);
   end

@@ -1,6 +1,11 @@
-module ms_message_store (
+module ms_message_store #(
+  parameter int LANES = 64
+) (
   input  logic         clk,
   input  logic         rst_n,
+
+  // turns the sign word by one part, in step with the posterior word
+  input  logic         sign_shift,
 
   // sign word of (read_layer, read_pos) and min plane read_pos of the next layer
   input  logic         read,
@@ -153,6 +158,8 @@ module ms_message_store (
     if (read_delay[1]) begin
       sign_word <= macro_rdata[sign_macro_delay[1]];
       min_word  <= macro_rdata[min_macro_delay[1]];
+    end else if (sign_shift) begin
+      sign_word <= {sign_word[LANES-1:0], sign_word[127:LANES]};
     end
   end
 

@@ -1,7 +1,9 @@
 module ms_rotator #(
-  parameter bit SECOND = 1'b0
+  parameter bit SECOND     = 1'b0,
+  parameter int PART_ITEMS = 64
 ) (
   input  logic         clk,
+  input  logic         shift,
   input  logic         in_valid,
   input  logic         in_second,
   input  logic [6:0]   amount,
@@ -42,13 +44,16 @@ module ms_rotator #(
   assign by32 = high_amount[1] ? {by16[191:0],     by16[767:192]}     : by16;
   assign by64 = high_amount[2] ? {by32[383:0],     by32[767:384]}     : by32;
 
-  // a second output register lets the re-read share the shifter with the first read
+  // shift turns the output by one part of PART_ITEMS items
   always_ff @(posedge clk) begin
     if (low_valid && !low_second) begin
       data_out <= by64;
+    end else if (shift) begin
+      data_out <= {data_out[PART_ITEMS*6-1:0], data_out[767:PART_ITEMS*6]};
     end
   end
 
+  // a second output register lets the re-read share the shifter with the first read
   if (SECOND) begin : g_second
     always_ff @(posedge clk) begin
       low_second <= in_second;

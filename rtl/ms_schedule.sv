@@ -44,6 +44,11 @@ module ms_schedule
   output logic            launch_bank,
   output logic [3:0]      launch_iteration,
 
+  // copies of the launch position for the lanes, apart from the message store address
+  output logic [4:0]      lane_pos,
+  output logic            lane_bank,
+  output logic            lane_first_iter,
+
   // posterior write issue
   input  logic            write_issue,
   input  logic [7:0]      write_column
@@ -93,9 +98,19 @@ module ms_schedule
     read_shift  <= 7'(CIRC_SHIFT[read_k]);
   end
 
-  // widened so that no column index leaves the vector
-  assign pending_wide    = 256'(pending);
-  assign read_pending    = pending_wide[read_column];
+  // The mask bit of the next read is registered a cycle ahead, with this cycle's write applied,
+  // because read_issue reaches the enables of all six posterior macros. No read issues in the
+  // cycle before a slot, so no set has to be applied. With four-cycle slots read_column is
+  // already that of the next read, which keeps the column table out of this path.
+  logic [7:0] next_column;
+
+  assign next_column  = (CPC > 2) ? read_column : 8'(CIRC_COL[read_k]);
+  assign pending_wide = 256'(pending);
+
+  always_ff @(posedge clk) begin
+    read_pending <= pending_wide[next_column] && !(write_issue && (write_column == next_column));
+  end
+
   assign read_first      = (read_pos == '0);
   assign read_last       = (read_pos == 5'(LAYER_WEIGHT[read_layer] - 1));
   assign read_first_iter = (read_iteration == 4'd1);
@@ -187,9 +202,13 @@ module ms_schedule
 
     assign reread = issued[REREAD_INDEX] && (slot_phase == 2'(REREAD_PHASE)) && !stop_seen && !stop;
 
-    // two cycles before the first launch of a layer
-    assign layer_turn_next = issued[ISSUED_LENGTH-1] && (slot_phase == 2'(LAUNCH_PHASE - 2))
+    // three cycles before the first launch of a layer, one slot before it reaches the launch
+    assign layer_turn_next = issued[ISSUED_LENGTH-2] && (slot_phase == 2'(LAUNCH_PHASE - 3))
                           && (launch_pos == '0);
+
+    if (LAUNCH_PHASE != 3) begin : g_turn_phase
+      $error("the layer turn needs the launch in the last phase of a slot");
+    end
 
     // write_k steps with the re-read, and the launch takes its column and shift six cycles later
     always_ff @(posedge clk) begin
@@ -259,6 +278,24 @@ module ms_schedule
         end else begin
           launch_pos <= launch_pos + 5'd1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      lane_pos        <= '0;
+      lane_bank       <= 1'b0;
+      lane_first_iter <= 1'b1;
+    end else if (launch) begin
+      if (write_last) begin
+        lane_pos  <= '0;
+        lane_bank <= ~lane_bank;
+        if (launch_layer == 5'(ROWS - 1)) begin
+          lane_first_iter <= 1'b0;
+        end
+      end else begin
+        lane_pos <= lane_pos + 5'd1;
       end
     end
   end
