@@ -86,10 +86,10 @@ module bf_decoder
   logic         feed_first;
   logic         feed_second;
   logic         feed_lookup;
+  logic         feed_select;
 
-  logic [7:0]   table_column;
-  logic         table_phase;
   pair_t        lookup;
+  pair_t        feed_lookup_pair;
   pair_t        ctl [1:STAGES];
   pair_t        scatter;
   pair_t        held;
@@ -101,6 +101,8 @@ module bf_decoder
 
   logic [127:0] row_a_word;
   logic [127:0] row_b_word;
+  logic [127:0] selected_a;
+  logic [127:0] selected_b;
   logic [127:0] rotated_a;
   logic [127:0] rotated_b;
   logic [127:0] gathered_a;
@@ -108,14 +110,18 @@ module bf_decoder
   logic [127:0] first_a;
   logic [127:0] first_b;
   logic [127:0] flip;
-  logic [127:0] flip_early;
-  logic [127:0] flip_late;
+  logic [127:0] flip_word;
+  logic [127:0] hd_word;
   logic [127:0] scatter_bits;
 
+  logic [127:0] rotated_scatter_a;
+  logic [127:0] rotated_scatter_b;
   logic [127:0] spread_a;
   logic [127:0] spread_b;
   logic [127:0] hold_a;
   logic [127:0] hold_b;
+  logic [ROWS-1:0] row_select_a;
+  logic [ROWS-1:0] row_select_b;
   logic [ROWS-1:0] mask_a;
   logic [ROWS-1:0] mask_b;
   logic         undo;
@@ -225,9 +231,10 @@ module bf_decoder
     end
   end
 
-  // column table, shared by the capture feed and the iterations
+  // column tables, one for the iterations and one for the capture feed
   assign feed_column = col_valid & ~cap_begin & ~cap_abort;
   assign feed_lookup = feed_first | feed_second;
+  assign feed_select = col_valid | feed_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cap_begin || cap_abort) begin
@@ -239,19 +246,9 @@ module bf_decoder
     end
   end
 
-  always_comb begin
-    if (feed_lookup) begin
-      table_column = col_index;
-      table_phase  = feed_second;
-    end else begin
-      table_column = issue_index[8:1];
-      table_phase  = issue_index[0];
-    end
-  end
-
   bf_column_table u_column_table (
-    .column (table_column),
-    .phase  (table_phase),
+    .column (issue_index[8:1]),
+    .phase  (issue_index[0]),
     .valid_a(lookup.valid_a),
     .row_a  (lookup.row_a),
     .shift_a(lookup.shift_a),
@@ -260,22 +257,45 @@ module bf_decoder
     .shift_b(lookup.shift_b)
   );
 
-  assign lookup.issue  = 1'b1;
-  assign lookup.phase  = table_phase;
-  assign lookup.column = table_column;
+  assign lookup.issue  = issue_now;
+  assign lookup.phase  = issue_index[0];
+  assign lookup.column = issue_index[8:1];
 
-  // control pipeline, with the feed joining at the scatter
+  // The feed looks up its pairs a cycle before they reach the scatter, while col_index still holds
+  // the column, because the next column word comes three cycles later at the earliest.
+  bf_column_table u_feed_table (
+    .column (col_index),
+    .phase  (feed_first),
+    .valid_a(feed_lookup_pair.valid_a),
+    .row_a  (feed_lookup_pair.row_a),
+    .shift_a(feed_lookup_pair.shift_a),
+    .valid_b(feed_lookup_pair.valid_b),
+    .row_b  (feed_lookup_pair.row_b),
+    .shift_b(feed_lookup_pair.shift_b)
+  );
+
+  assign feed_lookup_pair.issue  = 1'b1;
+  assign feed_lookup_pair.phase  = feed_first;
+  assign feed_lookup_pair.column = col_index;
+
+  // control pipeline, with the feed joining at the last stage, which leads the scatter by a cycle
   always_ff @(posedge clk) begin
     if (!rst_n || cap_begin || cap_abort) begin
-      ctl     <= '{default: '0};
-      scatter <= '0;
+      ctl          <= '{default: '0};
+      scatter      <= '0;
+      row_select_a <= '0;
+      row_select_b <= '0;
     end else begin
-      ctl[1]       <= lookup;
-      ctl[1].issue <= issue_now & ~feed_lookup;
-      for (int s = 2; s <= STAGES; s++) begin
+      ctl[1] <= lookup;
+      for (int s = 2; s < STAGES; s++) begin
         ctl[s] <= ctl[s-1];
       end
-      scatter <= feed_lookup ? lookup : ctl[STAGES];
+      ctl[STAGES] <= feed_select ? feed_lookup_pair : ctl[STAGES-1];
+      scatter     <= ctl[STAGES];
+      for (int r = 0; r < ROWS; r++) begin
+        row_select_a[r] <= lookup.row_a == 5'(r);
+        row_select_b[r] <= lookup.row_b == 5'(r);
+      end
     end
   end
 
@@ -283,14 +303,18 @@ module bf_decoder
     held <= scatter;
   end
 
-  // gather: row select and rotation by -shift in one cycle.
+  // gather: row select, then rotation by -shift a cycle later.
   // The first pair of column j - 3 is written in the cycle before the second select of column j,
   // so that write is taken back out of the selected row to keep the lag at four columns.
   assign undo = held.issue & ~held.phase;
 
   always_comb begin
-    row_a_word = syndrome[ctl[1].row_a];
-    row_b_word = syndrome[ctl[1].row_b];
+    row_a_word = '0;
+    row_b_word = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      row_a_word = row_a_word | (syndrome[r] & {Z{row_select_a[r]}});
+      row_b_word = row_b_word | (syndrome[r] & {Z{row_select_b[r]}});
+    end
     if (undo & held.valid_a & (held.row_a == ctl[1].row_a)) begin
       row_a_word = row_a_word ^ hold_a;
     end
@@ -305,20 +329,25 @@ module bf_decoder
     end
   end
 
+  always_ff @(posedge gclk) begin
+    selected_a <= row_a_word;
+    selected_b <= row_b_word;
+  end
+
   bf_rotator #(.BACKWARD(1'b1)) u_gather_a (
-    .data   (row_a_word),
-    .amount (ctl[1].shift_a),
+    .data   (selected_a),
+    .amount (ctl[2].shift_a),
     .rotated(rotated_a)
   );
 
   bf_rotator #(.BACKWARD(1'b1)) u_gather_b (
-    .data   (row_b_word),
-    .amount (ctl[1].shift_b),
+    .data   (selected_b),
+    .amount (ctl[2].shift_b),
     .rotated(rotated_b)
   );
 
-  assign gathered_a = rotated_a & {Z{ctl[1].valid_a}};
-  assign gathered_b = rotated_b & {Z{ctl[1].valid_b}};
+  assign gathered_a = rotated_a & {Z{ctl[2].valid_a}};
+  assign gathered_b = rotated_b & {Z{ctl[2].valid_b}};
 
   // the first pair waits a cycle for the second, whose cycle completes the count
   always_ff @(posedge gclk) begin
@@ -334,33 +363,48 @@ module bf_decoder
     end
   end
 
-  // flips wait for the scatter, moving on once a column
+  // flips and the column's hard decisions wait for the write-back, moving on once a column
   always_ff @(posedge gclk) begin
-    if (ctl[1].issue & ctl[1].phase) begin
-      flip_early <= flip;
-    end
-    if (ctl[3].issue & ctl[3].phase) begin
-      flip_late <= flip_early;
+    if (ctl[2].issue & ctl[2].phase) begin
+      flip_word <= flip;
+      hd_word   <= hd_rdata;
     end
     if (feed_column) begin
       scatter_bits <= col_hd;
-    end else if (ctl[5].issue & ctl[5].phase) begin
-      scatter_bits <= flip_late;
+    end else if (ctl[4].issue & ctl[4].phase) begin
+      scatter_bits <= flip_word;
     end
   end
 
-  // scatter: rotation by +shift, one pair a cycle
+  // scatter: rotation by +shift a cycle ahead of the syndrome update, one pair a cycle
   bf_rotator u_scatter_a (
     .data   (scatter_bits),
-    .amount (scatter.shift_a),
-    .rotated(spread_a)
+    .amount (ctl[STAGES].shift_a),
+    .rotated(rotated_scatter_a)
   );
 
   bf_rotator u_scatter_b (
     .data   (scatter_bits),
-    .amount (scatter.shift_b),
-    .rotated(spread_b)
+    .amount (ctl[STAGES].shift_b),
+    .rotated(rotated_scatter_b)
   );
+
+  always_ff @(posedge gclk) begin
+    spread_a <= rotated_scatter_a;
+    spread_b <= rotated_scatter_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cap_begin || cap_abort) begin
+      mask_a <= '0;
+      mask_b <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        mask_a[r] <= LANE_A_ROWS[r] & ctl[STAGES].issue & ctl[STAGES].valid_a & (ctl[STAGES].row_a == 5'(r));
+        mask_b[r] <= LANE_B_ROWS[r] & ctl[STAGES].issue & ctl[STAGES].valid_b & (ctl[STAGES].row_b == 5'(r));
+      end
+    end
+  end
 
   // last first-pair write, kept for the gather
   always_ff @(posedge gclk) begin
@@ -368,15 +412,8 @@ module bf_decoder
     hold_b <= spread_b;
   end
 
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      mask_a[r] = LANE_A_ROWS[r] & scatter.issue & scatter.valid_a & (scatter.row_a == 5'(r));
-      mask_b[r] = LANE_B_ROWS[r] & scatter.issue & scatter.valid_b & (scatter.row_b == 5'(r));
-    end
-  end
-
   // syndrome register. The first pair of a column is written six cycles after its first select and
-  // the second pair a cycle later. A column never holds two circulants of one row, so the two masks
+  // the second pair a cycle later, which the lag of four columns leaves no room to delay. A column never holds two circulants of one row, so the two masks
   // never meet in a row.
   always_ff @(posedge gclk) begin
     for (int r = 0; r < ROWS; r++) begin
@@ -401,14 +438,15 @@ module bf_decoder
     any_nonzero      <= any_syndrome;
   end
 
-  // hard-decision and weak-flag stores, read as a column issues and written back three cycles later
+  // hard-decision and weak-flag stores, read as a column issues and written back five cycles later,
+  // in the even cycles that the reads leave free
   assign issue_read = issue_now & ~issue_index[0] & ~feed_lookup;
 
   always_comb begin
     hd_ce    = 1'b0;
     hd_we    = 1'b0;
-    hd_addr  = ctl[2].column;
-    hd_wdata = hd_rdata ^ flip_early;
+    hd_addr  = ctl[4].column;
+    hd_wdata = hd_word ^ flip_word;
     weak_ce  = 1'b0;
     weak_we  = 1'b0;
     if (feed_column) begin
@@ -422,7 +460,7 @@ module bf_decoder
       hd_ce   = 1'b1;
       hd_addr = issue_index[8:1];
       weak_ce = 1'b1;
-    end else if (ctl[2].issue & ctl[2].phase) begin
+    end else if (ctl[4].issue & ctl[4].phase) begin
       hd_ce   = 1'b1;
       hd_we   = 1'b1;
     end else if (read_issue) begin

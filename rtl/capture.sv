@@ -60,6 +60,7 @@ module capture
   logic         beat_last;
   logic [35:0]  beat_hd;
   logic [35:0]  beat_weak;
+  logic [4:0]   offset;
   logic [6:0]   position;
   logic [7:0]   column;
   logic [127:0] partial_hd;
@@ -68,7 +69,7 @@ module capture
   logic [127:0] merged_weak;
   logic [127:0] window;
   logic [127:0] upper;
-  logic [7:0]   position_next;
+  logic [5:0]   offset_next;
   logic         column_done;
 
   // codeword counter, cleared only by CTRL.SYNC
@@ -114,10 +115,12 @@ module capture
     end
   end
 
+  // A start beat that is not the instance's own is never accepted, so its weak flags may use
+  // cfg_limit as well. That keeps own_start off the 36 flag inputs.
   assign capture_busy  = capturing | own_start;
   assign cap_slot      = own_start ? free_slot : slot;
   assign cap_threshold = own_start ? cfg_threshold : threshold;
-  assign limit_now     = own_start ? cfg_limit : limit;
+  assign limit_now     = tap_start ? cfg_limit : limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,8 +160,9 @@ module capture
     end
   end
 
+  // address and data load with every valid tap, since llr_we qualifies them
   always_ff @(posedge clk) begin
-    if (beat_accept) begin
+    if (tap_valid) begin
       llr_addr  <= {cap_slot, beat_number};
       llr_wdata <= tap_word;
     end
@@ -175,14 +179,18 @@ module capture
     end
   end
 
+  // loaded with every valid tap, since beat_valid qualifies the word
   always_ff @(posedge clk) begin
-    if (beat_accept) begin
+    if (tap_valid) begin
       beat_hd   <= tap_hd;
       beat_weak <= tap_weak;
     end
   end
 
-  // column assembly: beat t lands at bit 36t mod 128 of the open column
+  // column assembly: beat t lands at bit 36t mod 128 of the open column. That is always a multiple of
+  // four, so only the offset in words of four bits is kept and the shifts need five levels.
+  assign position = {offset, 2'b00};
+
   always_comb begin
     logic [127:0] hd_wide;
     logic [127:0] weak_wide;
@@ -200,18 +208,18 @@ module capture
     merged_weak = (merged_weak & window) | (partial_weak & ~window);
   end
 
-  assign position_next = {1'b0, position} + 8'd36;
-  assign column_done   = position_next[7];
+  assign offset_next = {1'b0, offset} + 6'(LLRS_PER_BEAT / 4);
+  assign column_done = offset_next[5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      position <= '0;
-      column   <= '0;
+      offset <= '0;
+      column <= '0;
     end else if (own_start) begin
-      position <= '0;
-      column   <= '0;
+      offset <= '0;
+      column <= '0;
     end else if (beat_valid) begin
-      position <= position_next[6:0];
+      offset <= offset_next[4:0];
       if (column_done) begin
         column <= column + 8'd1;
       end

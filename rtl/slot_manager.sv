@@ -65,6 +65,7 @@ module slot_manager
   } slot_state_t;
 
   slot_state_t          slot_state      [LLR_SLOTS];
+  slot_state_t          state_next      [LLR_SLOTS];
   logic [15:0]          slot_deadline   [LLR_SLOTS];
   logic [15:0]          slot_take_limit [LLR_SLOTS];
   logic [2:0]           slot_rob        [LLR_SLOTS];
@@ -108,17 +109,6 @@ module slot_manager
     end
   end
 
-  // lowest free slot for the next capture
-  always_comb begin
-    free_slot_valid = 1'b0;
-    free_slot       = '0;
-    for (int s = LLR_SLOTS - 1; s >= 0; s--) begin
-      if (slot_state[s] == SLOT_FREE) begin
-        free_slot_valid = 1'b1;
-        free_slot       = 2'(s);
-      end
-    end
-  end
 
   // a failed codeword waits only while fewer than three slots wait or load
   always_comb begin
@@ -164,7 +154,32 @@ module slot_manager
     end
   end
 
-  // slot states
+  // slot states, later events taking priority
+  always_comb begin
+    state_next = slot_state;
+    if (cap_abort) begin
+      state_next[capture_slot] = SLOT_FREE;
+    end
+    if (cap_last) begin
+      state_next[capture_slot] = SLOT_PREDECODING;
+    end
+    if (cap_begin) begin
+      state_next[cap_slot] = SLOT_CAPTURING;
+    end
+    if (bf_done) begin
+      state_next[predecode_slot] = spill ? SLOT_WAITING : SLOT_FREE;
+    end
+    if (job_start) begin
+      state_next[queue_entry[0]] = SLOT_LOADING;
+    end
+    if (refuse) begin
+      state_next[queue_entry[0]] = SLOT_FREE;
+    end
+    if (load_done) begin
+      state_next[engine_llr_slot] = SLOT_FREE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < LLR_SLOTS; s++) begin
@@ -173,28 +188,30 @@ module slot_manager
       capture_slot   <= '0;
       predecode_slot <= '0;
     end else begin
-      if (cap_abort) begin
-        slot_state[capture_slot] <= SLOT_FREE;
-      end
+      slot_state <= state_next;
       if (cap_last) begin
-        slot_state[capture_slot] <= SLOT_PREDECODING;
-        predecode_slot           <= capture_slot;
+        predecode_slot <= capture_slot;
       end
       if (cap_begin) begin
-        slot_state[cap_slot] <= SLOT_CAPTURING;
-        capture_slot         <= cap_slot;
+        capture_slot <= cap_slot;
       end
-      if (bf_done) begin
-        slot_state[predecode_slot] <= spill ? SLOT_WAITING : SLOT_FREE;
-      end
-      if (job_start) begin
-        slot_state[queue_entry[0]] <= SLOT_LOADING;
-      end
-      if (refuse) begin
-        slot_state[queue_entry[0]] <= SLOT_FREE;
-      end
-      if (load_done) begin
-        slot_state[engine_llr_slot] <= SLOT_FREE;
+    end
+  end
+
+  // Lowest free slot for the next capture, taken from the next state so that the offer comes from a
+  // register and still follows the slot states cycle for cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_slot_valid <= 1'b1;
+      free_slot       <= '0;
+    end else begin
+      free_slot_valid <= 1'b0;
+      free_slot       <= '0;
+      for (int s = LLR_SLOTS - 1; s >= 0; s--) begin
+        if (state_next[s] == SLOT_FREE) begin
+          free_slot_valid <= 1'b1;
+          free_slot       <= 2'(s);
+        end
       end
     end
   end
