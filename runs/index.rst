@@ -47,3 +47,13 @@ corner (SS, 0.63 V, 100 C) unless a row says otherwise.
      - 0
      - 123,327 cells synthesized
      - flow's own figures; lane write-back limits
+   * - r04_reread_engine
+     - 31e8af5
+     - GDS
+     - -58.5 (-308 placed)
+     - .
+     - 158 violations
+     - .
+     - 0
+     - 117,488 cells synthesized, 61,663 um2
+     - lanes, pre-decoder and edge registers set the placed slack
