@@ -81,7 +81,8 @@
       "+case=port_order",
       "+case=collision",
       "+case=ahb",
-      "+case=hazard"
+      "+case=hazard",
+      "+case=sign_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -499,6 +499,7 @@ module baguio_ldpc_tb;
   transfer_t data_phase;
   bit        address_busy = 1'b0;
   bit        data_busy = 1'b0;
+  bit        error_held = 1'b0;
   logic [31:0] last_read;
   int        fabric_cycle = 0;
 
@@ -534,6 +535,20 @@ module baguio_ldpc_tb;
     if (!advance && data_busy && data_phase.size != 3'd2 && ahb_hresp !== 1'b1) begin
       fail("first cycle of an ERROR response without HRESP");
     end
+
+    // ERROR takes exactly two cycles, HREADYOUT low in the first
+    if (data_busy && fabric_rst_n === 1'b1 && data_phase.size != 3'd2) begin
+      if (!error_held && advance) begin
+        fail($sformatf("ERROR response to 0x%03h ended in its first cycle", data_phase.addr));
+      end
+      if (error_held && !advance) begin
+        fail($sformatf("ERROR response to 0x%03h held beyond its second cycle", data_phase.addr));
+      end
+      error_held = !advance;
+    end else begin
+      error_held = 1'b0;
+    end
+
     if (advance) begin
       if (data_busy && fabric_rst_n === 1'b1) begin
         complete(data_phase);
