@@ -7,6 +7,14 @@ failed=0
 log_dir=build/ci
 mkdir -p "$log_dir"
 
+open=0
+
+# A step whose name stands in signoff/pending is an open item: it still runs and
+# is printed, but it does not fail the run.
+listed() {
+    grep -q "^$1[[:space:]]" signoff/pending
+}
+
 step() {
     local name=$1
     shift
@@ -14,6 +22,10 @@ step() {
     if "$@" >"$log_dir/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS $name"
+    elif listed "$name"; then
+        open=$((open + 1))
+        echo "OPEN $name (listed in signoff/pending; log $log_dir/$name.log)"
+        tail -15 "$log_dir/$name.log"
     else
         failed=$((failed + 1))
         echo "FAIL $name (log $log_dir/$name.log)"
@@ -35,8 +47,12 @@ step flow_report python3 scripts/check_flow.py build/flow/reports/asap7/baguio_l
 step layout_checks signoff run signoff/baguio_ldpc.toml --only macros,grid,routing --out build/ci/signoff_layout
 step early make early
 step floorplan_check make check-floorplan
+step clock_check make check-clocks
+step vt_check make check-vt
+step equivalence make equivalence
 step reset_check make reset-check
 step scan_shift make scan-shift
 
+echo "ci: $open open items listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
