@@ -3,9 +3,14 @@ create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan is off in functional mode, and both ports are tied at the tester
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Scan is off in functional mode, and both ports are tied at the tester. The layout flow
+# leaves them free instead, so that its repair also fixes hold on the shift paths, which
+# sign-off times in the shift mode.
+set layout_run [info exists ::env(BAGUIO_LAYOUT_SDC)]
+if {!$layout_run} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -73,6 +78,9 @@ set_input_delay 0 {*}$fabric_arrival [get_ports {scan_in[15]}]
 set_output_delay 0 {*}$fabric_arrival [get_ports {scan_out[15]}]
 
 # The chains carry no functional data. scan_in reaches only SI pins, which scan_en = 0
-# deselects, and scan_out shows the last flop of a chain. Both are timed in shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# deselects, and scan_out shows the last flop of a chain. Both are timed in shift mode,
+# and in the layout flow against the functional clocks.
+if {!$layout_run} {
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}

@@ -101,6 +101,50 @@ LLR and reorder-buffer macro, where the edge registers can sit. Bit i of
 The crossing runs on M6 over the macros, and M4 serves only the stubs beside
 the edge registers.
 
+Line pipe registers
+-------------------
+
+The line pipe (``u_line_pipe``) has three flat register stages of 181 bits,
+one register for each west pin in each stage. Left to global placement, the
+registers drift towards their other loads (in r04 the output register of
+``line_out_data[72]`` drove 600 ps of buffered wire to the east edge), so 541
+of the 543 are placed by ``flow/edge_registers.tcl`` before global placement.
+
+===========  ==================================  ===============================
+stage        registers                           place
+===========  ==================================  ===============================
+west         ``tap_data``, ``chain_west_*``      first free site from the west
+                                                 core edge
+middle       ``line_mid_*``, ``chain_mid_*``     first free site from the core
+                                                 centre, towards the east
+east         ``line_out_*``, ``chain_out_*``     first free site from the east
+                                                 core edge
+===========  ==================================  ===============================
+
+Each register goes into the row that holds the centre of its own pin (bit i
+of the line and the chain takes the pin of bit i in every stage), clear of the
+tap cells. The registers are ``FIRM`` during global placement, so that the
+placer builds the capture and insertion logic around them, and are set back
+to ``PLACED`` before the scan stitch, so that legalization and repair can
+move them by a few sites.
+
+``tap_valid`` and ``tap_start`` are left to the placer. Within the same cycle
+they reach about 3,400 capture and decoder registers through deep logic. With
+the two registers at the west edge, 151 of those endpoints fell below -36 ps
+at placement (worst -135 ps), against 11 (worst -55 ps) with them near that
+logic, where their input ports still meet the budget below.
+
+The port budget is 289 ps of the 723 ps period on each side. Less 22 ps of
+uncertainty and about 50 ps of setup, 360 ps remain inside the block for a
+port path, which the pin stub, one port buffer and the register use. The
+middle stage sits at the core centre in x but at the height of the band, not
+at the centre of the core in y, so each half of the crossing is a straight run
+of about 176 um along the band. It passes over the south macros on M6, with
+repeaters in the channels between them, and has a whole period less setup and
+uncertainty. ``chain_out`` also passes the insertion multiplexer just ahead of
+its register, which makes the middle-to-east chain bits the tightest of the
+crossing.
+
 M7 reservation
 --------------
 
@@ -135,12 +179,29 @@ Clock tree
 ----------
 
 Both trees enter from the south edge. Before the tree is built, the SRAM clock
-pins are disconnected, and afterwards each is joined to the leaf net of the
-nearest register of its clock, so that the SRAMs are not placed on a macro
-tree of their own. Clock wires are estimated on M5. After the tree the SDC is
-read again with ``::clock_tree_built`` set to 1, so that the port budgets count
-from the mean arrival, and timing is repaired. Insertion delay must stay
-within 380 ps and skew within 60 ps.
+pins are disconnected, so that the SRAMs are not placed on a macro tree of
+their own. Afterwards each SRAM gets a ``BUFx12`` SLVT buffer
+(``clkbuf_sram_<n>``) placed beside the leaf buffer nearest to its clock pin
+and fed from the net above that leaf buffer. The SRAM is then clocked at about
+the latency of the registers around it. The fakeram views ask 50 ps of hold on
+every input at every corner, and an SRAM hung straight on a leaf net, with its
+own wire added, came up to 80 ps after the registers that launch into it. The
+distance is taken from the clock pin, which is the topmost pin of the pin
+edge, and never from the macro origin. The LLR banks and the upper
+reorder-buffer pair have their clock pins at the north edge, where no register
+lies within 45 to 150 um, so their buffers drive the longest wires and these
+SRAMs are the latest sinks of the tree.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
+that the port budgets count from the mean arrival, and timing is repaired.
+
+Insertion delay at the registers must stay within 380 ps and skew within 60 ps
+at the SS and FF corners. The tree is built from SLVT buffers (``BUFx16f``,
+``BUFx12`` and ``BUFx8``) and clock wires are estimated on M5 (19 ohm/um
+against the platform's 51). The inferred clock gates (``ICGx2``, about 1,800
+of them) stay LVT, and each adds one level. The clock buffers are about 4,100
+of the SLVT cells, which is 2.5% of all cells. Most of the SLVT share comes
+from the timing repair after the tree.
 
 Scan
 ----
@@ -180,6 +241,8 @@ macros_placed           inside the core, apart, pins towards their logic
 macro_halos             no cell within 2 um of a macro
 pin_sides               sides and layers as in the pin table
 pin_partners            every east pin at its west partner's y and layer
+edge_registers          the 541 held line pipe registers within 10 um in x
+                        of their stage's place and 5 um in y of their pin
 m7_reserved             at least a third of the M7 tracks under blockages
 m7_straps               no M7 supply shape in a blockage
 routing_layers          the settings route from M1 or above to M7

@@ -10,6 +10,8 @@ export WORK_HOME  ?= $(BAGUIO_HOME)/build/flow
 export SYNTH_NETLIST_FILES ?= $(BAGUIO_HOME)/build/synth/baguio_ldpc.v
 export SDC_FILE            ?= $(BAGUIO_HOME)/constraints/func.sdc
 export BAGUIO_SDC          ?= $(SDC_FILE)
+# the constraints leave scan free in the layout, so that shift paths get hold repair
+export BAGUIO_LAYOUT_SDC   = 1
 
 # slow corner for setup, fast corner for hold, LVT with SLVT for repair
 export CORNER        = WC
@@ -18,6 +20,8 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 10
 
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
@@ -48,14 +52,16 @@ export PDN_TCL              = $(BAGUIO_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY        = 0.62
-export POST_GLOBAL_PLACE_TCL = $(BAGUIO_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(BAGUIO_FLOW)/edge_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(BAGUIO_FLOW)/global_place_post.tcl
 export BAGUIO_SCAN_CHAINS   = 16
 
 # clock tree
 export PRE_CTS_TCL            = $(BAGUIO_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(BAGUIO_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT buffers without BUFx4 took the latest register from 407 to 335 ps at SS on the r04 placement.
+export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 
 # routing
 export MIN_ROUTING_LAYER     = M2

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 
-# Each SRAM clock pin hangs on the leaf net of the nearest register of the same clock.
+# Follow a net back through buffers to its port. A clock gate ends the search, so no gated net
+# is ever picked for an SRAM.
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -24,34 +25,66 @@ proc clock_root {net} {
   return ""
 }
 
-set leaves {}
+# Each SRAM clock pin gets a clock buffer of its own, fed from the net above the leaf buffer
+# nearest to the pin and placed beside that leaf buffer. The fakeram views need 50 ps of hold on
+# every input, so an SRAM must not be clocked later than the registers that launch into it. Hung
+# straight on a leaf net with its long wire added, it came up to 80 ps after them, and its load
+# delayed the registers on that net as well.
+set feeds {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf_net [[$inst findITerm CLK] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    set input [$buffer findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && ![dict exists $feeds [$buffer getName]]} {
+      lassign [$buffer getLocation] x y
+      dict set feeds [$buffer getName] [list [$input getNet] $x $y]
+    }
   }
 }
 
+# Distance counts from the clk pin itself, which sits at the top of the macro's pin edge.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
-  lassign [[[$iterm getInst] getBBox] xMin] pin_x
-  set pin_y [[[$iterm getInst] getBBox] yMin]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net x y
+  dict for {name feed} $feeds {
+    lassign $feed net x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance && [clock_root $net] eq $root} {
-      set best $net
+      set best $feed
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 30 "no register leaf for [[$iterm getInst] getName]"
+    utl::error FLW 30 "no clock buffer near [[$iterm getInst] getName]"
   }
-  $iterm connect $best
+
+  lassign $best feed_net x y
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block clknet_sram_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  incr index
 }
+
+# Cells made here get no supply connection of their own, unlike those of the tree builder.
+global_connect
 
 # Port budgets count from the mean arrival, which the SDC takes from the built tree.
 set ::clock_tree_built 1

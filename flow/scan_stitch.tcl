@@ -122,3 +122,34 @@ foreach flops $chains {
   puts "scan chain $chain: [llength $flops] flops"
   incr chain
 }
+
+# Every port that switches needs its own buffer: one beside each scan_in and scan_out pin.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} {
+    continue
+  }
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$index"]
+  set inner_net [odb::dbNet_create $block "scan_${direction}_buffered_$index"]
+  if {$direction eq "in"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    $port disconnect
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+    $port connect $inner_net
+  }
+  set box [lindex [$port getBPins] 0]
+  set pin_box [$box getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+global_connect

@@ -176,6 +176,53 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {[llength $side_errors] == 0}] "[llength $side_errors] misplaced [lrange $side_errors 0 4]"
 result pin_partners [expr {[llength $partner_errors] == 0}] "[llength $partner_errors] east pins off their west partner [lrange $partner_errors 0 4]"
 
+# line pipe registers: west edge, core centre and east edge, each near the height of its pin
+set stage_targets {
+  tap_        {west   line_in_}
+  chain_west_ {west   chain_in_}
+  line_mid_   {middle line_in_}
+  chain_mid_  {middle chain_in_}
+  line_out_   {east   line_out_}
+  chain_out_  {east   chain_out_}
+}
+set target_x [dict create \
+  west [um [$core xMin]] \
+  middle [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}] \
+  east [um [$core xMax]]]
+set pipe_count 0
+set pipe_errors {}
+set worst_x 0.0
+set worst_y 0.0
+foreach inst $cells {
+  if {![regexp {^u_line_pipe[./]((?:tap|chain_west|line_mid|chain_mid|line_out|chain_out)_)(\w+)(\\?\[\d+\\?\])?} \
+      [$inst getName] -> prefix field bit] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {$prefix eq "tap_" && $field in {valid start}} {
+    continue
+  }
+  incr pipe_count
+  lassign [dict get $stage_targets $prefix] stage port_prefix
+  set port [$block findBTerm $port_prefix$field[string map {\\ {}} $bit]]
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set off_x [expr {abs($x - [dict get $target_x $stage])}]
+  set off_y 1e9
+  if {$port ne "NULL"} {
+    lassign [pin_shape $port] layer px0 py0 px1 py1
+    set off_y [expr {abs($y - ([um $py0] + [um $py1]) / 2.0)}]
+  }
+  set worst_x [expr {max($worst_x, $off_x)}]
+  set worst_y [expr {max($worst_y, $off_y)}]
+  if {$off_x > 10.0 || $off_y > 5.0} {
+    lappend pipe_errors [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+  }
+}
+result edge_registers [expr {$pipe_count == 541 && [llength $pipe_errors] == 0}] \
+  [format "%d of 541, worst %.1f um from the target x and %.1f um from the pin y %s" \
+    $pipe_count $worst_x $worst_y [lrange $pipe_errors 0 3]]
+
 # M7 tracks left to the row: reserved tracks over all tracks, from the blockages
 set m7 [[ord::get_db_tech] findLayer M7]
 set grid [$block findTrackGrid $m7]

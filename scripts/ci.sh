@@ -38,7 +38,7 @@ step model_tests python3 -m pytest -q tests/test_model.py
 step vectors_current bash -c 'python3 model/make_matrix.py >/dev/null && python3 model/make_vectors.py && git diff --exit-code --stat -- tests/cases rtl/ldpc_matrix_pkg.sv'
 
 # function: lock, design, bench and mutants
-step signoff_function signoff run signoff/baguio_ldpc.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step signoff_function signoff run signoff/baguio_ldpc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 
 # layout at full size, through detailed routing
 step synthesis make synth

@@ -1,0 +1,117 @@
+set block [ord::get_db_block]
+
+# occupied sites by row, taps first
+set ::row_segments {}
+foreach row [$block getRows] {
+  dict lappend ::row_segments [[$row getBBox] yMin] $row
+}
+set ::occupied {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_at {y from to} {
+  if {![dict exists $::occupied $y]} {
+    return 1
+  }
+  foreach span [dict get $::occupied $y] {
+    lassign $span left right
+    if {$from < $right && $to > $left} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Put the register in the row that holds y, on the first free site from x towards the
+# given side (1 east, -1 west), and hold it there.
+proc place_near {inst x y direction} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set best ""
+  foreach row_y [dict keys $::row_segments] {
+    if {$y >= $row_y && $y < $row_y + $height} {
+      set best $row_y
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 40 "no row at y [expr {$y / 1000.0}] for [$inst getName]"
+  }
+  foreach row [dict get $::row_segments $best] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] - $width || $x > [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set slot [expr {$origin + (($x - $origin) / $site) * $site}]
+    while {$slot >= [$box xMin] && $slot + $width <= [$box xMax]} {
+      if {[free_at $best $slot [expr {$slot + $width}]]} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $slot $best
+        $inst setPlacementStatus FIRM
+        dict lappend ::occupied $best [list $slot [expr {$slot + $width}]]
+        return
+      }
+      incr slot [expr {$direction * $site}]
+    }
+  }
+  utl::error FLW 41 "no free site near x [expr {$x / 1000.0}] y [expr {$y / 1000.0}] for [$inst getName]"
+}
+
+# Each register takes the row of its own pin, so that the port stubs stay short and the crossing
+# runs straight along the pin band. The middle stage starts at the core centre in x.
+set core [$block getCoreArea]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set stages {
+  tap_        {west   line_in_}
+  chain_west_ {west   chain_in_}
+  line_mid_   {middle line_in_}
+  chain_mid_  {middle chain_in_}
+  line_out_   {east   line_out_}
+  chain_out_  {east   chain_out_}
+}
+
+set ::edge_registers {}
+set counts {west 0 middle 0 east 0}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_line_pipe[./]((?:tap|chain_west|line_mid|chain_mid|line_out|chain_out)_)(\w+)(\\?\[\d+\\?\])?} \
+      [$inst getName] -> prefix field bit]} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+
+  # tap_valid and tap_start stay with the placer. They feed about 3,400 capture and decoder
+  # registers through deep logic in the same cycle, and held at the edge they left 151 of those
+  # below -36 ps at placement, against 11 when free. Their port paths meet either way.
+  if {$prefix eq "tap_" && $field in {valid start}} {
+    continue
+  }
+  lassign [dict get $stages $prefix] stage port_prefix
+  set port_name $port_prefix$field[string map {\\ {}} $bit]
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 42 "no port $port_name for [$inst getName]"
+  }
+  set pin_box [$bterm getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  switch $stage {
+    west { place_near $inst [$core xMin] $y 1 }
+    middle { place_near $inst $centre $y 1 }
+    east { place_near $inst [expr {[$core xMax] - [[$inst getMaster] getWidth]}] $y -1 }
+  }
+  lappend ::edge_registers $inst
+  dict incr counts $stage
+}
+
+puts "line pipe registers held: [dict get $counts west] west, [dict get $counts middle] middle, [dict get $counts east] east"
+if {[dict get $counts west] != 179 || [dict get $counts middle] != 181 || [dict get $counts east] != 181} {
+  utl::error FLW 43 "expected 179 west, 181 middle and 181 east line pipe registers"
+}
