@@ -57,3 +57,13 @@ corner (SS, 0.63 V, 100 C) unless a row says otherwise.
      - 0
      - 117,488 cells synthesized, 61,663 um2
      - lanes, pre-decoder and edge registers set the placed slack
+   * - r05_timing_closed_in_flow
+     - a843d27
+     - GDS
+     - +24.6 (-223 placed)
+     - 0
+     - 0 violations
+     - 698, none short
+     - 0
+     - 118,591 cells synthesized, 167,446 after layout
+     - flow's figures; sign-off in its own row
