@@ -67,3 +67,13 @@ corner (SS, 0.63 V, 100 C) unless a row says otherwise.
      - 0
      - 118,591 cells synthesized, 167,446 after layout
      - flow's figures; sign-off in its own row
+   * - r06_skew_bound
+     - a843d27 + skew bound
+     - GDS
+     - +13.1
+     - 0
+     - 0 violations
+     - .
+     - 0
+     - as r05
+     - clock targets met at SS and FF
