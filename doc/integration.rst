@@ -41,3 +41,42 @@ Reserved metal
 M7 is kept free for the ONU's north-south buses in stripes of 64 tracks at a
 pitch of 192 tracks (12.288 um), one stripe anchored at each edge. The
 block's supply straps on M7 stay between the stripes.
+
+Views
+-----
+
+The block is handed over as one LEF abstract and one Liberty model for each
+of the SS, TT and FF corners, written from the routed layout by
+``make views`` into ``build/views/``. The LEF holds the outline, the pins
+with their layers, and the metal of every layer as obstructions, so that the
+free M7 stripes stay visible.
+
+Each model is written in a session that has loaded only its own corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output delays. The constraints are those of
+``constraints/func.sdc`` without the ``set_driving_cell`` lines, since the
+driver of the clock port would otherwise be added to every arc. Clocks are
+propagated, so the models include the clock tree: a clock-to-output arc
+includes the insertion delay of the launching register, and a setup or hold
+arc the insertion delay of the capturing register. The ONU must drive
+``core_clk`` of every instance as an ideal clock pin, without adding the
+block's insertion delay again. The SRAM views are typical only, so every
+figure that passes through an SRAM is an estimate.
+
+The block is timed with an OCV derate of 0.95 early and 1.05 late. The setup
+and hold arcs of the models include it, the clock-to-output arcs do not, so
+the top must apply the same derate to the ``baguio_ldpc`` cell as to its
+standard cells (``tests/cases/abut/abut.sdc``).
+
+``make abut-timing`` builds a top of two instances, ``u_west`` and
+``u_east``, whose ``line_out_*`` and ``chain_out_*`` meet the other's
+``line_in_*`` and ``chain_in_*`` with no wire between them, and times every
+boundary pin once flat (routed netlists with each instance's parasitics)
+and once with the models, at SS and at FF. The rule is that the two agree
+within 10 ps on every pin. On run r06 they agree on 178 of the 181 pins.
+``line_in_start`` and ``line_in_valid`` differ by up to 27.5 ps at SS and
+25.2 ps at FF, because their first registers fan out to the capture and
+pre-decoder logic and are placed inside the block rather than at the west
+edge. Until that is mended, those two inputs must be timed flat at the ONU.
+The worst boundary slack of r06, flat, is 330.9 ps in setup and 140.4 ps in
+hold at SS, and 505.5 ps and 60.4 ps at FF.
