@@ -376,8 +376,12 @@ Configuration and resets
 The fabric side holds the registers and sends ENABLE, PHASE, BF_THRESHOLD,
 BF_LIMIT and ITER_LIMIT to the core again and again through a request and
 acknowledge handshake. The core takes a received set in any cycle in which
-capture is not inside an own codeword, so a change waits for the end of a
-capture in progress and applies at once while the line is idle. PHASE is
+capture is not inside an own codeword, and also in the start beat of one and
+the cycle after it. Capture judges every later start beat of that codeword
+with its own copy of the set that was in force at the start beat, so a set
+taken there never affects the codeword. A change otherwise waits for the end
+of a capture in progress, until the second cycle after its last beat, and
+applies at once while the line is idle. PHASE is
 taken only when the ENABLE in force is 0. A received set is taken only
 after two handshakes in a row have brought the same value, so a set torn by a
 fabric reset is never used. STATUS.CAPTURE_ENABLED shows the ENABLE in force. To change PHASE, software writes ENABLE = 0, waits for

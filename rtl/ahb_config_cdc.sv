@@ -34,6 +34,7 @@ module ahb_config_cdc (
   logic [SET_BITS-1:0] received_set;
   logic [SET_BITS-1:0] previous_set;
   logic                agreed;
+  logic                busy_seen;
   logic                sync_pending;
   logic                sync_request;
   logic                sync_request_synced;
@@ -94,6 +95,16 @@ module ahb_config_cdc (
     end
   end
 
+  // Capture sits at the far side of the core, so its busy flag is registered here first. A set may
+  // then be taken in the first two cycles of a codeword, which capture judges with its own copy.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= capture_busy;
+    end
+  end
+
   // configuration in force
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -102,7 +113,7 @@ module ahb_config_cdc (
       cfg_threshold  <= RESET_SET[10:8];
       cfg_limit      <= RESET_SET[7:4];
       cfg_iter_limit <= RESET_SET[3:0];
-    end else if (agreed && !capture_busy) begin
+    end else if (agreed && !busy_seen) begin
       cfg_enable     <= received_set[13];
       cfg_threshold  <= received_set[10:8];
       cfg_limit      <= received_set[7:4];

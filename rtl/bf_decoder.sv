@@ -133,12 +133,20 @@ module bf_decoder
   logic [127:0] hd_rdata;
   logic         weak_ce;
   logic         weak_we;
+  logic [7:0]   weak_addr;
   logic [127:0] weak_rdata;
 
+  logic         transfer_open;
+  logic         allowed_seen;
+  logic [3:0]   in_flight;
+  logic         read_request;
   logic [6:0]   read_word;
+  logic [6:0]   read_address;
   logic         read_issue;
   logic         read_pending;
   logic         read_arrive;
+  logic         read_landed;
+  logic [127:0] landed_word;
   logic [2:0]   fifo_count;
   logic [127:0] fifo [4];
   logic         xfer_take;
@@ -465,9 +473,12 @@ module bf_decoder
       hd_we   = 1'b1;
     end else if (read_issue) begin
       hd_ce   = 1'b1;
-      hd_addr = {1'b0, read_word};
+      hd_addr = {1'b0, read_address};
     end
   end
+
+  // the weak-flag store is never read by the transfer, so its address leaves that path out
+  assign weak_addr = feed_column ? col_index : issue_index[8:1];
 
   sram_256x128 u_hd_store (
     .clk  (clk),
@@ -482,36 +493,56 @@ module bf_decoder
     .clk  (clk),
     .ce   (weak_ce),
     .we   (weak_we),
-    .addr (hd_addr),
+    .addr (weak_addr),
     .wdata(col_weak),
     .rdata(weak_rdata)
   );
 
-  // transfer: reads run up to four words ahead of the grants
-  assign read_issue = (state == XFER) & xfer_allowed & (read_word != 7'(PAYLOAD_COLS))
-                    & ((fifo_count + {2'd0, read_pending} + {2'd0, read_arrive}) < 3'd4);
-  assign xfer_req   = fifo_count != 3'd0;
-  assign xfer_take  = xfer_req & xfer_grant;
-  assign xfer_data  = fifo[0];
+  // transfer
+  // The state and the slot manager's permission are registered beside the read logic, a request
+  // reaches the store a cycle later from registers, and a returned word is registered once more
+  // before it enters the FIFO, because the stores, the FIFO and the reorder buffer are placed far
+  // apart. The transfer therefore starts a few cycles after the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n || cap_begin || cap_abort) begin
+      transfer_open <= 1'b0;
+      allowed_seen  <= 1'b0;
+    end else begin
+      transfer_open <= state == XFER;
+      allowed_seen  <= xfer_allowed;
+    end
+  end
+
+  // up to four words between request and grant, so the FIFO never overflows
+  assign in_flight    = {1'b0, fifo_count} + {3'd0, read_issue} + {3'd0, read_pending}
+                      + {3'd0, read_arrive} + {3'd0, read_landed};
+  assign read_request = transfer_open & allowed_seen & (read_word != 7'(PAYLOAD_COLS)) & (in_flight < 4'd4);
+  assign xfer_req     = fifo_count != 3'd0;
+  assign xfer_take    = xfer_req & xfer_grant;
+  assign xfer_data    = fifo[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || cap_begin || cap_abort) begin
       read_word    <= '0;
+      read_issue   <= 1'b0;
       read_pending <= 1'b0;
       read_arrive  <= 1'b0;
+      read_landed  <= 1'b0;
       fifo_count   <= '0;
       xfer_word    <= '0;
       xfer_done    <= 1'b0;
     end else begin
+      read_issue   <= read_request;
       read_pending <= read_issue;
       read_arrive  <= read_pending;
-      if (read_issue) begin
+      read_landed  <= read_arrive;
+      if (read_request) begin
         read_word <= read_word + 7'd1;
       end
       if (xfer_take) begin
         xfer_word <= xfer_word + 7'd1;
       end
-      fifo_count <= fifo_count + {2'd0, read_arrive} - {2'd0, xfer_take};
+      fifo_count <= fifo_count + {2'd0, read_landed} - {2'd0, xfer_take};
       xfer_done  <= xfer_take & (xfer_word == 7'(PAYLOAD_COLS - 1));
       if (xfer_done) begin
         read_word <= '0;
@@ -520,17 +551,29 @@ module bf_decoder
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      read_address <= read_word;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (read_arrive) begin
+      landed_word <= hd_rdata;
+    end
+  end
+
   // the head entry drives xfer_data straight from a register
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 4; i++) begin
       if (xfer_take) begin
-        if (read_arrive && (fifo_count == 3'(i + 1))) begin
-          fifo[i] <= hd_rdata;
+        if (read_landed && (fifo_count == 3'(i + 1))) begin
+          fifo[i] <= landed_word;
         end else if (i < 3) begin
           fifo[i] <= fifo[(i + 1) % 4];
         end
-      end else if (read_arrive && (fifo_count == 3'(i))) begin
-        fifo[i] <= hd_rdata;
+      end else if (read_landed && (fifo_count == 3'(i))) begin
+        fifo[i] <= landed_word;
       end
     end
   end

@@ -48,8 +48,13 @@ module capture
   logic [8:0]   beat_number;
   logic         last_accept;
   logic [1:0]   slot;
+  logic [1:0]   phase;
   logic [3:0]   limit;
   logic [2:0]   threshold;
+  logic         start_enable;
+  logic [1:0]   start_phase;
+  logic [3:0]   start_limit;
+  logic [2:0]   start_threshold;
   logic [3:0]   limit_now;
 
   logic [35:0]  tap_hd;
@@ -83,8 +88,17 @@ module capture
     end
   end
 
+  // set that judges a start beat
+  // The configuration block sees the busy flag two cycles late and may take a new set in the first
+  // two cycles of a codeword, so a start beat inside a codeword is judged with the copy made at its
+  // own start, which is the set that was in force there.
+  assign start_enable    = capturing | cfg_enable;
+  assign start_phase     = capturing ? phase : cfg_phase;
+  assign start_limit     = capturing ? limit : cfg_limit;
+  assign start_threshold = capturing ? threshold : cfg_threshold;
+
   // framing
-  assign own_start   = line_start & cfg_enable & (codeword_count == cfg_phase) & free_slot_valid;
+  assign own_start   = line_start & start_enable & (codeword_count == start_phase) & free_slot_valid;
   assign cap_abort   = line_start & capturing;
   assign cap_begin   = own_start;
   assign beat_accept = own_start | (tap_valid & capturing & ~tap_start);
@@ -110,17 +124,18 @@ module capture
   always_ff @(posedge clk) begin
     if (own_start) begin
       slot      <= free_slot;
-      limit     <= cfg_limit;
-      threshold <= cfg_threshold;
+      phase     <= start_phase;
+      limit     <= start_limit;
+      threshold <= start_threshold;
     end
   end
 
   // A start beat that is not the instance's own is never accepted, so its weak flags may use
-  // cfg_limit as well. That keeps own_start off the 36 flag inputs.
-  assign capture_busy  = capturing | own_start;
+  // start_limit as well. That keeps own_start off the 36 flag inputs.
+  assign capture_busy  = capturing;
   assign cap_slot      = own_start ? free_slot : slot;
-  assign cap_threshold = own_start ? cfg_threshold : threshold;
-  assign limit_now     = tap_start ? cfg_limit : limit;
+  assign cap_threshold = own_start ? start_threshold : threshold;
+  assign limit_now     = tap_start ? start_limit : limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

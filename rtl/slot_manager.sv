@@ -51,10 +51,12 @@ module slot_manager
 
   localparam int ITER_SPAN = (LANES == 64) ? ldpc_matrix_pkg::ITER_SPAN_64 : ldpc_matrix_pkg::ITER_SPAN_32;
 
-  // offsets from the cap_last cycle, which is L + CAP_LAST_DELAY
-  localparam logic [15:0] WINDOW_FROM_LAST   = 16'(RETIRE_DELAY - CAP_LAST_DELAY);
-  localparam logic [15:0] DEADLINE_FROM_LAST = 16'(DEADLINE_OFFSET - CAP_LAST_DELAY);
-  localparam logic [15:0] TAKE_FROM_LAST     = 16'(DEADLINE_OFFSET - LOAD_CYCLES - ITER_SPAN - CAP_LAST_DELAY);
+  // Capture is placed at the far side of the core, so cap_last is registered on entry and every
+  // offset counts from that copy, in cycle L + CAP_LAST_DELAY + 1.
+  localparam int          LAST_SEEN_DELAY    = CAP_LAST_DELAY + 1;
+  localparam logic [15:0] WINDOW_FROM_LAST   = 16'(RETIRE_DELAY - LAST_SEEN_DELAY);
+  localparam logic [15:0] DEADLINE_FROM_LAST = 16'(DEADLINE_OFFSET - LAST_SEEN_DELAY);
+  localparam logic [15:0] TAKE_FROM_LAST     = 16'(DEADLINE_OFFSET - LOAD_CYCLES - ITER_SPAN - LAST_SEEN_DELAY);
 
   typedef enum logic [2:0] {
     SLOT_FREE,
@@ -71,6 +73,7 @@ module slot_manager
   logic [2:0]           slot_rob        [LLR_SLOTS];
   logic [LLR_SLOTS-1:0] slot_fits;
 
+  logic        last_seen;
   logic [1:0]  capture_slot;
   logic [1:0]  predecode_slot;
   logic [3:0]  predecode_sequence;
@@ -106,6 +109,14 @@ module slot_manager
       now <= '0;
     end else begin
       now <= now + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_seen <= 1'b0;
+    end else begin
+      last_seen <= cap_last;
     end
   end
 
@@ -147,7 +158,7 @@ module slot_manager
 
   // per-slot codeword data
   always_ff @(posedge clk) begin
-    if (cap_last) begin
+    if (last_seen) begin
       slot_deadline[capture_slot]   <= now + DEADLINE_FROM_LAST;
       slot_take_limit[capture_slot] <= now + TAKE_FROM_LAST;
       slot_rob[capture_slot]        <= sequence_next[2:0];
@@ -160,7 +171,7 @@ module slot_manager
     if (cap_abort) begin
       state_next[capture_slot] = SLOT_FREE;
     end
-    if (cap_last) begin
+    if (last_seen) begin
       state_next[capture_slot] = SLOT_PREDECODING;
     end
     if (cap_begin) begin
@@ -189,7 +200,7 @@ module slot_manager
       predecode_slot <= '0;
     end else begin
       slot_state <= state_next;
-      if (cap_last) begin
+      if (last_seen) begin
         predecode_slot <= capture_slot;
       end
       if (cap_begin) begin
@@ -267,7 +278,7 @@ module slot_manager
       xfer_pending       <= 1'b0;
       xfer_allowed       <= 1'b0;
     end else begin
-      if (cap_last) begin
+      if (last_seen) begin
         sequence_next      <= sequence_next + 4'd1;
         predecode_sequence <= sequence_next;
         xfer_pending       <= 1'b1;
@@ -299,7 +310,7 @@ module slot_manager
 
   // window schedule
   always_ff @(posedge clk) begin
-    if (cap_last) begin
+    if (last_seen) begin
       window_fifo_cycle[window_write_pointer] <= now + WINDOW_FROM_LAST;
       window_fifo_slot[window_write_pointer]  <= sequence_next[2:0];
     end
@@ -311,15 +322,15 @@ module slot_manager
       window_write_pointer <= '0;
       window_count         <= '0;
     end else begin
-      if (cap_last) begin
+      if (last_seen) begin
         window_write_pointer <= window_write_pointer + 3'd1;
       end
       if (window_take) begin
         window_read_pointer <= window_read_pointer + 3'd1;
       end
-      if (cap_last && !window_take) begin
+      if (last_seen && !window_take) begin
         window_count <= window_count + 4'd1;
-      end else if (window_take && !cap_last) begin
+      end else if (window_take && !last_seen) begin
         window_count <= window_count - 4'd1;
       end
     end
@@ -353,7 +364,7 @@ module slot_manager
     job_start |=> !engine_idle);
 
   a_window_fifo_room : assert property (@(posedge clk) disable iff (!rst_n)
-    cap_last |-> window_count != 4'd8 || window_take);
+    last_seen |-> window_count != 4'd8 || window_take);
 
   a_unload_before_readout : assert property (@(posedge clk) disable iff (!rst_n)
     window_take |-> !(engine_owns_rob && engine_rob_slot == window_slot));
