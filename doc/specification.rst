@@ -420,3 +420,10 @@ Floorplan, clocks and power
 ---------------------------
 
 These are described in :doc:`floorplan`.
+
+Freeze
+------
+
+The RTL was frozen at commit ``e772bf2``. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, which its commit
+message names.
