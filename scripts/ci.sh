@@ -42,7 +42,7 @@ step signoff_function signoff run signoff/baguio_ldpc.toml --only lock,design,be
 
 # layout at full size, through detailed routing
 step synthesis make synth
-step flow make flow
+step flow make flow NUM_CORES=8
 step flow_report python3 scripts/check_flow.py build/flow/reports/asap7/baguio_ldpc/base build/flow/logs/asap7/baguio_ldpc/base signoff/pending
 step layout_checks signoff run signoff/baguio_ldpc.toml --only macros,grid,routing --out build/ci/signoff_layout
 step early make early
