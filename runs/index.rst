@@ -77,3 +77,13 @@ corner (SS, 0.63 V, 100 C) unless a row says otherwise.
      - 0
      - as r05
      - clock targets met at SS and FF
+   * - r07_signoff
+     - e772bf2
+     - GDS, sign-off
+     - +10.0 (-89.9 placed)
+     - 0
+     - 0 violations
+     - .
+     - 0
+     - 118,878 cells synthesized, 174,251 after layout
+     - clocks met; placed slack, one macro's orientation and two abutment pins open
