@@ -66,3 +66,45 @@ Sign-off
   PASS  equiv        6 of 6 items passed
   PASS  grid         7 of 7 items passed
   PASS  coverage     3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  corners      11 of 11 items passed
+
+Setup and hold pass in both modes at SS, TT and FF with the extracted
+parasitics, 5% OCV and the 10% derate on the SRAMs, whose views are typical
+only, so paths through them are estimates.
+
+Mutants
+-------
+
+``signoff run --only mutants`` on the frozen RTL caught 24 of the 30 mutants
+drawn over all modules (26 needed) and 19 of 20 in control logic (14
+needed)::
+
+  fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Four survivors of the first draw were answered with new checks in the bench
+(the ERROR response's two cycles, ITER_LIMIT written during traffic, a
+transfer that meets a readout on one macro, and the ``sign_change`` case of
+a sign that changes after every layer read even parity). The survivors left
+were examined against the RTL and the schedule, without a simulation of
+each mutant:
+
+* ``event_cdc`` timer of the collision counter: the report pulse becomes six
+  cycles high instead of eight, still longer than a fabric period; a second
+  pending event within 16 cycles would need two own windows that close, which
+  only abandoned starts give.
+* ``ms_engine`` prefetch written again in part 2: the second write repeats
+  the same bits.
+* ``slot_manager`` state bit 2 in the waiting compare: the compare then also
+  matches a code that no slot takes.
+* ``ms_unload`` active after a core reset: the unload writes reorder slot 0,
+  which codeword 0's transfer overwrites before any readout.
+* bit 54 of the pending-write mask: the schedule never reads column 54 within
+  the write delay of its previous read, so the bit never decides a read.
+* ``ms_lane`` bit 7 of the stored message in the recompute: not yet
+  analysed. It needs an engine codeword whose second minimum reaches 8 or
+  more at a write; this is the next test to write.
+* ``capture`` ``beat_valid`` reset to 1 (control): after release it only moves
+  the column offset, and the next own start clears it.
