@@ -108,3 +108,20 @@ each mutant:
   more at a write; this is the next test to write.
 * ``capture`` ``beat_valid`` reset to 1 (control): after release it only moves
   the column offset, and the next own start clears it.
+
+State at landing
+----------------
+
+The whole run had been going for 1 h 45 min on two jobs when the session
+landed, and had passed, besides the groups above::
+
+  PASS  rtl          6 of 6 items passed
+  PASS  bench        15 of 15 items passed
+
+Still running or queued then: drc (the deck over 36 windows), routing (the
+router's checker in tiles), power and ir, gatesim (both netlists compiled),
+clocks, sdc, constrained and exceptions (the audit of the functional
+constraints at SS was running), goals, record, faults and levels. Their
+verdicts are the first thing to read in the next session, from
+``build/r07/signoff/report.json``, or from a new whole run with more jobs.
+The mutants group, run on its own, is open as listed above.
