@@ -125,3 +125,11 @@ constraints at SS was running), goals, record, faults and levels. Their
 verdicts are the first thing to read in the next session, from
 ``build/r07/signoff/report.json``, or from a new whole run with more jobs.
 The mutants group, run on its own, is open as listed above.
+
+Later in the same run ``power`` passed (4 of 4 items), and ``macros``, run
+on its own, passed (11 of 11). The router's checker, run afresh in tiles,
+had reported markers in two tiles (about 350: Min Width on M3, end-of-line
+keep-out and spacing) where the flow's router had reported none. The flow
+writes its final DEF after parasitic extraction, which drops the router's
+patches, so the next run writes the sign-off DEF from the routed database
+before extraction. The item is listed in ``signoff/pending``.
