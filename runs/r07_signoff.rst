@@ -133,3 +133,11 @@ keep-out and spacing) where the flow's router had reported none. The flow
 writes its final DEF after parasitic extraction, which drops the router's
 patches, so the next run writes the sign-off DEF from the routed database
 before extraction. The item is listed in ``signoff/pending``.
+
+The early check on r07's placed DEF passed every group it runs::
+
+  PASS  lock         2 of 2 items passed
+  PASS  placement    2 of 2 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          23 of 23 items passed
