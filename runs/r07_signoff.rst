@@ -141,3 +141,15 @@ The early check on r07's placed DEF passed every group it runs::
   PASS  exceptions   3 of 3 items passed
   PASS  constrained  19 of 19 items passed
   PASS  sdc          23 of 23 items passed
+
+By 21:36 the whole run had also passed::
+
+  PASS  power        4 of 4 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  ir           2 of 2 items passed
+
+drc (16 of its 36 windows done), routing, gatesim, mutants, goals, record,
+faults and levels were still running or queued when the session landed.
