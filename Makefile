@@ -38,7 +38,7 @@ lint:
 sim:
 	@test -n "$(CASES)" || { echo "no cases in tests/cases"; exit 1; }
 	set -e; for scenario in $(CASES); do \
-	    case_dir=$$(dirname $$scenario); \
+	    case_dir=$$(basename $$(dirname $$scenario)); \
 	    echo "== $$case_dir"; \
 	    $(call simulate,$(TOP)_tb,$(RTL) $(MACRO_MODELS) $(BENCH),1,+case=$$case_dir +period_ns=0.723); \
 	done

@@ -64,14 +64,17 @@ proc place_near {inst x y direction} {
 }
 
 # Each register takes the row of its own pin, so that the port stubs stay short and the crossing
-# runs straight along the pin band. The middle stage starts at the core centre in x.
+# runs straight along the pin band. The line's middle stage starts at the core centre in x. The
+# chain's starts a tenth of the width east of it, because its last stage also takes the
+# multiplexer for the own words.
 set core [$block getCoreArea]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set chain_centre [expr {$centre + ([$core xMax] - [$core xMin]) / 10}]
 set stages {
   tap_        {west   line_in_}
   chain_west_ {west   chain_in_}
   line_mid_   {middle line_in_}
-  chain_mid_  {middle chain_in_}
+  chain_mid_  {chain_middle chain_in_}
   line_out_   {east   line_out_}
   chain_out_  {east   chain_out_}
 }
@@ -105,10 +108,11 @@ foreach inst [$block getInsts] {
   switch $stage {
     west { place_near $inst [$core xMin] $y 1 }
     middle { place_near $inst $centre $y 1 }
+    chain_middle { place_near $inst $chain_centre $y 1 }
     east { place_near $inst [expr {[$core xMax] - [[$inst getMaster] getWidth]}] $y -1 }
   }
   lappend ::edge_registers $inst
-  dict incr counts $stage
+  dict incr counts [string map {chain_middle middle} $stage]
 }
 
 puts "line pipe registers held: [dict get $counts west] west, [dict get $counts middle] middle, [dict get $counts east] east"

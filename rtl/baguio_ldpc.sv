@@ -66,7 +66,6 @@ module baguio_ldpc
   logic               free_slot_valid;
   logic [1:0]         free_slot;
   logic               cap_begin;
-  logic [1:0]         cap_slot;
   logic               cap_last;
   logic               cap_abort;
   logic [2:0]         cap_threshold;
@@ -176,7 +175,6 @@ module baguio_ldpc
     .free_slot_valid(free_slot_valid),
     .free_slot      (free_slot),
     .cap_begin      (cap_begin),
-    .cap_slot       (cap_slot),
     .cap_last       (cap_last),
     .cap_abort      (cap_abort),
     .cap_threshold  (cap_threshold),
@@ -261,7 +259,6 @@ module baguio_ldpc
     .free_slot_valid     (free_slot_valid),
     .free_slot           (free_slot),
     .cap_begin           (cap_begin),
-    .cap_slot            (cap_slot),
     .cap_last            (cap_last),
     .cap_abort           (cap_abort),
     .bf_done             (bf_done),

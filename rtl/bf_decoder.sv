@@ -50,6 +50,8 @@ module bf_decoder
   localparam int PAIRS       = 2 * COLS;
   localparam int DECIDE_STEP = BF_ITER - 1;
   localparam int STAGES      = 6;
+  localparam int QUARTERS    = 4;
+  localparam int QUARTER     = Z / QUARTERS;
 
   // rows that ever take a circulant on the given scatter lane (0 for a, 1 for b)
   function automatic logic [ROWS-1:0] lane_rows(int lane);
@@ -69,6 +71,9 @@ module bf_decoder
   localparam logic [ROWS-1:0] LANE_B_ROWS = lane_rows(1);
 
   state_t       state;
+  logic         begin_seen;
+  logic         abort_seen;
+  logic         restart;
   logic         gclk;
   logic         gate_enable;
   logic [2:0]   threshold;
@@ -120,11 +125,16 @@ module bf_decoder
   logic [127:0] spread_b;
   logic [127:0] hold_a;
   logic [127:0] hold_b;
-  logic [ROWS-1:0] row_select_a;
-  logic [ROWS-1:0] row_select_b;
+  logic [ROWS-1:0] row_select_a [QUARTERS];
+  logic [ROWS-1:0] row_select_b [QUARTERS];
+  logic [QUARTERS-1:0] undo_a_into_a;
+  logic [QUARTERS-1:0] undo_b_into_a;
+  logic [QUARTERS-1:0] undo_a_into_b;
+  logic [QUARTERS-1:0] undo_b_into_b;
+  logic [4:0]   next_row_a;
+  logic [4:0]   next_row_b;
   logic [ROWS-1:0] mask_a;
   logic [ROWS-1:0] mask_b;
-  logic         undo;
 
   logic         hd_ce;
   logic         hd_we;
@@ -151,8 +161,24 @@ module bf_decoder
   logic [127:0] fifo [4];
   logic         xfer_take;
 
+  // Start and abort come late in the cycle from the slot offer and the line, and reset most of
+  // the pre-decoder, so they are registered first. Nothing reaches the pre-decoder in the cycle
+  // after either: the first column word of a codeword comes at least four cycles after its start,
+  // and an abort suppresses the word in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      begin_seen <= 1'b0;
+      abort_seen <= 1'b0;
+    end else begin
+      begin_seen <= cap_begin;
+      abort_seen <= cap_abort;
+    end
+  end
+
+  assign restart = ~rst_n | begin_seen | abort_seen;
+
   // pre-decoder clock
-  assign gate_enable = ~rst_n | cap_begin | (state != IDLE);
+  assign gate_enable = ~rst_n | begin_seen | (state != IDLE);
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -174,9 +200,9 @@ module bf_decoder
       state     <= IDLE;
       timer     <= '0;
       iteration <= '0;
-    end else if (cap_begin) begin
+    end else if (begin_seen) begin
       state     <= FEED;
-    end else if (cap_abort) begin
+    end else if (abort_seen) begin
       state     <= IDLE;
     end else begin
       case (state)
@@ -210,7 +236,7 @@ module bf_decoder
 
   // decision flag registered a cycle ahead to keep bf_done short
   always_ff @(posedge clk) begin
-    if (!rst_n || cap_begin || cap_abort) begin
+    if (restart) begin
       decision <= 1'b0;
     end else begin
       decision <= (state == RUN) & (timer == 9'(DECIDE_STEP - 1));
@@ -225,12 +251,13 @@ module bf_decoder
 
   // a new codeword may begin only once the last result has left
   assert property (@(posedge clk) disable iff (!rst_n) cap_begin |-> (state == IDLE) || cap_abort);
+  assert property (@(posedge clk) disable iff (!rst_n) (cap_begin | cap_abort) |=> !col_valid);
 
   // column issue, one circulant pair a cycle
   assign issue_now = issue_active | start_iteration;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cap_begin || cap_abort) begin
+    if (restart) begin
       issue_active <= 1'b0;
       issue_index  <= '0;
     end else if (issue_now) begin
@@ -240,12 +267,12 @@ module bf_decoder
   end
 
   // column tables, one for the iterations and one for the capture feed
-  assign feed_column = col_valid & ~cap_begin & ~cap_abort;
+  assign feed_column = col_valid & ~cap_abort;
   assign feed_lookup = feed_first | feed_second;
   assign feed_select = col_valid | feed_first;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cap_begin || cap_abort) begin
+    if (restart) begin
       feed_first  <= 1'b0;
       feed_second <= 1'b0;
     end else begin
@@ -288,11 +315,11 @@ module bf_decoder
 
   // control pipeline, with the feed joining at the last stage, which leads the scatter by a cycle
   always_ff @(posedge clk) begin
-    if (!rst_n || cap_begin || cap_abort) begin
+    if (restart) begin
       ctl          <= '{default: '0};
       scatter      <= '0;
-      row_select_a <= '0;
-      row_select_b <= '0;
+      row_select_a <= '{default: '0};
+      row_select_b <= '{default: '0};
     end else begin
       ctl[1] <= lookup;
       for (int s = 2; s < STAGES; s++) begin
@@ -300,9 +327,11 @@ module bf_decoder
       end
       ctl[STAGES] <= feed_select ? feed_lookup_pair : ctl[STAGES-1];
       scatter     <= ctl[STAGES];
-      for (int r = 0; r < ROWS; r++) begin
-        row_select_a[r] <= lookup.row_a == 5'(r);
-        row_select_b[r] <= lookup.row_b == 5'(r);
+      for (int q = 0; q < QUARTERS; q++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          row_select_a[q][r] <= lookup.row_a == 5'(r);
+          row_select_b[q][r] <= lookup.row_b == 5'(r);
+        end
       end
     end
   end
@@ -313,27 +342,36 @@ module bf_decoder
 
   // gather: row select, then rotation by -shift a cycle later.
   // The first pair of column j - 3 is written in the cycle before the second select of column j,
-  // so that write is taken back out of the selected row to keep the lag at four columns.
-  assign undo = held.issue & ~held.phase;
+  // so that write is taken back out of the selected row to keep the lag at four columns. The
+  // row compares for that are made a cycle early, from the pairs that become held and ctl[1].
+  assign next_row_a = restart ? 5'd0 : lookup.row_a;
+  assign next_row_b = restart ? 5'd0 : lookup.row_b;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUARTERS; q++) begin
+      undo_a_into_a[q] <= scatter.issue & ~scatter.phase & scatter.valid_a & (scatter.row_a == next_row_a);
+      undo_b_into_a[q] <= scatter.issue & ~scatter.phase & scatter.valid_b & (scatter.row_b == next_row_a);
+      undo_a_into_b[q] <= scatter.issue & ~scatter.phase & scatter.valid_a & (scatter.row_a == next_row_b);
+      undo_b_into_b[q] <= scatter.issue & ~scatter.phase & scatter.valid_b & (scatter.row_b == next_row_b);
+    end
+  end
 
   always_comb begin
-    row_a_word = '0;
-    row_b_word = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      row_a_word = row_a_word | (syndrome[r] & {Z{row_select_a[r]}});
-      row_b_word = row_b_word | (syndrome[r] & {Z{row_select_b[r]}});
-    end
-    if (undo & held.valid_a & (held.row_a == ctl[1].row_a)) begin
-      row_a_word = row_a_word ^ hold_a;
-    end
-    if (undo & held.valid_b & (held.row_b == ctl[1].row_a)) begin
-      row_a_word = row_a_word ^ hold_b;
-    end
-    if (undo & held.valid_a & (held.row_a == ctl[1].row_b)) begin
-      row_b_word = row_b_word ^ hold_a;
-    end
-    if (undo & held.valid_b & (held.row_b == ctl[1].row_b)) begin
-      row_b_word = row_b_word ^ hold_b;
+    for (int q = 0; q < QUARTERS; q++) begin
+      logic [QUARTER-1:0] word_a;
+      logic [QUARTER-1:0] word_b;
+      word_a = '0;
+      word_b = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        word_a = word_a | (syndrome[r][q*QUARTER +: QUARTER] & {QUARTER{row_select_a[q][r]}});
+        word_b = word_b | (syndrome[r][q*QUARTER +: QUARTER] & {QUARTER{row_select_b[q][r]}});
+      end
+      word_a = word_a ^ (hold_a[q*QUARTER +: QUARTER] & {QUARTER{undo_a_into_a[q]}})
+                      ^ (hold_b[q*QUARTER +: QUARTER] & {QUARTER{undo_b_into_a[q]}});
+      word_b = word_b ^ (hold_a[q*QUARTER +: QUARTER] & {QUARTER{undo_a_into_b[q]}})
+                      ^ (hold_b[q*QUARTER +: QUARTER] & {QUARTER{undo_b_into_b[q]}});
+      row_a_word[q*QUARTER +: QUARTER] = word_a;
+      row_b_word[q*QUARTER +: QUARTER] = word_b;
     end
   end
 
@@ -403,7 +441,7 @@ module bf_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cap_begin || cap_abort) begin
+    if (restart) begin
       mask_a <= '0;
       mask_b <= '0;
     end else begin
@@ -425,7 +463,7 @@ module bf_decoder
   // never meet in a row.
   always_ff @(posedge gclk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (cap_begin) begin
+      if (begin_seen) begin
         syndrome[r] <= '0;
       end else begin
         syndrome[r] <= syndrome[r] ^ ((spread_a & {Z{mask_a[r]}}) | (spread_b & {Z{mask_b[r]}}));
@@ -504,7 +542,7 @@ module bf_decoder
   // before it enters the FIFO, because the stores, the FIFO and the reorder buffer are placed far
   // apart. The transfer therefore starts a few cycles after the decision.
   always_ff @(posedge clk) begin
-    if (!rst_n || cap_begin || cap_abort) begin
+    if (restart) begin
       transfer_open <= 1'b0;
       allowed_seen  <= 1'b0;
     end else begin
@@ -522,7 +560,7 @@ module bf_decoder
   assign xfer_data    = fifo[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cap_begin || cap_abort) begin
+    if (restart) begin
       read_word    <= '0;
       read_issue   <= 1'b0;
       read_pending <= 1'b0;

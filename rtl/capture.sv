@@ -22,7 +22,6 @@ module capture
 
   // codeword framing: begin at beat 0, last CAP_LAST_DELAY cycles after L, abort
   output logic         cap_begin,
-  output logic [1:0]   cap_slot,
   output logic         cap_last,
   output logic         cap_abort,
   output logic [2:0]   cap_threshold,
@@ -55,7 +54,9 @@ module capture
   logic [1:0]   start_phase;
   logic [3:0]   start_limit;
   logic [2:0]   start_threshold;
-  logic [3:0]   limit_now;
+  logic [1:0]   cap_slot;
+  logic [15:0]  weak_start;
+  logic [15:0]  weak_held;
 
   logic [35:0]  tap_hd;
   logic [35:0]  tap_weak;
@@ -135,7 +136,6 @@ module capture
   assign capture_busy  = capturing;
   assign cap_slot      = own_start ? free_slot : slot;
   assign cap_threshold = own_start ? start_threshold : threshold;
-  assign limit_now     = tap_start ? start_limit : limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,14 +146,25 @@ module capture
   end
 
   // hard decisions, weak flags and parity of the tap beat
+  // The tap word crosses the core to get here, so the weak test is a lookup by LLR value into
+  // tables made from the limits beforehand, with tap_start choosing the table last.
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      logic [3:0] llr;
+      logic [3:0] magnitude;
+      llr               = 4'(value);
+      magnitude         = llr[3] ? (~llr + 4'd1) : llr;
+      weak_start[value] = magnitude <= start_limit;
+      weak_held[value]  = magnitude <= limit;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < LLRS_PER_BEAT; k++) begin
       logic [3:0] llr;
-      logic [3:0] magnitude;
       llr         = tap_data[4*k +: 4];
-      magnitude   = llr[3] ? (~llr + 4'd1) : llr;
       tap_hd[k]   = llr[3];
-      tap_weak[k] = magnitude <= limit_now;
+      tap_weak[k] = tap_start ? weak_start[llr] : weak_held[llr];
     end
   end
 

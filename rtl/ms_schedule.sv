@@ -2,7 +2,8 @@ module ms_schedule
   import baguio_pkg::*;
   import ldpc_matrix_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES       = 64,
+  parameter int LANE_GROUPS = LANES / 4
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -45,9 +46,9 @@ module ms_schedule
   output logic [3:0]      launch_iteration,
 
   // copies of the launch position for the lanes, apart from the message store address
-  output logic [4:0]      lane_pos,
-  output logic            lane_bank,
-  output logic            lane_first_iter,
+  output logic [4:0]      lane_pos        [LANE_GROUPS],
+  output logic            lane_bank       [LANE_GROUPS],
+  output logic            lane_first_iter [LANE_GROUPS],
 
   // posterior write issue
   input  logic            write_issue,
@@ -282,20 +283,24 @@ module ms_schedule
     end
   end
 
+  // The launch position, bank and first-iteration flag go to every lane, and each lane decodes
+  // them in many places, so a copy of them is kept for each group of four lanes.
   always_ff @(posedge clk) begin
-    if (!rst_n || job_start) begin
-      lane_pos        <= '0;
-      lane_bank       <= 1'b0;
-      lane_first_iter <= 1'b1;
-    end else if (launch) begin
-      if (write_last) begin
-        lane_pos  <= '0;
-        lane_bank <= ~lane_bank;
-        if (launch_layer == 5'(ROWS - 1)) begin
-          lane_first_iter <= 1'b0;
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      if (!rst_n || job_start) begin
+        lane_pos[group]        <= '0;
+        lane_bank[group]       <= 1'b0;
+        lane_first_iter[group] <= 1'b1;
+      end else if (launch) begin
+        if (write_last) begin
+          lane_pos[group]  <= '0;
+          lane_bank[group] <= ~lane_bank[group];
+          if (launch_layer == 5'(ROWS - 1)) begin
+            lane_first_iter[group] <= 1'b0;
+          end
+        end else begin
+          lane_pos[group] <= lane_pos[group] + 5'd1;
         end
-      end else begin
-        lane_pos <= lane_pos + 5'd1;
       end
     end
   end

@@ -12,7 +12,6 @@ module slot_manager
   output logic              free_slot_valid,
   output logic [1:0]        free_slot,
   input  logic              cap_begin,
-  input  logic [1:0]        cap_slot,
   input  logic              cap_last,
   input  logic              cap_abort,
 
@@ -68,6 +67,9 @@ module slot_manager
 
   slot_state_t          slot_state      [LLR_SLOTS];
   slot_state_t          state_next      [LLR_SLOTS];
+  slot_state_t          state_option    [2][LLR_SLOTS];
+  logic [1:0]           offer_valid;
+  logic [1:0]           offer_slot      [2];
   logic [15:0]          slot_deadline   [LLR_SLOTS];
   logic [15:0]          slot_take_limit [LLR_SLOTS];
   logic [2:0]           slot_rob        [LLR_SLOTS];
@@ -166,28 +168,39 @@ module slot_manager
   end
 
   // slot states, later events taking priority
+  // A capture start is decided late in the cycle from the offer itself, so the next states are
+  // formed both with and without it and the start only selects between them. A start always takes
+  // the offered slot.
   always_comb begin
-    state_next = slot_state;
-    if (cap_abort) begin
-      state_next[capture_slot] = SLOT_FREE;
+    for (int option = 0; option < 2; option++) begin
+      state_option[option] = slot_state;
+      if (cap_abort) begin
+        state_option[option][capture_slot] = SLOT_FREE;
+      end
+      if (last_seen) begin
+        state_option[option][capture_slot] = SLOT_PREDECODING;
+      end
+      if (option == 1) begin
+        state_option[option][free_slot] = SLOT_CAPTURING;
+      end
+      if (bf_done) begin
+        state_option[option][predecode_slot] = spill ? SLOT_WAITING : SLOT_FREE;
+      end
+      if (job_start) begin
+        state_option[option][queue_entry[0]] = SLOT_LOADING;
+      end
+      if (refuse) begin
+        state_option[option][queue_entry[0]] = SLOT_FREE;
+      end
+      if (load_done) begin
+        state_option[option][engine_llr_slot] = SLOT_FREE;
+      end
     end
-    if (last_seen) begin
-      state_next[capture_slot] = SLOT_PREDECODING;
-    end
-    if (cap_begin) begin
-      state_next[cap_slot] = SLOT_CAPTURING;
-    end
-    if (bf_done) begin
-      state_next[predecode_slot] = spill ? SLOT_WAITING : SLOT_FREE;
-    end
-    if (job_start) begin
-      state_next[queue_entry[0]] = SLOT_LOADING;
-    end
-    if (refuse) begin
-      state_next[queue_entry[0]] = SLOT_FREE;
-    end
-    if (load_done) begin
-      state_next[engine_llr_slot] = SLOT_FREE;
+  end
+
+  always_comb begin
+    for (int s = 0; s < LLR_SLOTS; s++) begin
+      state_next[s] = cap_begin ? state_option[1][s] : state_option[0][s];
     end
   end
 
@@ -204,26 +217,32 @@ module slot_manager
         predecode_slot <= capture_slot;
       end
       if (cap_begin) begin
-        capture_slot <= cap_slot;
+        capture_slot <= free_slot;
       end
     end
   end
 
-  // Lowest free slot for the next capture, taken from the next state so that the offer comes from a
-  // register and still follows the slot states cycle for cycle.
+  // lowest free slot for the next capture, from the next state of either option
+  always_comb begin
+    for (int option = 0; option < 2; option++) begin
+      offer_valid[option] = 1'b0;
+      offer_slot[option]  = '0;
+      for (int s = LLR_SLOTS - 1; s >= 0; s--) begin
+        if (state_option[option][s] == SLOT_FREE) begin
+          offer_valid[option] = 1'b1;
+          offer_slot[option]  = 2'(s);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_slot_valid <= 1'b1;
       free_slot       <= '0;
     end else begin
-      free_slot_valid <= 1'b0;
-      free_slot       <= '0;
-      for (int s = LLR_SLOTS - 1; s >= 0; s--) begin
-        if (state_next[s] == SLOT_FREE) begin
-          free_slot_valid <= 1'b1;
-          free_slot       <= 2'(s);
-        end
-      end
+      free_slot_valid <= cap_begin ? offer_valid[1] : offer_valid[0];
+      free_slot       <= cap_begin ? offer_slot[1] : offer_slot[0];
     end
   end
 

@@ -176,18 +176,20 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {[llength $side_errors] == 0}] "[llength $side_errors] misplaced [lrange $side_errors 0 4]"
 result pin_partners [expr {[llength $partner_errors] == 0}] "[llength $partner_errors] east pins off their west partner [lrange $partner_errors 0 4]"
 
-# line pipe registers: west edge, core centre and east edge, each near the height of its pin
+# line pipe registers: west edge, core centre (the chain's a tenth of the width east of it) and
+# east edge, each near the height of its pin
 set stage_targets {
   tap_        {west   line_in_}
   chain_west_ {west   chain_in_}
   line_mid_   {middle line_in_}
-  chain_mid_  {middle chain_in_}
+  chain_mid_  {chain_middle chain_in_}
   line_out_   {east   line_out_}
   chain_out_  {east   chain_out_}
 }
 set target_x [dict create \
   west [um [$core xMin]] \
   middle [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}] \
+  chain_middle [expr {0.6 * [um [$core xMax]] + 0.4 * [um [$core xMin]]}] \
   east [um [$core xMax]]]
 set pipe_count 0
 set pipe_errors {}
