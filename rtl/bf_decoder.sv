@@ -162,9 +162,10 @@ module bf_decoder
   logic         xfer_take;
 
   // Start and abort come late in the cycle from the slot offer and the line, and reset most of
-  // the pre-decoder, so they are registered first. Nothing reaches the pre-decoder in the cycle
-  // after either: the first column word of a codeword comes at least four cycles after its start,
-  // and an abort suppresses the word in that cycle.
+  // the pre-decoder, so they are registered first. No column word arrives in the cycle after
+  // either, since the first word of a codeword comes at least four cycles after its start and
+  // capture drops the word after an abort. A word that arrives with the abort itself is fed to
+  // the abandoned codeword, whose state the registered abort then clears.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       begin_seen <= 1'b0;
@@ -267,7 +268,7 @@ module bf_decoder
   end
 
   // column tables, one for the iterations and one for the capture feed
-  assign feed_column = col_valid & ~cap_abort;
+  assign feed_column = col_valid;
   assign feed_lookup = feed_first | feed_second;
   assign feed_select = col_valid | feed_first;
 
