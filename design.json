@@ -82,7 +82,8 @@
       "+case=collision",
       "+case=ahb",
       "+case=hazard",
-      "+case=sign_change"
+      "+case=sign_change",
+      "+case=recompute"
     ]
   },
   "spec": "doc/specification.rst",

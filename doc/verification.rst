@@ -102,6 +102,12 @@ Beats of codewords that are not own are filler made by the testbench. The
 figure ``codeword_cycles`` is the mean distance between the first and last
 own window, and ``spill_pct`` is SPILLED over CAPTURED in percent.
 
+The case ``recompute`` holds an engine codeword that is clean in its fourth
+iteration only when the second Q at 32 lanes removes an old message of 8 or
+more in full. In that iteration check 108 of layer 19 reads a posterior of -8
+against an old message of -9, and a Q of -7 in place of +1 leaves the codeword
+flagged after six iterations.
+
 Making codewords
 ~~~~~~~~~~~~~~~~
 
