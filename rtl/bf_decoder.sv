@@ -73,7 +73,9 @@ module bf_decoder
   state_t       state;
   logic         begin_seen;
   logic         abort_seen;
-  logic         restart;
+  logic [5:0]   restart_seen;
+  logic [5:0]   restart;
+  logic [ROWS-1:0] clear_seen;
   logic         gclk;
   logic         gate_enable;
   logic [2:0]   threshold;
@@ -166,17 +168,23 @@ module bf_decoder
   // either, since the first word of a codeword comes at least four cycles after its start and
   // capture drops the word after an abort. A word that arrives with the abort itself is fed to
   // the abandoned codeword, whose state the registered abort then clears.
+  // Each group of registers that a start or an abort resets has its own copy of the event, and
+  // each syndrome row its own copy of the start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      begin_seen <= 1'b0;
-      abort_seen <= 1'b0;
+      begin_seen   <= 1'b0;
+      abort_seen   <= 1'b0;
+      restart_seen <= '0;
+      clear_seen   <= '0;
     end else begin
-      begin_seen <= cap_begin;
-      abort_seen <= cap_abort;
+      begin_seen   <= cap_begin;
+      abort_seen   <= cap_abort;
+      restart_seen <= {6{cap_begin | cap_abort}};
+      clear_seen   <= {ROWS{cap_begin}};
     end
   end
 
-  assign restart = ~rst_n | begin_seen | abort_seen;
+  assign restart = {6{~rst_n}} | restart_seen;
 
   // pre-decoder clock
   assign gate_enable = ~rst_n | begin_seen | (state != IDLE);
@@ -237,7 +245,7 @@ module bf_decoder
 
   // decision flag registered a cycle ahead to keep bf_done short
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (restart[0]) begin
       decision <= 1'b0;
     end else begin
       decision <= (state == RUN) & (timer == 9'(DECIDE_STEP - 1));
@@ -258,7 +266,7 @@ module bf_decoder
   assign issue_now = issue_active | start_iteration;
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (restart[0]) begin
       issue_active <= 1'b0;
       issue_index  <= '0;
     end else if (issue_now) begin
@@ -273,7 +281,7 @@ module bf_decoder
   assign feed_select = col_valid | feed_first;
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (restart[0]) begin
       feed_first  <= 1'b0;
       feed_second <= 1'b0;
     end else begin
@@ -316,11 +324,9 @@ module bf_decoder
 
   // control pipeline, with the feed joining at the last stage, which leads the scatter by a cycle
   always_ff @(posedge clk) begin
-    if (restart) begin
-      ctl          <= '{default: '0};
-      scatter      <= '0;
-      row_select_a <= '{default: '0};
-      row_select_b <= '{default: '0};
+    if (restart[1]) begin
+      ctl     <= '{default: '0};
+      scatter <= '0;
     end else begin
       ctl[1] <= lookup;
       for (int s = 2; s < STAGES; s++) begin
@@ -328,6 +334,14 @@ module bf_decoder
       end
       ctl[STAGES] <= feed_select ? feed_lookup_pair : ctl[STAGES-1];
       scatter     <= ctl[STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart[2]) begin
+      row_select_a <= '{default: '0};
+      row_select_b <= '{default: '0};
+    end else begin
       for (int q = 0; q < QUARTERS; q++) begin
         for (int r = 0; r < ROWS; r++) begin
           row_select_a[q][r] <= lookup.row_a == 5'(r);
@@ -345,8 +359,8 @@ module bf_decoder
   // The first pair of column j - 3 is written in the cycle before the second select of column j,
   // so that write is taken back out of the selected row to keep the lag at four columns. The
   // row compares for that are made a cycle early, from the pairs that become held and ctl[1].
-  assign next_row_a = restart ? 5'd0 : lookup.row_a;
-  assign next_row_b = restart ? 5'd0 : lookup.row_b;
+  assign next_row_a = restart[3] ? 5'd0 : lookup.row_a;
+  assign next_row_b = restart[3] ? 5'd0 : lookup.row_b;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUARTERS; q++) begin
@@ -376,20 +390,22 @@ module bf_decoder
     end
   end
 
+  // The half turn of the gather is made here, with the pair that moves to ctl[2] at this edge,
+  // because the count after the rotator fills the next cycle.
   always_ff @(posedge gclk) begin
-    selected_a <= row_a_word;
-    selected_b <= row_b_word;
+    selected_a <= ctl[1].shift_a[6] ? {row_a_word[63:0], row_a_word[127:64]} : row_a_word;
+    selected_b <= ctl[1].shift_b[6] ? {row_b_word[63:0], row_b_word[127:64]} : row_b_word;
   end
 
   bf_rotator #(.BACKWARD(1'b1)) u_gather_a (
     .data   (selected_a),
-    .amount (ctl[2].shift_a),
+    .amount ({1'b0, ctl[2].shift_a[5:0]}),
     .rotated(rotated_a)
   );
 
   bf_rotator #(.BACKWARD(1'b1)) u_gather_b (
     .data   (selected_b),
-    .amount (ctl[2].shift_b),
+    .amount ({1'b0, ctl[2].shift_b[5:0]}),
     .rotated(rotated_b)
   );
 
@@ -442,7 +458,7 @@ module bf_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (restart[4]) begin
       mask_a <= '0;
       mask_b <= '0;
     end else begin
@@ -464,7 +480,7 @@ module bf_decoder
   // never meet in a row.
   always_ff @(posedge gclk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (begin_seen) begin
+      if (clear_seen[r]) begin
         syndrome[r] <= '0;
       end else begin
         syndrome[r] <= syndrome[r] ^ ((spread_a & {Z{mask_a[r]}}) | (spread_b & {Z{mask_b[r]}}));
@@ -543,7 +559,7 @@ module bf_decoder
   // before it enters the FIFO, because the stores, the FIFO and the reorder buffer are placed far
   // apart. The transfer therefore starts a few cycles after the decision.
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (restart[5]) begin
       transfer_open <= 1'b0;
       allowed_seen  <= 1'b0;
     end else begin
@@ -561,7 +577,7 @@ module bf_decoder
   assign xfer_data    = fifo[0];
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (restart[5]) begin
       read_word    <= '0;
       read_issue   <= 1'b0;
       read_pending <= 1'b0;

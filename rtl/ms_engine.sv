@@ -420,6 +420,8 @@ module ms_engine
   logic         message_write;
   logic [4:0]   message_layer;
   logic [4:0]   message_pos;
+  logic [4:0]   message_layer_next;
+  logic [4:0]   message_pos_next;
   logic [127:0] message_sign;
   logic [127:0] message_plane;
   logic [127:0] reread_sign_word;
@@ -444,6 +446,8 @@ module ms_engine
     .write       (message_write),
     .write_layer (message_layer),
     .write_pos   (message_pos),
+    .write_layer_next(message_layer_next),
+    .write_pos_next  (message_pos_next),
     .write_sign  (message_sign),
     .write_plane (message_plane)
   );
@@ -645,7 +649,11 @@ module ms_engine
   // rotation back into column order
   logic [767:0] unused_write_second;
 
-  ms_rotator u_write_rotator (
+  // The lanes' results cross the lane channel before the rotator, so its register comes after
+  // three steps.
+  ms_rotator #(
+    .LOW_STEPS(3)
+  ) u_write_rotator (
     .clk       (clk),
     .shift     (1'b0),
     .in_valid  (write_tag[2].valid),
@@ -664,8 +672,10 @@ module ms_engine
   end
 
   assign message_write = write_tag[3].valid;
-  assign message_layer = write_tag[3].layer;
-  assign message_pos   = write_tag[3].pos;
+  assign message_layer      = write_tag[3].layer;
+  assign message_pos        = write_tag[3].pos;
+  assign message_layer_next = write_tag[2].layer;
+  assign message_pos_next   = write_tag[2].pos;
 
   assign write_issue  = write_tag[4].valid;
   assign write_column = write_tag[4].column;

@@ -24,6 +24,8 @@ module ms_message_store #(
   input  logic         write,
   input  logic [4:0]   write_layer,
   input  logic [4:0]   write_pos,
+  input  logic [4:0]   write_layer_next,
+  input  logic [4:0]   write_pos_next,
   input  logic [127:0] write_sign,
   input  logic [127:0] write_plane
 );
@@ -61,8 +63,16 @@ module ms_message_store #(
   assign write_min          = (write_pos < 5'd13);
   assign write_sign_macro   = {write_layer[0], write_pos[0]};
   assign write_min_macro    = {write_layer[0], ~write_pos[0]};
-  assign write_sign_address = base(write_layer[4:1]) + 8'(write_pos[4:1]);
-  assign write_min_address  = base(write_layer[4:1]) + 8'd12 + 8'(write_pos[4:1]);
+
+  // The write addresses are formed a cycle early from the tag that becomes write_layer and
+  // write_pos, which, like that tag, hold during a reset.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      write_sign_address <= base(write_layer_next[4:1]) + 8'(write_pos_next[4:1]);
+      write_min_address  <= base(write_layer_next[4:1]) + 8'd12 + 8'(write_pos_next[4:1]);
+    end
+  end
+
   assign reread_macro       = {reread_layer[0], reread_pos[0]};
   assign reread_address     = base(reread_layer[4:1]) + 8'(reread_pos[4:1]);
 

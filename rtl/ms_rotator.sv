@@ -1,6 +1,7 @@
 module ms_rotator #(
   parameter bit SECOND     = 1'b0,
-  parameter int PART_ITEMS = 64
+  parameter int PART_ITEMS = 64,
+  parameter int LOW_STEPS  = 4
 ) (
   input  logic         clk,
   input  logic         shift,
@@ -16,33 +17,56 @@ module ms_rotator #(
   logic [767:0] by1;
   logic [767:0] by2;
   logic [767:0] by4;
-  logic [767:0] by8;
   logic [767:0] low_stage;
-  logic [2:0]   high_amount;
   logic         low_valid;
   logic         low_second;
-  logic [767:0] by16;
-  logic [767:0] by32;
   logic [767:0] by64;
 
-  // low four steps
+  // low steps before the register, high steps after it
   assign by1 = amount[0] ? {data_in[5:0],  data_in[767:6]}  : data_in;
   assign by2 = amount[1] ? {by1[11:0],     by1[767:12]}     : by1;
   assign by4 = amount[2] ? {by2[23:0],     by2[767:24]}     : by2;
-  assign by8 = amount[3] ? {by4[47:0],     by4[767:48]}     : by4;
 
   always_ff @(posedge clk) begin
     low_valid <= in_valid;
-    if (in_valid) begin
-      low_stage   <= by8;
-      high_amount <= amount[6:4];
-    end
   end
 
-  // high three steps
-  assign by16 = high_amount[0] ? {low_stage[95:0], low_stage[767:96]} : low_stage;
-  assign by32 = high_amount[1] ? {by16[191:0],     by16[767:192]}     : by16;
-  assign by64 = high_amount[2] ? {by32[383:0],     by32[767:384]}     : by32;
+  if (LOW_STEPS == 4) begin : g_low_four
+    logic [767:0] by8;
+    logic [2:0]   high_amount;
+    logic [767:0] by16;
+    logic [767:0] by32;
+
+    assign by8 = amount[3] ? {by4[47:0], by4[767:48]} : by4;
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        low_stage   <= by8;
+        high_amount <= amount[6:4];
+      end
+    end
+
+    assign by16 = high_amount[0] ? {low_stage[95:0], low_stage[767:96]} : low_stage;
+    assign by32 = high_amount[1] ? {by16[191:0],     by16[767:192]}     : by16;
+    assign by64 = high_amount[2] ? {by32[383:0],     by32[767:384]}     : by32;
+  end else begin : g_low_three
+    logic [3:0]   high_amount;
+    logic [767:0] by8;
+    logic [767:0] by16;
+    logic [767:0] by32;
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        low_stage   <= by4;
+        high_amount <= amount[6:3];
+      end
+    end
+
+    assign by8  = high_amount[0] ? {low_stage[47:0], low_stage[767:48]} : low_stage;
+    assign by16 = high_amount[1] ? {by8[95:0],       by8[767:96]}       : by8;
+    assign by32 = high_amount[2] ? {by16[191:0],     by16[767:192]}     : by16;
+    assign by64 = high_amount[3] ? {by32[383:0],     by32[767:384]}     : by32;
+  end
 
   // shift turns the output by one part of PART_ITEMS items
   always_ff @(posedge clk) begin
