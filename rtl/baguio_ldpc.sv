@@ -66,6 +66,9 @@ module baguio_ldpc
   logic               free_slot_valid;
   logic [1:0]         free_slot;
   logic               cap_begin;
+  logic               line_start;
+  logic               start_would_abort;
+  logic               start_would_begin;
   logic               cap_last;
   logic               cap_abort;
   logic [2:0]         cap_threshold;
@@ -175,6 +178,9 @@ module baguio_ldpc
     .free_slot_valid(free_slot_valid),
     .free_slot      (free_slot),
     .cap_begin      (cap_begin),
+    .line_start     (line_start),
+    .start_would_abort(start_would_abort),
+    .start_would_begin(start_would_begin),
     .cap_last       (cap_last),
     .cap_abort      (cap_abort),
     .cap_threshold  (cap_threshold),
@@ -259,6 +265,9 @@ module baguio_ldpc
     .free_slot_valid     (free_slot_valid),
     .free_slot           (free_slot),
     .cap_begin           (cap_begin),
+    .line_start          (line_start),
+    .start_would_abort   (start_would_abort),
+    .start_would_begin   (start_would_begin),
     .cap_last            (cap_last),
     .cap_abort           (cap_abort),
     .bf_done             (bf_done),

@@ -22,6 +22,9 @@ module capture
 
   // codeword framing: begin at beat 0, last CAP_LAST_DELAY cycles after L, abort
   output logic         cap_begin,
+  output logic         line_start,
+  output logic         start_would_abort,
+  output logic         start_would_begin,
   output logic         cap_last,
   output logic         cap_abort,
   output logic [2:0]   cap_threshold,
@@ -39,7 +42,6 @@ module capture
 );
 
   logic [1:0]   codeword_count;
-  logic         line_start;
   logic         own_start;
   logic         capturing;
   logic [8:0]   beat;
@@ -60,7 +62,7 @@ module capture
 
   logic [35:0]  tap_hd;
   logic [35:0]  tap_weak;
-  logic [155:0] tap_word;
+  logic [143:0] llr_data;
 
   logic         beat_valid;
   logic         beat_last;
@@ -99,8 +101,10 @@ module capture
   assign start_threshold = capturing ? threshold : cfg_threshold;
 
   // framing
-  assign own_start   = line_start & start_enable & (codeword_count == start_phase) & free_slot_valid;
-  assign cap_abort   = line_start & capturing;
+  assign start_would_abort = capturing;
+  assign start_would_begin = start_enable & (codeword_count == start_phase) & free_slot_valid;
+  assign own_start         = line_start & start_would_begin;
+  assign cap_abort         = line_start & start_would_abort;
   assign cap_begin   = own_start;
   assign beat_accept = own_start | (tap_valid & capturing & ~tap_start);
   assign beat_number = own_start ? 9'd0 : beat;
@@ -168,15 +172,6 @@ module capture
     end
   end
 
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      tap_word[39*m +: 36] = tap_data[36*m +: 36];
-      for (int p = 0; p < 3; p++) begin
-        tap_word[39*m + 36 + p] = ^tap_data[36*m + 12*p +: 12];
-      end
-    end
-  end
-
   // LLR store write, one cycle after the tap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,8 +184,20 @@ module capture
   // address and data load with every valid tap, since llr_we qualifies them
   always_ff @(posedge clk) begin
     if (tap_valid) begin
-      llr_addr  <= {cap_slot, beat_number};
-      llr_wdata <= tap_word;
+      llr_addr <= {cap_slot, beat_number};
+      llr_data <= tap_data;
+    end
+  end
+
+  // Each bank word holds 36 LLRs and the parity of each 12. The parities are formed after the
+  // register, which sits beside the banks, because the tap bits of one group come from pins
+  // spread along the west edge.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      llr_wdata[39*m +: 36] = llr_data[36*m +: 36];
+      for (int p = 0; p < 3; p++) begin
+        llr_wdata[39*m + 36 + p] = ^llr_data[36*m + 12*p +: 12];
+      end
     end
   end
 

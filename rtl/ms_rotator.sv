@@ -18,18 +18,12 @@ module ms_rotator #(
   logic [767:0] by2;
   logic [767:0] by4;
   logic [767:0] low_stage;
-  logic         low_valid;
-  logic         low_second;
   logic [767:0] by64;
 
   // low steps before the register, high steps after it
   assign by1 = amount[0] ? {data_in[5:0],  data_in[767:6]}  : data_in;
   assign by2 = amount[1] ? {by1[11:0],     by1[767:12]}     : by1;
   assign by4 = amount[2] ? {by2[23:0],     by2[767:24]}     : by2;
-
-  always_ff @(posedge clk) begin
-    low_valid <= in_valid;
-  end
 
   if (LOW_STEPS == 4) begin : g_low_four
     logic [767:0] by8;
@@ -68,27 +62,47 @@ module ms_rotator #(
     assign by64 = high_amount[3] ? {by32[383:0],     by32[767:384]}     : by32;
   end
 
-  // shift turns the output by one part of PART_ITEMS items
+  // The loads of the output registers reach 768 bits, so each slice of 64 has its own copy.
+  localparam int SLICES = 12;
+
+  logic [SLICES-1:0] load_first;
+  logic [767:0]      turned;
+
   always_ff @(posedge clk) begin
-    if (low_valid && !low_second) begin
-      data_out <= by64;
-    end else if (shift) begin
-      data_out <= {data_out[PART_ITEMS*6-1:0], data_out[767:PART_ITEMS*6]};
+    load_first <= {SLICES{in_valid & ~(SECOND & in_second)}};
+  end
+
+  // shift turns the output by one part of PART_ITEMS items
+  assign turned = {data_out[PART_ITEMS*6-1:0], data_out[767:PART_ITEMS*6]};
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (load_first[slice]) begin
+        data_out[64*slice +: 64] <= by64[64*slice +: 64];
+      end else if (shift) begin
+        data_out[64*slice +: 64] <= turned[64*slice +: 64];
+      end
     end
   end
 
   // a second output register lets the re-read share the shifter with the first read
   if (SECOND) begin : g_second
+    logic [SLICES-1:0] load_second;
+
     always_ff @(posedge clk) begin
-      low_second <= in_second;
-      if (low_valid && low_second) begin
-        second_out <= by64;
+      load_second <= {SLICES{in_valid & in_second}};
+    end
+
+    always_ff @(posedge clk) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (load_second[slice]) begin
+          second_out[64*slice +: 64] <= by64[64*slice +: 64];
+        end
       end
     end
   end else begin : g_single
     logic unused_in_second;
     assign unused_in_second = in_second;
-    assign low_second = 1'b0;
     assign second_out = '0;
   end
 

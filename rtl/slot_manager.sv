@@ -12,6 +12,9 @@ module slot_manager
   output logic              free_slot_valid,
   output logic [1:0]        free_slot,
   input  logic              cap_begin,
+  input  logic              line_start,
+  input  logic              start_would_abort,
+  input  logic              start_would_begin,
   input  logic              cap_last,
   input  logic              cap_abort,
 
@@ -168,19 +171,19 @@ module slot_manager
   end
 
   // slot states, later events taking priority
-  // A capture start is decided late in the cycle from the offer itself, so the next states are
-  // formed both with and without it and the start only selects between them. A start always takes
-  // the offered slot.
+  // A start beat on the line arrives late in the cycle from the west edge, so the next states are
+  // formed both with and without one, from what capture would make of it, and the beat only
+  // selects between them. An own start always takes the offered slot.
   always_comb begin
     for (int option = 0; option < 2; option++) begin
       state_option[option] = slot_state;
-      if (cap_abort) begin
+      if ((option == 1) && start_would_abort) begin
         state_option[option][capture_slot] = SLOT_FREE;
       end
       if (last_seen) begin
         state_option[option][capture_slot] = SLOT_PREDECODING;
       end
-      if (option == 1) begin
+      if ((option == 1) && start_would_begin) begin
         state_option[option][free_slot] = SLOT_CAPTURING;
       end
       if (bf_done) begin
@@ -200,7 +203,7 @@ module slot_manager
 
   always_comb begin
     for (int s = 0; s < LLR_SLOTS; s++) begin
-      state_next[s] = cap_begin ? state_option[1][s] : state_option[0][s];
+      state_next[s] = line_start ? state_option[1][s] : state_option[0][s];
     end
   end
 
@@ -222,6 +225,10 @@ module slot_manager
     end
   end
 
+  // cap_begin and cap_abort are line_start with the two flags
+  assert property (@(posedge clk) disable iff (!rst_n) cap_begin == (line_start & start_would_begin));
+  assert property (@(posedge clk) disable iff (!rst_n) cap_abort == (line_start & start_would_abort));
+
   // lowest free slot for the next capture, from the next state of either option
   always_comb begin
     for (int option = 0; option < 2; option++) begin
@@ -241,8 +248,8 @@ module slot_manager
       free_slot_valid <= 1'b1;
       free_slot       <= '0;
     end else begin
-      free_slot_valid <= cap_begin ? offer_valid[1] : offer_valid[0];
-      free_slot       <= cap_begin ? offer_slot[1] : offer_slot[0];
+      free_slot_valid <= line_start ? offer_valid[1] : offer_valid[0];
+      free_slot       <= line_start ? offer_slot[1] : offer_slot[0];
     end
   end
 
