@@ -119,4 +119,3 @@ puts "line pipe registers held: [dict get $counts west] west, [dict get $counts 
 if {[dict get $counts west] != 179 || [dict get $counts middle] != 181 || [dict get $counts east] != 181} {
   utl::error FLW 43 "expected 179 west, 181 middle and 181 east line pipe registers"
 }
-source [file join $::env(BAGUIO_FLOW) llr_channels.tcl]
