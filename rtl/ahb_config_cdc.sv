@@ -86,9 +86,11 @@ module ahb_config_cdc (
 
   // A set counts only when two handshakes in a row brought the same value.
   // A fabric reset can change send_set under an outstanding request, and the
-  // one torn set it may produce never matches its neighbour.
+  // one torn set it may produce never matches its neighbour. A core reset
+  // clears the agreement, so that the sets held from before it, or from
+  // power-up, are never taken before the next handshake.
   always_ff @(posedge core_clk) begin
-    if (arrival) begin
+    if (!core_rst_n || arrival) begin
       agreed <= 1'b0;
     end else if (arrived) begin
       agreed <= received_set == previous_set;
