@@ -90,12 +90,6 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # tap_valid and tap_start stay with the placer. They feed about 3,400 capture and decoder
-  # registers through deep logic in the same cycle, and held at the edge they left 151 of those
-  # below -36 ps at placement, against 11 when free. Their port paths meet either way.
-  if {$prefix eq "tap_" && $field in {valid start}} {
-    continue
-  }
   lassign [dict get $stages $prefix] stage port_prefix
   set port_name $port_prefix$field[string map {\\ {}} $bit]
   set bterm [$block findBTerm $port_name]
@@ -116,6 +110,6 @@ foreach inst [$block getInsts] {
 }
 
 puts "line pipe registers held: [dict get $counts west] west, [dict get $counts middle] middle, [dict get $counts east] east"
-if {[dict get $counts west] != 179 || [dict get $counts middle] != 181 || [dict get $counts east] != 181} {
-  utl::error FLW 43 "expected 179 west, 181 middle and 181 east line pipe registers"
+if {[dict get $counts west] != 181 || [dict get $counts middle] != 181 || [dict get $counts east] != 181} {
+  utl::error FLW 43 "expected 181 west, 181 middle and 181 east line pipe registers"
 }

@@ -75,6 +75,7 @@ module bf_decoder
   logic         abort_seen;
   logic [5:0]   restart_seen;
   logic [5:0]   restart;
+  logic         reset_seen;
   logic [ROWS-1:0] clear_seen;
   logic         gclk;
   logic         gate_enable;
@@ -170,6 +171,12 @@ module bf_decoder
   // the abandoned codeword, whose state the registered abort then clears.
   // Each group of registers that a start or an abort resets has its own copy of the event, and
   // each syndrome row its own copy of the start.
+  // The issue and feed counters take the core reset a cycle late as well, from a register of
+  // their own. They are idle while the state register is reset, and then until a start.
+  always_ff @(posedge clk) begin
+    reset_seen <= ~rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       begin_seen   <= 1'b0;
@@ -184,7 +191,7 @@ module bf_decoder
     end
   end
 
-  assign restart = {6{~rst_n}} | restart_seen;
+  assign restart = {{5{~rst_n}}, reset_seen} | restart_seen;
 
   // pre-decoder clock
   assign gate_enable = ~rst_n | begin_seen | (state != IDLE);
@@ -245,7 +252,7 @@ module bf_decoder
 
   // decision flag registered a cycle ahead to keep bf_done short
   always_ff @(posedge clk) begin
-    if (restart[0]) begin
+    if (!rst_n || restart_seen[0]) begin
       decision <= 1'b0;
     end else begin
       decision <= (state == RUN) & (timer == 9'(DECIDE_STEP - 1));

@@ -437,6 +437,8 @@ module ms_engine
     .read        (read_tag[1].valid),
     .read_layer  (read_tag[1].layer),
     .read_pos    (read_tag[1].pos),
+    .read_layer_next(read_layer),
+    .read_pos_next  (read_pos),
     .sign_word   (old_sign_word),
     .min_word    (old_min_word),
     .reread      (reread_tag[3].valid),

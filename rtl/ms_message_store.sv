@@ -11,6 +11,8 @@ module ms_message_store #(
   input  logic         read,
   input  logic [4:0]   read_layer,
   input  logic [4:0]   read_pos,
+  input  logic [4:0]   read_layer_next,
+  input  logic [4:0]   read_pos_next,
   output logic [127:0] sign_word,
   output logic [127:0] min_word,
 
@@ -37,6 +39,7 @@ module ms_message_store #(
   localparam int STRIDE = 19;
 
   logic [4:0]   next_layer;
+  logic [4:0]   following_layer;
   logic [1:0]   read_sign_macro;
   logic [1:0]   read_min_macro;
   logic [7:0]   read_sign_address;
@@ -58,16 +61,17 @@ module ms_message_store #(
   assign read_min           = (read_pos < 5'd13);
   assign read_sign_macro    = {read_layer[0], read_pos[0]};
   assign read_min_macro     = {next_layer[0], ~read_pos[0]};
-  assign read_sign_address  = base(read_layer[4:1]) + 8'(read_pos[4:1]);
-  assign read_min_address   = base(next_layer[4:1]) + 8'd12 + 8'(read_pos[4:1]);
+  assign following_layer    = (read_layer_next == 5'd20) ? 5'd0 : read_layer_next + 5'd1;
   assign write_min          = (write_pos < 5'd13);
   assign write_sign_macro   = {write_layer[0], write_pos[0]};
   assign write_min_macro    = {write_layer[0], ~write_pos[0]};
 
-  // The write addresses are formed a cycle early from the tag that becomes write_layer and
-  // write_pos, which, like that tag, hold during a reset.
+  // The addresses are formed a cycle early from the tags that become read_layer, read_pos,
+  // write_layer and write_pos, which, like those tags, hold during a reset.
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      read_sign_address  <= base(read_layer_next[4:1]) + 8'(read_pos_next[4:1]);
+      read_min_address   <= base(following_layer[4:1]) + 8'd12 + 8'(read_pos_next[4:1]);
       write_sign_address <= base(write_layer_next[4:1]) + 8'(write_pos_next[4:1]);
       write_min_address  <= base(write_layer_next[4:1]) + 8'd12 + 8'(write_pos_next[4:1]);
     end

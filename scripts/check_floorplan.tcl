@@ -200,9 +200,6 @@ foreach inst $cells {
       [$inst getName] -> prefix field bit] || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  if {$prefix eq "tap_" && $field in {valid start}} {
-    continue
-  }
   incr pipe_count
   lassign [dict get $stage_targets $prefix] stage port_prefix
   set port [$block findBTerm $port_prefix$field[string map {\\ {}} $bit]]
@@ -221,8 +218,8 @@ foreach inst $cells {
     lappend pipe_errors [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
   }
 }
-result edge_registers [expr {$pipe_count == 541 && [llength $pipe_errors] == 0}] \
-  [format "%d of 541, worst %.1f um from the target x and %.1f um from the pin y %s" \
+result edge_registers [expr {$pipe_count == 543 && [llength $pipe_errors] == 0}] \
+  [format "%d of 543, worst %.1f um from the target x and %.1f um from the pin y %s" \
     $pipe_count $worst_x $worst_y [lrange $pipe_errors 0 3]]
 
 # M7 tracks left to the row: reserved tracks over all tracks, from the blockages
