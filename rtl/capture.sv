@@ -44,6 +44,7 @@ module capture
   logic [1:0]   codeword_count;
   logic         own_start;
   logic         capturing;
+  logic [2:0]   capturing_copy;
   logic [8:0]   beat;
   logic         beat_accept;
   logic [8:0]   beat_number;
@@ -95,13 +96,13 @@ module capture
   // The configuration block sees the busy flag two cycles late and may take a new set in the first
   // two cycles of a codeword, so a start beat inside a codeword is judged with the copy made at its
   // own start, which is the set that was in force there.
-  assign start_enable    = capturing | cfg_enable;
-  assign start_phase     = capturing ? phase : cfg_phase;
-  assign start_limit     = capturing ? limit : cfg_limit;
-  assign start_threshold = capturing ? threshold : cfg_threshold;
+  assign start_enable    = capturing_copy[0] | cfg_enable;
+  assign start_phase     = capturing_copy[0] ? phase : cfg_phase;
+  assign start_limit     = capturing_copy[0] ? limit : cfg_limit;
+  assign start_threshold = capturing_copy[0] ? threshold : cfg_threshold;
 
   // framing
-  assign start_would_abort = capturing;
+  assign start_would_abort = capturing_copy[1];
   assign start_would_begin = start_enable & (codeword_count == start_phase) & free_slot_valid;
   assign own_start         = line_start & start_would_begin;
   assign cap_abort         = line_start & start_would_abort;
@@ -126,6 +127,18 @@ module capture
     end
   end
 
+  // Copies of the flag serve the start decision, the slot manager and the configuration block,
+  // which lie in three directions from the beat logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capturing_copy <= '0;
+    end else if (own_start) begin
+      capturing_copy <= '1;
+    end else if (cap_abort | last_accept) begin
+      capturing_copy <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (own_start) begin
       slot      <= free_slot;
@@ -137,7 +150,7 @@ module capture
 
   // A start beat that is not the instance's own is never accepted, so its weak flags may use
   // start_limit as well. That keeps own_start off the 36 flag inputs.
-  assign capture_busy  = capturing;
+  assign capture_busy  = capturing_copy[2];
   assign cap_slot      = own_start ? free_slot : slot;
   assign cap_threshold = own_start ? start_threshold : threshold;
 
