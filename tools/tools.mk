@@ -18,5 +18,5 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 # The router's tree builder spends skew on timing unless -max_skew bounds it. With 35 ps
 # the tree of run r06 met 60 ps of skew and 380 ps of insertion at SS after routing.
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} -max_skew 35
+	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} -max_skew 25
 FLOW_TOOLS = OPENROAD_EXE=$(OPENROAD_EXE) 'CTS_ARGS=$(CTS_ARGS)'
