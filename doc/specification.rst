@@ -426,4 +426,22 @@ Freeze
 
 The RTL was frozen at commit ``e772bf2``. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, which its commit
-message names.
+message names. The changes since then are:
+
+=========  ==================================================================
+commit     reason
+=========  ==================================================================
+5f8f163    placed paths of run r07 (slot offer, row select, weak test, lanes)
+e22dd73    placed paths of run r07 (line start into the pre-decoder)
+cd98522    placed paths of runs r08 and r08b
+9dd8e15    placed paths of run r09
+3675eab    gatesim of the whole sign-off run on r07 (run ahb, random start 2)
+57661b9    placed paths of run r11t
+=========  ==================================================================
+
+Commit 3675eab makes the take after a core reset wait for the next
+handshake, as Configuration and resets requires; before it, a set agreed
+before the reset, or at random after power-up, could be taken at the
+release. The others change no output in any cycle. Every bench run compares
+the chain output word for word and cycle for cycle with the model, before
+and after each.
