@@ -106,6 +106,8 @@ module bf_decoder
   logic         any_syndrome;
   logic         any_nonzero;
   logic         syndrome_nonzero;
+  logic         done_ahead;
+  logic         success_copy;
 
   logic [127:0] row_a_word;
   logic [127:0] row_b_word;
@@ -206,8 +208,8 @@ module bf_decoder
   // codeword control
   assign syndrome_zero   = ~syndrome_nonzero;
   assign start_iteration = decision & ~syndrome_zero & (iteration != 3'(BF_MAX_ITER));
-  assign bf_done         = decision & ~start_iteration;
-  assign bf_success      = syndrome_zero;
+  assign bf_done         = done_ahead;
+  assign bf_success      = success_copy;
   assign bf_iterations   = iteration;
   assign threshold_min   = (threshold == 3'd0) ? 3'd1 : threshold;
 
@@ -507,6 +509,25 @@ module bf_decoder
     syndrome_nonzero <= any_nonzero;
     any_nonzero      <= any_syndrome;
   end
+
+  // The decision and its outcome reach the slot manager from registers of their own, loaded
+  // with what decision, syndrome_nonzero and iteration become at the same edge. The iteration
+  // count never changes in the cycle before a decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_seen[0]) begin
+      done_ahead <= 1'b0;
+    end else begin
+      done_ahead <= (state == RUN) & (timer == 9'(DECIDE_STEP - 1))
+                  & (~any_nonzero | (iteration == 3'(BF_MAX_ITER)));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    success_copy <= ~any_nonzero;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) done_ahead == (decision & ~start_iteration));
+  assert property (@(posedge clk) disable iff (!rst_n) decision |-> (success_copy == syndrome_zero));
 
   // hard-decision and weak-flag stores, read as a column issues and written back five cycles later,
   // in the even cycles that the reads leave free

@@ -25,45 +25,68 @@ module ms_rotator #(
   assign by2 = amount[1] ? {by1[11:0],     by1[767:12]}     : by1;
   assign by4 = amount[2] ? {by2[23:0],     by2[767:24]}     : by2;
 
+  // Each 64-bit slice of the high steps has its own copy of their amounts, since every bit of
+  // a step is a multiplexer on them.
+  localparam int SLICES = 12;
+
   if (LOW_STEPS == 4) begin : g_low_four
     logic [767:0] by8;
-    logic [2:0]   high_amount;
+    logic [2:0]   high_amount [SLICES];
     logic [767:0] by16;
     logic [767:0] by32;
+    logic [767:0] turned16;
+    logic [767:0] turned32;
+    logic [767:0] turned64;
 
     assign by8 = amount[3] ? {by4[47:0], by4[767:48]} : by4;
 
     always_ff @(posedge clk) begin
       if (in_valid) begin
         low_stage   <= by8;
-        high_amount <= amount[6:4];
+        high_amount <= '{default: amount[6:4]};
       end
     end
 
-    assign by16 = high_amount[0] ? {low_stage[95:0], low_stage[767:96]} : low_stage;
-    assign by32 = high_amount[1] ? {by16[191:0],     by16[767:192]}     : by16;
-    assign by64 = high_amount[2] ? {by32[383:0],     by32[767:384]}     : by32;
+    assign turned16 = {low_stage[95:0], low_stage[767:96]};
+    assign turned32 = {by16[191:0], by16[767:192]};
+    assign turned64 = {by32[383:0], by32[767:384]};
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      assign by16[64*slice +: 64] = high_amount[slice][0] ? turned16[64*slice +: 64] : low_stage[64*slice +: 64];
+      assign by32[64*slice +: 64] = high_amount[slice][1] ? turned32[64*slice +: 64] : by16[64*slice +: 64];
+      assign by64[64*slice +: 64] = high_amount[slice][2] ? turned64[64*slice +: 64] : by32[64*slice +: 64];
+    end
   end else begin : g_low_three
-    logic [3:0]   high_amount;
+    logic [3:0]   high_amount [SLICES];
     logic [767:0] by8;
     logic [767:0] by16;
     logic [767:0] by32;
+    logic [767:0] turned8;
+    logic [767:0] turned16;
+    logic [767:0] turned32;
+    logic [767:0] turned64;
 
     always_ff @(posedge clk) begin
       if (in_valid) begin
         low_stage   <= by4;
-        high_amount <= amount[6:3];
+        high_amount <= '{default: amount[6:3]};
       end
     end
 
-    assign by8  = high_amount[0] ? {low_stage[47:0], low_stage[767:48]} : low_stage;
-    assign by16 = high_amount[1] ? {by8[95:0],       by8[767:96]}       : by8;
-    assign by32 = high_amount[2] ? {by16[191:0],     by16[767:192]}     : by16;
-    assign by64 = high_amount[3] ? {by32[383:0],     by32[767:384]}     : by32;
+    assign turned8  = {low_stage[47:0], low_stage[767:48]};
+    assign turned16 = {by8[95:0], by8[767:96]};
+    assign turned32 = {by16[191:0], by16[767:192]};
+    assign turned64 = {by32[383:0], by32[767:384]};
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      assign by8[64*slice +: 64]  = high_amount[slice][0] ? turned8[64*slice +: 64]  : low_stage[64*slice +: 64];
+      assign by16[64*slice +: 64] = high_amount[slice][1] ? turned16[64*slice +: 64] : by8[64*slice +: 64];
+      assign by32[64*slice +: 64] = high_amount[slice][2] ? turned32[64*slice +: 64] : by16[64*slice +: 64];
+      assign by64[64*slice +: 64] = high_amount[slice][3] ? turned64[64*slice +: 64] : by32[64*slice +: 64];
+    end
   end
 
-  // The loads of the output registers reach 768 bits, so each slice of 64 has its own copy.
-  localparam int SLICES = 12;
+  // The loads of the output registers reach 768 bits, so each slice has its own copy as well.
 
   logic [SLICES-1:0] load_first;
   logic [767:0]      turned;
