@@ -55,7 +55,7 @@ FLOW_COPIES := $(abspath $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.s
 FLOW_KEEP = $$(test -f $(FLOW_RESULTS)/1_2_yosys.v && echo $(addprefix -o ,$(FLOW_COPIES)))
 
 # A change in the content of the flow's inputs starts the flow again from the floorplan.
-FLOW_INPUTS = $(NETLIST) constraints/func.sdc $(sort $(wildcard flow/*.tcl)) flow/config.mk tools/tools.mk
+FLOW_INPUTS = $(NETLIST) constraints/func.sdc $(sort $(wildcard flow/*.tcl)) flow/config.mk tools/tools.mk tools/eco_hold.tcl
 FLOW_CHECK_INPUTS = scripts/flow_inputs.sh $(FLOW_RESULTS) $(BUILD)/flow/logs/asap7/$(TOP)/base \
 	$(BUILD)/flow/reports/asap7/$(TOP)/base $(FLOW_INPUTS)
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_TOOLS)

@@ -63,7 +63,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers without BUFx4 took the latest register from 407 to 335 ps at SS on the r04 placement.
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 
-# routing
+# routing, then the hold ECO on the routed design
+export POST_DETAIL_ROUTE_TCL = $(BAGUIO_HOME)/tools/eco_hold.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
