@@ -17,7 +17,8 @@ prove_equal = OPENROAD_EXE=$(OPENROAD_EXE) tools/equivalence.sh $(1) $(2) $(3) $
 OPENROAD_EXE = /usr/local/bin/laypnr
 # The router's tree builder spends skew on timing unless -max_skew bounds it. With 35 ps
 # the tree of run r06 met 60 ps of skew and 380 ps of insertion at SS after routing, and that of
-# run r12 measured 69.3 ps.
+# run r12 measured 69.3 ps. A bound of 25 ps (run r13) made it later and wider: 409.6 ps of
+# insertion and 78.6 ps of skew.
 CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} -max_skew 25
+	-buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} -max_skew 35
 FLOW_TOOLS = OPENROAD_EXE=$(OPENROAD_EXE) 'CTS_ARGS=$(CTS_ARGS)'
