@@ -7,7 +7,8 @@ severity, the fix now in the specification, and the test or run that covers
 it. Rows R1 to R10 come from the first review, rows S1 to S3 from a second
 reading of the plan, and rows A1 to A4 from the review of three later
 changes: LANES set to 32, the engine's fixed write delay, and the second
-posterior read that replaces the lane FIFO at 32 lanes.
+posterior read that replaces the lane FIFO at 32 lanes. Row G1 is a fault
+that the sign-off's gate-level simulation from random start states found.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,15 @@ posterior read that replaces the lane FIFO at 32 lanes.
      - The stop is decided in the cycle of the last write, and from that
        cycle on no read, second read or write of the codeword issues.
      - Unit bench of the engine; bench run ``hazard``.
+   * - G1
+     - The agreement flag of the configuration handshake had no reset. From
+       a power-up state with the flag set and a held set that enables
+       capture, the core enabled capture at the release of its reset, before
+       any handshake, and STATUS read 1 where the bench expected 0 (run
+       ``ahb``, random start 2, on the synthesized netlist of run r07).
+     - high
+     - A core reset clears the flag, so a set is taken only after two
+       handshakes that follow the reset agree, as the specification
+       requires (commit 3675eab).
+     - The sign-off's gate-level simulation of every bench run from three
+       random starts and from all ones.
