@@ -437,6 +437,8 @@ cd98522    placed paths of runs r08 and r08b
 9dd8e15    placed paths of run r09
 3675eab    gatesim of the whole sign-off run on r07 (run ahb, random start 2)
 57661b9    placed paths of run r11t
+01f8641    placed paths of run r12 (capture's busy flag)
+00c9dc8    placed paths of run r13 (decision registers, rotator amounts)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
