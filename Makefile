@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB=$< DEF=$@ $(OPENROAD_EXE) -exit -no_init scripts/write_def.tcl
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 signoff: flow
 	signoff run $(SIGNOFF_CONFIG)
