@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something. Slack figures are at the slow
-corner (SS, 0.63 V, 100 C) unless a row says otherwise.
+corner (SS, 0.63 V, 100 C) unless a row says otherwise. Placed slack from
+r08 on is ``make placed-timing``, in the functional view with scan and test
+mode held at 0; r07 reads the same there.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +89,93 @@ corner (SS, 0.63 V, 100 C) unless a row says otherwise.
      - 0
      - 118,878 cells synthesized, 174,251 after layout
      - clocks met; placed slack, one macro's orientation and two abutment pins open
+   * - r08_placed_paths
+     - e22dd73
+     - GDS
+     - -4.8 (-146.7 placed)
+     - -0.009
+     - 0 violations
+     - 691
+     - 0
+     - 119,179 cells synthesized
+     - start and abort registered; record r08_r11_placed_paths
+   * - r08b_llr_channels
+     - e22dd73 + channels
+     - placement
+     - -79.1 placed
+     - .
+     - .
+     - .
+     - .
+     - as r08
+     - LLR data registers held in their channels; every floorplan item passes
+   * - r09_channels_routed
+     - cd98522
+     - GDS
+     - -141.5 (-149.7 placed)
+     - .
+     - 0 violations
+     - 5,057
+     - 0
+     - .
+     - channels squeeze the south-west; 499 slew violations
+   * - r10_parity
+     - 9dd8e15
+     - placement
+     - -1,552 placed
+     - .
+     - .
+     - .
+     - .
+     - .
+     - parity gates held in the channels; stopped
+   * - r11_no_channels
+     - ca3b4ad
+     - placement
+     - -104.0 placed
+     - .
+     - .
+     - .
+     - .
+     - .
+     - tap valid and start left to the placer
+   * - r11t_tap_edge
+     - ca3b4ad + tap
+     - placement
+     - -59.5 placed
+     - .
+     - .
+     - .
+     - .
+     - .
+     - tap valid and start at the west edge; three endpoints below -36
+   * - r12_config_reset
+     - 57661b9
+     - GDS
+     - +34.4 (-283.2 placed)
+     - 0
+     - 1 violation (-0.31)
+     - 1,192
+     - 0
+     - 120,291 cells synthesized
+     - record r12_r14_final_layout; sign-off slack 42 of 42
+   * - r13_skew_25
+     - 5544a4b
+     - GDS
+     - +19.9 (-88.4 placed)
+     - 0
+     - 6 violations
+     - .
+     - 0
+     - .
+     - 25 ps tree bound: 409.6 ps insertion, 78.6 ps skew
+   * - r14_final
+     - b5eef6c
+     - GDS, sign-off
+     - +31.2 (-39.9 placed)
+     - 0
+     - 0 violations
+     - 1,737
+     - 0
+     - 120,105 cells synthesized, 174,036 after layout
+     - hold ECO after routing; the layout of the whole sign-off run
