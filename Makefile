@@ -54,8 +54,14 @@ vectors:
 FLOW_COPIES := $(abspath $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW_KEEP = $$(test -f $(FLOW_RESULTS)/1_2_yosys.v && echo $(addprefix -o ,$(FLOW_COPIES)))
 
-# A change in the content of the flow's inputs starts the flow again from the floorplan.
-FLOW_INPUTS = $(NETLIST) constraints/func.sdc $(sort $(wildcard flow/*.tcl)) flow/config.mk tools/tools.mk tools/eco_hold.tcl
+# A change in the content of the flow's inputs starts the flow again from the first stage that
+# reads them. A flow script not named here counts for the floorplan.
+PLACE_INPUTS := flow/edge_registers.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl tools/tools.mk
+ROUTE_INPUTS := tools/eco_hold.tcl
+FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk \
+	$(filter-out $(PLACE_INPUTS) $(CTS_INPUTS),$(sort $(wildcard flow/*.tcl)))
+FLOW_INPUTS = @floorplan $(FLOORPLAN_INPUTS) @place $(PLACE_INPUTS) @cts $(CTS_INPUTS) @route $(ROUTE_INPUTS)
 FLOW_CHECK_INPUTS = scripts/flow_inputs.sh $(FLOW_RESULTS) $(BUILD)/flow/logs/asap7/$(TOP)/base \
 	$(BUILD)/flow/reports/asap7/$(TOP)/base $(FLOW_INPUTS)
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_TOOLS)
