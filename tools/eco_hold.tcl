@@ -1,3 +1,7 @@
+# Before the hold cells, the routed clock tree is evened out: after routing, a few leaf clusters
+# of the lanes came 45 ps after the median register (run r14), more than the tree was built to.
+repair_clock_tree -max_skew 35 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
 # Hold misses that the repairs before routing left, mostly at SRAM data pins whose clocks come
 # late, get a delay cell each on the routed design, where the routed parasitics show them. An
 # endpoint is taken only where the cell's delay leaves its setup slack whole.
