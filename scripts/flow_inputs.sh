@@ -3,7 +3,8 @@
 # The flow's own make compares dates only. The inputs come in groups, one for each stage that
 # first reads them (floorplan, place, cts, route, in that order). When the content of a group
 # differs from the last run, the results, logs and reports of that stage and of every later one
-# are removed, so that the flow starts again from there. Earlier stages are kept.
+# are removed, so that the flow starts again from there. Earlier stages are kept, and made newer
+# than every source, so that a checkout laid anew does not start them again by date.
 set -eu
 results=$1
 logs=$2
@@ -42,7 +43,15 @@ for stage in "${stages[@]}"; do
         first=$stage
     fi
 done
-[ -n "$first" ] || exit 0
+keep_dates() {
+    [ -d "$results" ] && find "$results" -maxdepth 1 -type f -exec touch {} +
+    return 0
+}
+
+if [ -z "$first" ]; then
+    keep_dates
+    exit 0
+fi
 
 if [ "$first" = floorplan ] || [ ! -d "$results" ]; then
     rm -rf "$results" "$logs" "$reports"
@@ -66,3 +75,4 @@ for stage in "${stages[@]}"; do
     # shellcheck disable=SC2086
     cat ${files[$stage]} | sha256sum | cut -d' ' -f1 > "$results/inputs_$stage.sha256"
 done
+keep_dates
