@@ -158,7 +158,7 @@ mode held at 0; r07 reads the same there.
      - 1,192
      - 0
      - 120,291 cells synthesized
-     - record r12_r14_final_layout; sign-off slack 42 of 42
+     - record r12_r15_final_layout; sign-off slack 42 of 42
    * - r13_skew_25
      - 5544a4b
      - GDS
@@ -178,4 +178,14 @@ mode held at 0; r07 reads the same there.
      - 1,737
      - 0
      - 120,105 cells synthesized, 174,036 after layout
-     - hold ECO after routing; the layout of the whole sign-off run
+     - hold ECO after routing; record r12_r15_final_layout
+   * - r15_final
+     - dedb18a
+     - GDS, sign-off
+     - +38.6 (-39.9 placed)
+     - 0
+     - 0 violations
+     - 1,737
+     - 0
+     - 120,105 cells synthesized
+     - r14 from global route on, routed clock tree evened out; the layout of the whole sign-off run
