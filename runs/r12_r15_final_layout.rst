@@ -75,3 +75,11 @@ SLVT at 7.9% of 174,036 cells, utilization 61.4%, 543 of 543 line pipe
 registers at their places, M7 34.5% free. The floorplan check fails macro
 orientation for ``u_llr_store.u_bank1`` (logic at x 60.4 um, centre
 52.6 um) and ``u_bf_decoder.u_weak_store`` (94.1 against 85.2).
+
+After r15, one more RTL change was tried at placement only (r16p): capture's
+beat counter counted from its register with the start beat choosing last,
+answering ``u_capture.beat[7]``. The new placement ended at -40.5 ps on a
+single endpoint (the slot offer, behind a weakly driven ``capture_slot``
+net) with -0.04 ns TNS, against r15's -39.9 ps and -0.56 ns. The worst
+endpoint did not improve, so the change was not kept and r15 stays the
+layout of record.
