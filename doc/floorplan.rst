@@ -107,16 +107,19 @@ Line pipe registers
 The line pipe (``u_line_pipe``) has three flat register stages of 181 bits,
 one register for each west pin in each stage. Left to global placement, the
 registers drift towards their other loads (in r04 the output register of
-``line_out_data[72]`` drove 600 ps of buffered wire to the east edge), so 541
-of the 543 are placed by ``flow/edge_registers.tcl`` before global placement.
+``line_out_data[72]`` drove 600 ps of buffered wire to the east edge), so all
+543 are placed by ``flow/edge_registers.tcl`` before global placement.
 
 ===========  ==================================  ===============================
 stage        registers                           place
 ===========  ==================================  ===============================
 west         ``tap_data``, ``chain_west_*``      first free site from the west
                                                  core edge
-middle       ``line_mid_*``, ``chain_mid_*``     first free site from the core
+middle       ``line_mid_*``                      first free site from the core
                                                  centre, towards the east
+middle       ``chain_mid_*``                     first free site from a
+                                                 twentieth of the width east of
+                                                 the centre, towards the east
 east         ``line_out_*``, ``chain_out_*``     first free site from the east
                                                  core edge
 ===========  ==================================  ===============================
@@ -128,18 +131,21 @@ placer builds the capture and insertion logic around them, and are set back
 to ``PLACED`` before the scan stitch, so that legalization and repair can
 move them by a few sites.
 
-``tap_valid`` and ``tap_start`` are left to the placer. Within the same cycle
-they reach about 3,400 capture and decoder registers through deep logic. With
-the two registers at the west edge, 151 of those endpoints fell below -36 ps
-at placement (worst -135 ps), against 11 (worst -55 ps) with them near that
-logic, where their input ports still meet the budget below.
+``tap_valid`` and ``tap_start`` are held at the west edge too. Until the RTL
+changes after run r07 they reached about 3,400 capture and decoder registers
+in the same cycle, and held at the edge they left 151 endpoints below -36 ps
+at placement. The start and abort now reach the pre-decoder through
+registers, and the slot manager chooses between two next states by the start
+beat, so the held registers placed better than free ones (r11t against r11)
+and make the abutted timing of the two inputs agree with the models.
 
 The port budget is 289 ps of the 723 ps period on each side. Less 22 ps of
 uncertainty and about 50 ps of setup, 360 ps remain inside the block for a
 port path, which the pin stub, one port buffer and the register use. The
-middle stage sits at the core centre in x but at the height of the band, not
+middle stage sits near the core centre in x but at the height of the band, not
 at the centre of the core in y, so each half of the crossing is a straight run
-of about 176 um along the band. It passes over the south macros on M6, with
+of about 176 um along the band; the chain's middle stage is 18 um east of the
+line's, because its last stage also takes the insertion multiplexer. It passes over the south macros on M6, with
 repeaters in the channels between them, and has a whole period less setup and
 uncertainty. ``chain_out`` also passes the insertion multiplexer just ahead of
 its register, which makes the middle-to-east chain bits the tightest of the
@@ -196,7 +202,9 @@ After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port budgets count from the mean arrival, and timing is repaired.
 
 Insertion delay at the registers must stay within 380 ps and skew within 60 ps
-at the SS and FF corners. The tree is built from SLVT buffers (``BUFx16f``,
+at the SS and FF corners. After detailed routing, the routing ECO evens out
+the routed tree, then puts a delay cell before every hold endpoint within
+5 ps of a miss, mostly SRAM data pins (``tools/eco_hold.tcl``). The tree is built from SLVT buffers (``BUFx16f``,
 ``BUFx12`` and ``BUFx8``) and clock wires are estimated on M5 (19 ohm/um
 against the platform's 51). The inferred clock gates (``ICGx2``, about 1,800
 of them) stay LVT, and each adds one level. The clock buffers are about 4,100
