@@ -108,6 +108,11 @@ more in full. In that iteration check 108 of layer 19 reads a posterior of -8
 against an old message of -9, and a Q of -7 in place of +1 leaves the codeword
 flagged after six iterations.
 
+The case ``deadline`` ends with two codewords at BF_THRESHOLD 2 and BF_LIMIT 7,
+where almost every bit is weak. The second is refused at the deadline, so its
+window carries the hard decisions of four failed pre-decoder iterations, and
+one wrong count anywhere in the gather changes them.
+
 Making codewords
 ~~~~~~~~~~~~~~~~
 
