@@ -71,5 +71,8 @@ pre-decoder's row select is new: bit 35 of the b-side row word stuck to row
 17. After this run the bench run ``deadline`` was extended with a codeword
 refused at its deadline after a low threshold and a wide limit, which fails
 with that mutant applied by hand; the whole run was not repeated on that
-bench, and the mutant check's own figure after it is given in the README
-only if a run of it finished before landing.
+bench. The mutant check alone, run on the extended bench (commit 0dda3f6, as
+CI runs it), caught 25 of 30::
+
+  OPEN  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
