@@ -9,7 +9,9 @@ placed endpoints, went back to the 35 ps bound, and is the first run with
 the hold ECO after detailed routing (``tools/eco_hold.tcl``). r15 is r14's
 database from global routing on, with the routed clock tree evened out in
 the same ECO step before the hold cells; it is the layout that the whole
-sign-off run judges (``runs/r15_signoff.rst``).
+sign-off run judges (``runs/r15_signoff.rst``). A clean checkout of commit
+0dda3f6, built by ``.ci/run`` with an empty build folder, reproduced r15
+exactly: the same placed database and the same final DEF, byte for byte.
 
 .. image:: pictures/r15_final.png
 
