@@ -79,8 +79,8 @@ module bf_decoder
   logic [ROWS-1:0] clear_seen;
   logic         gclk;
   logic         gate_enable;
-  logic [2:0]   threshold;
   logic [2:0]   threshold_min;
+  logic [4:1]   flip_at [QUARTERS];
   logic [8:0]   timer;
   logic [2:0]   iteration;
   logic         decision;
@@ -211,7 +211,7 @@ module bf_decoder
   assign bf_done         = done_ahead;
   assign bf_success      = success_copy;
   assign bf_iterations   = iteration;
-  assign threshold_min   = (threshold == 3'd0) ? 3'd1 : threshold;
+  assign threshold_min   = (cap_threshold == 3'd0) ? 3'd1 : cap_threshold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,9 +261,15 @@ module bf_decoder
     end
   end
 
+  // The threshold is held as the unsatisfied-check counts that flip a weak bit, one copy for each
+  // quarter of the word, since the 128 comparisons lie across the pre-decoder.
   always_ff @(posedge clk) begin
     if (cap_begin) begin
-      threshold <= cap_threshold;
+      for (int q = 0; q < QUARTERS; q++) begin
+        for (int count = 1; count <= 4; count++) begin
+          flip_at[q][count] <= 3'(count) >= threshold_min;
+        end
+      end
     end
   end
 
@@ -430,8 +436,10 @@ module bf_decoder
   always_comb begin
     for (int b = 0; b < Z; b++) begin
       logic [2:0] count;
+      logic [4:0] flips;
       count   = {2'd0, first_a[b]} + {2'd0, first_b[b]} + {2'd0, gathered_a[b]} + {2'd0, gathered_b[b]};
-      flip[b] = weak_rdata[b] & (count >= threshold_min);
+      flips   = {flip_at[b / QUARTER], 1'b0};
+      flip[b] = weak_rdata[b] & flips[count];
     end
   end
 

@@ -47,6 +47,8 @@ module capture
   logic [2:0]   capturing_copy;
   logic [8:0]   beat;
   logic         beat_accept;
+  logic         beat_continue;
+  logic [8:0]   beat_count;
   logic [8:0]   beat_number;
   logic         last_accept;
   logic [1:0]   slot;
@@ -107,9 +109,15 @@ module capture
   assign own_start         = line_start & start_would_begin;
   assign cap_abort         = line_start & start_would_abort;
   assign cap_begin   = own_start;
-  assign beat_accept = own_start | (tap_valid & capturing & ~tap_start);
+  assign beat_accept = own_start | beat_continue;
   assign beat_number = own_start ? 9'd0 : beat;
-  assign last_accept = beat_accept & (beat_number == 9'(BEATS - 1));
+
+  // An own start needs a start beat and a continuing beat needs none, so the two never meet: the
+  // counter and the last beat are formed from the register alone, and the start beat, which
+  // crosses the core from the west edge, only chooses at the end.
+  assign beat_continue = tap_valid & capturing & ~tap_start;
+  assign beat_count    = beat + 9'd1;
+  assign last_accept   = beat_continue & (beat == 9'(BEATS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,8 +129,10 @@ module capture
       end else if (cap_abort | last_accept) begin
         capturing <= 1'b0;
       end
-      if (beat_accept) begin
-        beat <= beat_number + 9'd1;
+      if (own_start) begin
+        beat <= 9'd1;
+      end else if (beat_continue) begin
+        beat <= beat_count;
       end
     end
   end

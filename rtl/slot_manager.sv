@@ -80,6 +80,7 @@ module slot_manager
 
   logic        last_seen;
   logic [1:0]  capture_slot;
+  logic [LLR_SLOTS-1:0] capture_at;
   logic [1:0]  predecode_slot;
   logic [3:0]  predecode_sequence;
   logic        xfer_pending;
@@ -177,11 +178,13 @@ module slot_manager
   always_comb begin
     for (int option = 0; option < 2; option++) begin
       state_option[option] = slot_state;
-      if ((option == 1) && start_would_abort) begin
-        state_option[option][capture_slot] = SLOT_FREE;
-      end
-      if (last_seen) begin
-        state_option[option][capture_slot] = SLOT_PREDECODING;
+      for (int s = 0; s < LLR_SLOTS; s++) begin
+        if ((option == 1) && start_would_abort && capture_at[s]) begin
+          state_option[option][s] = SLOT_FREE;
+        end
+        if (last_seen && capture_at[s]) begin
+          state_option[option][s] = SLOT_PREDECODING;
+        end
       end
       if ((option == 1) && start_would_begin) begin
         state_option[option][free_slot] = SLOT_CAPTURING;
@@ -213,6 +216,7 @@ module slot_manager
         slot_state[s] <= SLOT_FREE;
       end
       capture_slot   <= '0;
+      capture_at     <= LLR_SLOTS'(1);
       predecode_slot <= '0;
     end else begin
       slot_state <= state_next;
@@ -221,9 +225,14 @@ module slot_manager
       end
       if (cap_begin) begin
         capture_slot <= free_slot;
+        capture_at   <= LLR_SLOTS'(1) << free_slot;
       end
     end
   end
+
+  // The slot states take the capture slot from a one-hot copy of its own, next to them, while the
+  // per-slot codeword data and the pre-decoder take the binary register.
+  assert property (@(posedge clk) disable iff (!rst_n) capture_at == (LLR_SLOTS'(1) << capture_slot));
 
   // cap_begin and cap_abort are line_start with the two flags
   assert property (@(posedge clk) disable iff (!rst_n) cap_begin == (line_start & start_would_begin));
