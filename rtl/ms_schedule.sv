@@ -93,10 +93,23 @@ module ms_schedule
 
   assign read_slot = (slot_phase == '0);
 
-  // lookups one cycle behind read_k; reads are at least two cycles apart
+  // Lookups behind read_k. Reads are at least two cycles apart, so at two-cycle slots the table
+  // reads read_k itself. With four-cycle slots read_k is first copied to a register beside the
+  // table, which then has a cycle of its own; the column is still known a cycle before the mask
+  // bit of the next read is registered (a_lookup_settled).
+  logic [8:0] lookup_k;
+
+  if (CPC > 2) begin : g_lookup_copy
+    always_ff @(posedge clk) begin
+      lookup_k <= read_k;
+    end
+  end else begin : g_lookup_direct
+    assign lookup_k = read_k;
+  end
+
   always_ff @(posedge clk) begin
-    read_column <= 8'(CIRC_COL[read_k]);
-    read_shift  <= 7'(CIRC_SHIFT[read_k]);
+    read_column <= 8'(CIRC_COL[lookup_k]);
+    read_shift  <= 7'(CIRC_SHIFT[lookup_k]);
   end
 
   // The mask bit of the next read is registered a cycle ahead, with this cycle's write applied,
@@ -112,10 +125,17 @@ module ms_schedule
     read_pending <= pending_wide[next_column] && !(write_issue && (write_column == next_column));
   end
 
-  assign read_first      = (read_pos == '0);
+  // The first position, the first layer and the first iteration are each kept as a flag beside
+  // the read position, layer and iteration, since the read issue that they decide reaches all 135
+  // bits of the mask (a_read_flags).
+  logic read_at_first;
+  logic read_at_layer0;
+  logic read_in_first_iter;
+
+  assign read_first      = read_at_first;
   assign read_last       = (read_pos == 5'(LAYER_WEIGHT[read_layer] - 1));
-  assign read_first_iter = (read_iteration == 4'd1);
-  assign read_new_iter   = read_first && (read_layer == '0) && !read_first_iter;
+  assign read_first_iter = read_in_first_iter;
+  assign read_new_iter   = read_at_first && read_at_layer0 && !read_in_first_iter;
   assign over_limit      = (read_iteration > iter_limit);
 
   assign read_eligible = read_running && !read_halted && read_slot && !read_pending;
@@ -127,6 +147,9 @@ module ms_schedule
       read_pos           <= '0;
       read_layer         <= '0;
       read_iteration     <= 4'd1;
+      read_at_first      <= 1'b1;
+      read_at_layer0     <= 1'b1;
+      read_in_first_iter <= 1'b1;
       read_bank          <= 1'b0;
       read_running       <= 1'b0;
       read_halted        <= 1'b0;
@@ -147,19 +170,24 @@ module ms_schedule
       end
       if (read_issue) begin
         if (read_last) begin
-          read_pos  <= '0;
-          read_bank <= ~read_bank;
+          read_pos      <= '0;
+          read_at_first <= 1'b1;
+          read_bank     <= ~read_bank;
           if (read_layer == 5'(ROWS - 1)) begin
-            read_layer     <= '0;
-            read_k         <= '0;
-            read_iteration <= read_iteration + 4'd1;
+            read_layer         <= '0;
+            read_at_layer0     <= 1'b1;
+            read_k             <= '0;
+            read_iteration     <= read_iteration + 4'd1;
+            read_in_first_iter <= (read_iteration + 4'd1) == 4'd1;
           end else begin
-            read_layer <= read_layer + 5'd1;
-            read_k     <= read_k + 9'd1;
+            read_layer     <= read_layer + 5'd1;
+            read_at_layer0 <= (read_layer + 5'd1) == '0;
+            read_k         <= read_k + 9'd1;
           end
         end else begin
-          read_pos <= read_pos + 5'd1;
-          read_k   <= read_k + 9'd1;
+          read_pos      <= read_pos + 5'd1;
+          read_at_first <= (read_pos + 5'd1) == '0;
+          read_k        <= read_k + 9'd1;
         end
       end
     end
@@ -177,6 +205,18 @@ module ms_schedule
         pending[write_column] <= 1'b0;
       end
     end
+  end
+
+  a_read_flags : assert property (@(posedge clk) disable iff (!rst_n)
+    (read_at_first == (read_pos == '0)) && (read_at_layer0 == (read_layer == '0))
+    && (read_in_first_iter == (read_iteration == 4'd1)));
+
+  // A read's column and shift come from read_k two cycles before it, and its mask bit from
+  // read_k three cycles before it, so read_k must have stood for three cycles at a read.
+  if (CPC > 2) begin : g_lookup_check
+    a_lookup_settled : assert property (@(posedge clk) disable iff (!rst_n)
+      read_issue |-> ($past(read_k, 1) == read_k) && ($past(read_k, 2) == read_k)
+                     && ($past(read_k, 3) == read_k));
   end
 
   // one bit per read slot, so every write follows its read by exactly DQ
