@@ -79,6 +79,7 @@ module bf_decoder
   logic [ROWS-1:0] clear_seen;
   logic         gclk;
   logic         gate_enable;
+  logic [2:0]   threshold_seen;
   logic [2:0]   threshold_min;
   logic [4:1]   flip_at [QUARTERS];
   logic [8:0]   timer;
@@ -211,7 +212,7 @@ module bf_decoder
   assign bf_done         = done_ahead;
   assign bf_success      = success_copy;
   assign bf_iterations   = iteration;
-  assign threshold_min   = (cap_threshold == 3'd0) ? 3'd1 : cap_threshold;
+  assign threshold_min   = (threshold_seen == 3'd0) ? 3'd1 : threshold_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,9 +263,14 @@ module bf_decoder
   end
 
   // The threshold is held as the unsatisfied-check counts that flip a weak bit, one copy for each
-  // quarter of the word, since the 128 comparisons lie across the pre-decoder.
+  // quarter of the word, since the 128 comparisons lie across the pre-decoder. They load a cycle
+  // after the start, from the threshold registered with it, and are first read in RUN.
   always_ff @(posedge clk) begin
-    if (cap_begin) begin
+    threshold_seen <= cap_threshold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_seen) begin
       for (int q = 0; q < QUARTERS; q++) begin
         for (int count = 1; count <= 4; count++) begin
           flip_at[q][count] <= 3'(count) >= threshold_min;

@@ -585,6 +585,29 @@ module ms_engine
     .gclk       (lane_clk)
   );
 
+  // The lanes' prefetch enables, one per message plane, are registered a cycle ahead from the
+  // next stage, with a copy for each group of four lanes, because each enable gates the clock
+  // of that plane's registers in every lane (a_prefetch_planes).
+  logic [12:0] prefetch_planes [LANES / 4];
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < LANES / 4; group++) begin
+      for (int plane = 0; plane < 13; plane++) begin
+        if (!rst_n) begin
+          prefetch_planes[group][plane] <= 1'b0;
+        end else begin
+          prefetch_planes[group][plane] <= next_valid && (next_part == '0) && (next_pos == 5'(plane));
+        end
+      end
+    end
+  end
+
+  for (genvar group = 0; group < LANES / 4; group++) begin : g_prefetch_check
+    a_prefetch_planes : assert property (@(posedge clk) disable iff (!rst_n)
+      prefetch_planes[group] == ((post_valid && (post_part == '0) && (post_pos < 5'd13))
+                                 ? (13'd1 << post_pos) : 13'd0));
+  end
+
   logic [LANES-1:0] lane_odd;
   logic [LANES-1:0] lane_changed;
   logic [767:0]     update_word;
@@ -629,8 +652,7 @@ module ms_engine
       .select_bank      (select_bank),
       .fifo_shift       (fifo_shift),
       .odd_parity       (lane_odd[lane]),
-      .prefetch_write   (post_valid && (post_part == '0) && (post_pos < 5'd13)),
-      .prefetch_plane   (post_pos[3:0]),
+      .prefetch_planes  (prefetch_planes[lane / 4]),
       .prefetch_bits    (lane_prefetch),
       .old_load         (old_load),
       .recompute        (launch && !stop),

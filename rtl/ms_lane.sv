@@ -27,8 +27,7 @@ module ms_lane #(
   output logic               odd_parity,
 
   // messages of the next layer
-  input  logic               prefetch_write,
-  input  logic [3:0]         prefetch_plane,
+  input  logic [12:0]        prefetch_planes,
   input  logic [CPC-1:0]     prefetch_bits,
   input  logic               old_load,
 
@@ -108,8 +107,10 @@ module ms_lane #(
   // part due next is always in place 0 and a whole read brings them back to check order.
   always_ff @(posedge clk) begin
     for (int check = 0; check < CPC; check++) begin
-      if (prefetch_write) begin
-        prefetch_message[check][prefetch_plane] <= prefetch_bits[check];
+      for (int plane = 0; plane < 13; plane++) begin
+        if (prefetch_planes[plane]) begin
+          prefetch_message[check][plane] <= prefetch_bits[check];
+        end
       end
       if (old_load) begin
         old_message[check] <= {prefetch_message[check][12:8], norm(prefetch_message[check][7:4]),
