@@ -164,34 +164,3 @@ if {$fifo_count != 512} {
   utl::error FLW 45 "expected 512 transfer FIFO registers, found $fifo_count"
 }
 
-# Capture's start decision takes the line's start beat from the tap registers at the west edge and
-# feeds the beat counter and the LLR address, which lie west as well. Its registers (the codeword
-# count, the capturing flag and the decision's copy of it) start beside the tap's start register,
-# so that the start beat reaches the decision over a short wire and only the decision crosses the
-# core. They are released after global placement with the others.
-set tap_start ""
-foreach inst [$block getInsts] {
-  if {[regexp {^u_line_pipe[./]tap_start} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    set tap_start $inst
-  }
-}
-if {$tap_start eq ""} {
-  utl::error FLW 46 "no tap start register"
-}
-set tap_box [$tap_start getBBox]
-set decision_count 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_capture[./](codeword_count\\?\[\d\\?\]|capturing\$|capturing_copy\\?\[0\\?\])} [$inst getName]]} {
-    continue
-  }
-  if {[$inst findITerm CLK] eq "NULL"} {
-    continue
-  }
-  place_near $inst [$tap_box xMax] [$tap_box yMin] 1
-  lappend ::edge_registers $inst
-  incr decision_count
-}
-puts "start decision registers held: $decision_count"
-if {$decision_count != 4} {
-  utl::error FLW 47 "expected 4 start decision registers, found $decision_count"
-}

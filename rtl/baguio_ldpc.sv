@@ -47,6 +47,8 @@ module baguio_ldpc
   logic [143:0]       tap_data;
   logic               tap_valid;
   logic               tap_start;
+  logic               frame_valid;
+  logic               frame_start;
   logic               chain_mid_valid;
   logic               insert_active;
   logic [31:0]        insert_data;
@@ -155,6 +157,8 @@ module baguio_ldpc
     .tap_data        (tap_data),
     .tap_valid       (tap_valid),
     .tap_start       (tap_start),
+    .frame_valid     (frame_valid),
+    .frame_start     (frame_start),
     .chain_mid_valid (chain_mid_valid),
     .insert_active   (insert_active),
     .insert_data     (insert_data),
@@ -169,6 +173,8 @@ module baguio_ldpc
     .tap_data       (tap_data),
     .tap_valid      (tap_valid),
     .tap_start      (tap_start),
+    .frame_valid    (frame_valid),
+    .frame_start    (frame_start),
     .cfg_enable     (cfg_enable),
     .cfg_phase      (cfg_phase),
     .cfg_limit      (cfg_limit),

@@ -7,6 +7,8 @@ module capture
   input  logic [143:0] tap_data,
   input  logic         tap_valid,
   input  logic         tap_start,
+  input  logic         frame_valid,
+  input  logic         frame_start,
 
   // configuration in force, and the counter clear from CTRL.SYNC
   input  logic         cfg_enable,
@@ -84,7 +86,9 @@ module capture
   logic         column_done;
 
   // codeword counter, cleared only by CTRL.SYNC
-  assign line_start = tap_valid & tap_start;
+  // The framing takes the line's valid and start bits from registers of its own, which lie beside
+  // it; the data path takes them from the west registers with the data.
+  assign line_start = frame_valid & frame_start;
 
   always_ff @(posedge clk) begin
     if (sync_clear) begin
@@ -115,7 +119,7 @@ module capture
   // An own start needs a start beat and a continuing beat needs none, so the two never meet: the
   // counter and the last beat are formed from the register alone, and the start beat, which
   // crosses the core from the west edge, only chooses at the end.
-  assign beat_continue = tap_valid & capturing & ~tap_start;
+  assign beat_continue = frame_valid & capturing & ~frame_start;
   assign beat_count    = beat + 9'd1;
   assign last_accept   = beat_continue & (beat == 9'(BEATS - 1));
 

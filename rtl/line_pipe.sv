@@ -22,6 +22,11 @@ module line_pipe (
   output logic         tap_valid,
   output logic         tap_start,
 
+  // second registers of the line's valid and start bits, for capture's framing and the slot
+  // manager; unlike the west registers they are placed with the logic that they feed
+  output logic         frame_valid,
+  output logic         frame_start,
+
   // middle chain register valid: the word that chain_out would carry next cycle
   output logic         chain_mid_valid,
 
@@ -53,6 +58,8 @@ module line_pipe (
     tap_data          <= line_in_data;
     tap_valid         <= line_in_valid;
     tap_start         <= line_in_start;
+    frame_valid       <= line_in_valid;
+    frame_start       <= line_in_start;
     chain_west_data   <= chain_in_data;
     chain_west_valid  <= chain_in_valid;
     chain_west_start  <= chain_in_start;
@@ -87,5 +94,8 @@ module line_pipe (
       chain_out_uncorr <= chain_mid_uncorr;
     end
   end
+
+  // both pairs load from the same pins at every edge
+  a_frame_copies : assert property (@(posedge clk) 1'b1 |=> (frame_valid == tap_valid) && (frame_start == tap_start));
 
 endmodule
