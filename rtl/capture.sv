@@ -74,7 +74,7 @@ module capture
   logic [35:0]  beat_hd;
   logic [35:0]  beat_weak;
   logic [4:0]   offset;
-  logic [6:0]   position;
+  logic [4:0]   offset_copy [4];
   logic [7:0]   column;
   logic [127:0] partial_hd;
   logic [127:0] partial_weak;
@@ -249,23 +249,32 @@ module capture
 
   // column assembly: beat t lands at bit 36t mod 128 of the open column. That is always a multiple of
   // four, so only the offset in words of four bits is kept and the shifts need five levels.
-  assign position = {offset, 2'b00};
+  // Each quarter of the column takes the offset from a copy of its own, since the offset selects
+  // in every bit of the shifters (a_offset_copies).
 
   always_comb begin
     logic [127:0] hd_wide;
     logic [127:0] weak_wide;
     logic [127:0] ones_wide;
+    logic [6:0]   place;
+    logic [127:0] shifted_window;
+    logic [127:0] shifted_hd;
+    logic [127:0] shifted_weak;
     hd_wide   = {92'd0, beat_hd};
     weak_wide = {92'd0, beat_weak};
     ones_wide = {92'd0, {36{1'b1}}};
-    for (int i = 0; i < Z; i++) begin
-      upper[i] = 7'(i) >= position;
+    for (int q = 0; q < 4; q++) begin
+      place          = {offset_copy[q], 2'b00};
+      shifted_window = (ones_wide << place) | (ones_wide >> (7'd0 - place));
+      shifted_hd     = (hd_wide << place) | (hd_wide >> (7'd0 - place));
+      shifted_weak   = (weak_wide << place) | (weak_wide >> (7'd0 - place));
+      for (int i = 32 * q; i < 32 * q + 32; i++) begin
+        upper[i]       = 7'(i) >= place;
+        window[i]      = shifted_window[i];
+        merged_hd[i]   = (shifted_hd[i] & window[i]) | (partial_hd[i] & ~window[i]);
+        merged_weak[i] = (shifted_weak[i] & window[i]) | (partial_weak[i] & ~window[i]);
+      end
     end
-    window      = (ones_wide << position) | (ones_wide >> (7'd0 - position));
-    merged_hd   = (hd_wide << position) | (hd_wide >> (7'd0 - position));
-    merged_weak = (weak_wide << position) | (weak_wide >> (7'd0 - position));
-    merged_hd   = (merged_hd & window) | (partial_hd & ~window);
-    merged_weak = (merged_weak & window) | (partial_weak & ~window);
   end
 
   assign offset_next = {1'b0, offset} + 6'(LLRS_PER_BEAT / 4);
@@ -284,6 +293,20 @@ module capture
         column <= column + 8'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (!rst_n || own_start) begin
+        offset_copy[q] <= '0;
+      end else if (beat_valid) begin
+        offset_copy[q] <= offset_next[4:0];
+      end
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_offset_check
+    a_offset_copies : assert property (@(posedge clk) disable iff (!rst_n) offset_copy[q] == offset);
   end
 
   always_ff @(posedge clk) begin
