@@ -324,10 +324,30 @@ module ms_schedule
   end
 
   // The launch position, bank and first-iteration flag go to every lane, and each lane decodes
-  // them in many places, so a copy of them is kept for each group of four lanes.
+  // them in many places, so a copy of them is kept for each group of four lanes. The copies take
+  // the job start a cycle late, from a register of their own: no launch follows a job start in the
+  // next cycle, and the lanes' clock is off while the engine loads (a_lane_copies).
+  logic job_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_seen <= 1'b0;
+    end else begin
+      job_seen <= job_start;
+    end
+  end
+
+  a_no_launch_after_job : assert property (@(posedge clk) disable iff (!rst_n) job_seen |-> !launch);
+
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_lane_copy_check
+    a_lane_copies : assert property (@(posedge clk) disable iff (!rst_n)
+      !job_seen |-> (lane_pos[group] == launch_pos) && (lane_bank[group] == launch_bank)
+                    && (lane_first_iter[group] == (launch_iteration == 4'd1)));
+  end
+
   always_ff @(posedge clk) begin
     for (int group = 0; group < LANE_GROUPS; group++) begin
-      if (!rst_n || job_start) begin
+      if (!rst_n || job_seen) begin
         lane_pos[group]        <= '0;
         lane_bank[group]       <= 1'b0;
         lane_first_iter[group] <= 1'b1;
