@@ -194,12 +194,36 @@ module ms_schedule
   end
 
   // pending-write mask
+  // With four-cycle slots a read sets its bit a cycle late, from registers beside the mask, since
+  // the read issue also reaches the six posterior macros. The bit is first needed for the next
+  // read's mask bit, which is registered in the last cycle before that read's slot, and the write
+  // that clears it comes DQ cycles after the read (a_pending_set_apart).
+  logic       set_issue;
+  logic [7:0] set_column;
+
+  if (CPC > 2) begin : g_set_late
+    always_ff @(posedge clk) begin
+      if (!rst_n || job_start) begin
+        set_issue <= 1'b0;
+      end else begin
+        set_issue <= read_issue;
+      end
+      set_column <= read_column;
+    end
+
+    a_pending_set_apart : assert property (@(posedge clk) disable iff (!rst_n)
+      set_issue |-> !(write_issue && (write_column == set_column)) && !read_issue && !read_slot);
+  end else begin : g_set_direct
+    assign set_issue  = read_issue;
+    assign set_column = read_column;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
       pending <= '0;
     end else begin
-      if (read_issue) begin
-        pending[read_column] <= 1'b1;
+      if (set_issue) begin
+        pending[set_column] <= 1'b1;
       end
       if (write_issue) begin
         pending[write_column] <= 1'b0;

@@ -70,10 +70,9 @@ module slot_manager
 
   slot_state_t          slot_state      [LLR_SLOTS];
   slot_state_t          state_next      [LLR_SLOTS];
-  slot_state_t          state_option    [3][LLR_SLOTS];
-  logic [2:0]           offer_valid;
-  logic [1:0]           offer_slot      [3];
-  logic [1:0]           option_taken;
+  slot_state_t          state_option    [2][LLR_SLOTS];
+  logic [1:0]           offer_valid;
+  logic [1:0]           offer_slot      [2];
   logic [15:0]          slot_deadline   [LLR_SLOTS];
   logic [15:0]          slot_take_limit [LLR_SLOTS];
   logic [2:0]           slot_rob        [LLR_SLOTS];
@@ -173,23 +172,21 @@ module slot_manager
   end
 
   // slot states, later events taking priority
-  // A start beat on the line arrives late in the cycle from the west edge, and capture's decision
-  // on it comes from beside the tap, so the next states are formed for no start beat (option 0),
-  // for an own start (1) and for a start beat that is not the instance's (2), and the beat and the
-  // decision only select between them. An own start always takes the offered slot; a start beat
-  // inside a codeword abandons it in options 1 and 2 alike.
+  // A start beat on the line arrives late in the cycle from the west edge, so the next states are
+  // formed both with and without one, from what capture would make of it, and the beat only
+  // selects between them. An own start always takes the offered slot.
   always_comb begin
-    for (int option = 0; option < 3; option++) begin
+    for (int option = 0; option < 2; option++) begin
       state_option[option] = slot_state;
       for (int s = 0; s < LLR_SLOTS; s++) begin
-        if ((option != 0) && start_would_abort && capture_at[s]) begin
+        if ((option == 1) && start_would_abort && capture_at[s]) begin
           state_option[option][s] = SLOT_FREE;
         end
         if (last_seen && capture_at[s]) begin
           state_option[option][s] = SLOT_PREDECODING;
         end
       end
-      if (option == 1) begin
+      if ((option == 1) && start_would_begin) begin
         state_option[option][free_slot] = SLOT_CAPTURING;
       end
       if (bf_done) begin
@@ -207,11 +204,9 @@ module slot_manager
     end
   end
 
-  assign option_taken = !line_start ? 2'd0 : start_would_begin ? 2'd1 : 2'd2;
-
   always_comb begin
     for (int s = 0; s < LLR_SLOTS; s++) begin
-      state_next[s] = state_option[option_taken][s];
+      state_next[s] = line_start ? state_option[1][s] : state_option[0][s];
     end
   end
 
@@ -243,9 +238,9 @@ module slot_manager
   assert property (@(posedge clk) disable iff (!rst_n) cap_begin == (line_start & start_would_begin));
   assert property (@(posedge clk) disable iff (!rst_n) cap_abort == (line_start & start_would_abort));
 
-  // lowest free slot for the next capture, from the next state of each option
+  // lowest free slot for the next capture, from the next state of either option
   always_comb begin
-    for (int option = 0; option < 3; option++) begin
+    for (int option = 0; option < 2; option++) begin
       offer_valid[option] = 1'b0;
       offer_slot[option]  = '0;
       for (int s = LLR_SLOTS - 1; s >= 0; s--) begin
@@ -262,8 +257,8 @@ module slot_manager
       free_slot_valid <= 1'b1;
       free_slot       <= '0;
     end else begin
-      free_slot_valid <= offer_valid[option_taken];
-      free_slot       <= offer_slot[option_taken];
+      free_slot_valid <= line_start ? offer_valid[1] : offer_valid[0];
+      free_slot       <= line_start ? offer_slot[1] : offer_slot[0];
     end
   end
 
