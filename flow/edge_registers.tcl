@@ -114,3 +114,53 @@ if {[dict get $counts west] != 181 || [dict get $counts middle] != 181 || [dict 
   utl::error FLW 43 "expected 181 west, 181 middle and 181 east line pipe registers"
 }
 
+# The pre-decoder's transfer FIFO drives the write data of all four reorder-buffer banks, whose
+# pins face the channel between them, and is loaded from one landing register beside the
+# pre-decoder's stores. Its entries start in that channel, spread along it by bit and across it by
+# entry, so that the crossing of the core falls on the landing register's path, which has a cycle
+# of its own. They are released after global placement with the line pipe registers.
+set rob_left {}
+set rob_right {}
+set rob_low {}
+set rob_high {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_rob.* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend rob_low [$box yMin]
+  lappend rob_high [$box yMax]
+  # the pins lie on the west edge of an unmirrored bank and on the east edge of a mirrored one
+  if {[$inst getOrient] eq "MY"} {
+    lappend rob_left [$box xMax]
+  } else {
+    lappend rob_right [$box xMin]
+  }
+}
+if {[llength $rob_left] != 2 || [llength $rob_right] != 2} {
+  utl::error FLW 44 "expected two mirrored and two unmirrored reorder-buffer banks"
+}
+set channel_left [tcl::mathfunc::max {*}$rob_left]
+set channel_right [tcl::mathfunc::min {*}$rob_right]
+set channel_low [tcl::mathfunc::min {*}$rob_low]
+set channel_high [tcl::mathfunc::max {*}$rob_high]
+
+set fifo_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_bf_decoder[./]fifo\\?\[(\d)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> entry bit]} {
+    continue
+  }
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set x [expr {$channel_left + ($entry + 1) * ($channel_right - $channel_left) / 5}]
+  set y [expr {$channel_low + int(($bit + 0.5) * ($channel_high - $channel_low) / 128)}]
+  place_near $inst $x $y 1
+  lappend ::edge_registers $inst
+  incr fifo_count
+}
+puts "transfer FIFO registers held: $fifo_count, channel x [expr {$channel_left / 1000.0}] to [expr {$channel_right / 1000.0}] um"
+if {$fifo_count != 512} {
+  utl::error FLW 45 "expected 512 transfer FIFO registers, found $fifo_count"
+}
+

@@ -78,6 +78,7 @@ module baguio_ldpc
   logic [10:0]        llr_addr;
   logic [155:0]       llr_wdata;
   logic               col_valid;
+  logic               col_store;
   logic [7:0]         col_index;
   logic [127:0]       col_hd;
   logic [127:0]       col_weak;
@@ -194,6 +195,7 @@ module baguio_ldpc
     .llr_addr       (llr_addr),
     .llr_wdata      (llr_wdata),
     .col_valid      (col_valid),
+    .col_store      (col_store),
     .col_index      (col_index),
     .col_hd         (col_hd),
     .col_weak       (col_weak)
@@ -219,6 +221,7 @@ module baguio_ldpc
     .cap_abort    (cap_abort),
     .cap_threshold(cap_threshold),
     .col_valid    (col_valid),
+    .col_store    (col_store),
     .col_index    (col_index),
     .col_hd       (col_hd),
     .col_weak     (col_weak),

@@ -10,6 +10,7 @@ module bf_decoder
   input  logic         cap_abort,
   input  logic [2:0]   cap_threshold,
   input  logic         col_valid,
+  input  logic         col_store,
   input  logic [7:0]   col_index,
   input  logic [127:0] col_hd,
   input  logic [127:0] col_weak,
@@ -559,14 +560,12 @@ module bf_decoder
     hd_ce    = 1'b0;
     hd_we    = 1'b0;
     hd_addr  = ctl[4].column;
-    hd_wdata = hd_word ^ flip_word;
     weak_ce  = 1'b0;
     weak_we  = 1'b0;
     if (feed_column) begin
       hd_ce    = 1'b1;
       hd_we    = 1'b1;
       hd_addr  = col_index;
-      hd_wdata = col_hd;
       weak_ce  = 1'b1;
       weak_we  = 1'b1;
     end else if (issue_read) begin
@@ -581,6 +580,9 @@ module bf_decoder
       hd_addr = {1'b0, read_address};
     end
   end
+
+  // the column's words are written as they arrive, else the write-back's
+  assign hd_wdata = col_store ? col_hd : (hd_word ^ flip_word);
 
   // the weak-flag store is never read by the transfer, so its address leaves that path out
   assign weak_addr = feed_column ? col_index : issue_index[8:1];

@@ -38,6 +38,7 @@ module capture
 
   // finished column words for the pre-decoder
   output logic         col_valid,
+  output logic         col_store,
   output logic [7:0]   col_index,
   output logic [127:0] col_hd,
   output logic [127:0] col_weak
@@ -320,10 +321,16 @@ module capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       col_valid <= 1'b0;
+      col_store <= 1'b0;
     end else begin
       col_valid <= beat_valid & column_done & ~cap_abort & (capturing | beat_last);
+      col_store <= beat_valid & column_done & ~cap_abort & (capturing | beat_last);
     end
   end
+
+  // A copy of the column flag selects the pre-decoder's store write data, 128 multiplexers beside
+  // the store, apart from the control that the flag also feeds (a_col_store).
+  a_col_store : assert property (@(posedge clk) disable iff (!rst_n) col_store == col_valid);
 
   always_ff @(posedge clk) begin
     if (beat_valid & column_done) begin
