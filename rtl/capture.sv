@@ -54,6 +54,8 @@ module capture
   logic [8:0]   beat_count;
   logic [8:0]   beat_number;
   logic         last_accept;
+  logic         last_beat;
+  logic         beat_at_last;
   logic [1:0]   slot;
   logic [1:0]   phase;
   logic [3:0]   limit;
@@ -120,39 +122,46 @@ module capture
   // An own start needs a start beat and a continuing beat needs none, so the two never meet: the
   // counter and the last beat are formed from the register alone, and the start beat, which
   // crosses the core from the west edge, only chooses at the end.
+  // The last beat is known from a flag kept with the counter (a_beat_at_last). A start beat ends a
+  // codeword in progress and begins one where the decision allows, so each flag below takes the
+  // decision at a start beat and otherwise ends at the last beat.
   assign beat_continue = frame_valid & capturing & ~frame_start;
   assign beat_count    = beat + 9'd1;
-  assign last_accept   = beat_continue & (beat == 9'(BEATS - 1));
+  assign last_accept   = beat_continue & beat_at_last;
+  assign last_beat     = frame_valid & ~frame_start & beat_at_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capturing <= 1'b0;
-      beat      <= '0;
+      capturing    <= 1'b0;
+      beat         <= '0;
+      beat_at_last <= 1'b0;
     end else begin
+      capturing <= line_start ? start_would_begin : (capturing & ~last_beat);
       if (own_start) begin
-        capturing <= 1'b1;
-      end else if (cap_abort | last_accept) begin
-        capturing <= 1'b0;
-      end
-      if (own_start) begin
-        beat <= 9'd1;
+        beat         <= 9'd1;
+        beat_at_last <= 1'b0;
       end else if (beat_continue) begin
-        beat <= beat_count;
+        beat         <= beat_count;
+        beat_at_last <= beat_count == 9'(BEATS - 1);
       end
     end
   end
+
+  a_beat_at_last : assert property (@(posedge clk) disable iff (!rst_n) beat_at_last == (beat == 9'(BEATS - 1)));
 
   // Copies of the flag serve the start decision, the slot manager and the configuration block,
   // which lie in three directions from the beat logic.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      capturing_copy <= '0;
-    end else if (own_start) begin
-      capturing_copy <= '1;
-    end else if (cap_abort | last_accept) begin
-      capturing_copy <= '0;
+    for (int k = 0; k < 3; k++) begin
+      if (!rst_n) begin
+        capturing_copy[k] <= 1'b0;
+      end else begin
+        capturing_copy[k] <= line_start ? start_would_begin : (capturing_copy[k] & ~last_beat);
+      end
     end
   end
+
+  a_capturing_copies : assert property (@(posedge clk) disable iff (!rst_n) capturing_copy == {3{capturing}});
 
   always_ff @(posedge clk) begin
     if (own_start) begin

@@ -16,9 +16,19 @@ module event_cdc #(
   localparam int REPORT_CYCLES = 16;
   localparam int HIGH_CYCLES   = 8;
 
+  logic [KINDS-1:0] events_seen;
   logic [KINDS-1:0] level;
   logic [KINDS-1:0] level_synced;
   logic [KINDS-1:0] level_seen;
+
+  // The events come from the slot manager, across the core, and are registered on arrival.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      events_seen <= '0;
+    end else begin
+      events_seen <= events;
+    end
+  end
 
   for (genvar kind = 0; kind < KINDS; kind++) begin : g_kind
     logic [3:0] pending;
@@ -31,9 +41,9 @@ module event_cdc #(
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         pending <= 4'd0;
-      end else if (events[kind] && !start && pending != 4'd15) begin
+      end else if (events_seen[kind] && !start && pending != 4'd15) begin
         pending <= pending + 4'd1;
-      end else if (!events[kind] && start) begin
+      end else if (!events_seen[kind] && start) begin
         pending <= pending - 4'd1;
       end
     end
