@@ -79,6 +79,8 @@ module capture
   logic [4:0]   offset;
   logic [4:0]   offset_copy [4];
   logic [7:0]   column;
+  logic [7:0]   column_now;
+  logic         start_seen;
   logic [127:0] partial_hd;
   logic [127:0] partial_weak;
   logic [127:0] merged_hd;
@@ -290,20 +292,39 @@ module capture
   assign offset_next = {1'b0, offset} + 6'(LLRS_PER_BEAT / 4);
   assign column_done = offset_next[5];
 
+  // The column count starts again in the cycle of the first beat, from a register of the start
+  // kept beside it, rather than at the start beat: no column ends at a codeword's first beat, and
+  // before it the count is not read (a_column_start).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= own_start;
+    end
+  end
+
+  assign column_now = start_seen ? 8'd0 : column;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset <= '0;
-      column <= '0;
     end else if (own_start) begin
       offset <= '0;
-      column <= '0;
     end else if (beat_valid) begin
       offset <= offset_next[4:0];
-      if (column_done) begin
-        column <= column + 8'd1;
-      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column <= '0;
+    end else if (beat_valid) begin
+      column <= column_now + 8'(column_done);
+    end
+  end
+
+  a_column_start : assert property (@(posedge clk) disable iff (!rst_n)
+    start_seen |-> beat_valid && !column_done);
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
@@ -343,7 +364,7 @@ module capture
 
   always_ff @(posedge clk) begin
     if (beat_valid & column_done) begin
-      col_index <= column;
+      col_index <= column_now;
       col_hd    <= (merged_hd & upper) | (partial_hd & ~upper);
       col_weak  <= (merged_weak & upper) | (partial_weak & ~upper);
     end

@@ -116,13 +116,27 @@ module ms_schedule
   // because read_issue reaches the enables of all six posterior macros. No read issues in the
   // cycle before a slot, so no set has to be applied. With four-cycle slots read_column is
   // already that of the next read, which keeps the column table out of this path.
+  // There the column is also kept one-hot, loaded with it, so that the mask bit is an AND-OR over
+  // the mask rather than a 135-way selection (a_column_hot).
   logic [7:0] next_column;
 
   assign next_column  = (CPC > 2) ? read_column : 8'(CIRC_COL[read_k]);
   assign pending_wide = 256'(pending);
 
-  always_ff @(posedge clk) begin
-    read_pending <= pending_wide[next_column] && !(write_issue && (write_column == next_column));
+  if (CPC > 2) begin : g_pending_hot
+    logic [COLS-1:0] read_column_hot;
+
+    always_ff @(posedge clk) begin
+      read_column_hot <= COLS'(1) << CIRC_COL[lookup_k];
+      read_pending    <= (|(pending & read_column_hot)) && !(write_issue && (write_column == next_column));
+    end
+
+    a_column_hot : assert property (@(posedge clk) disable iff (!rst_n)
+      read_column_hot == (COLS'(1) << read_column));
+  end else begin : g_pending_select
+    always_ff @(posedge clk) begin
+      read_pending <= pending_wide[next_column] && !(write_issue && (write_column == next_column));
+    end
   end
 
   // The first position, the first layer and the first iteration are each kept as a flag beside
