@@ -47,8 +47,8 @@ module baguio_ldpc
   logic [143:0]       tap_data;
   logic               tap_valid;
   logic               tap_start;
-  logic               frame_valid;
-  logic               frame_start;
+  logic [2:0]         frame_valid;
+  logic [2:0]         frame_start;
   logic               chain_mid_valid;
   logic               insert_active;
   logic [31:0]        insert_data;
@@ -73,6 +73,8 @@ module baguio_ldpc
   logic               start_would_begin;
   logic               cap_last;
   logic               cap_abort;
+  logic               predecode_begin;
+  logic               predecode_abort;
   logic [2:0]         cap_threshold;
   logic               llr_we;
   logic [10:0]        llr_addr;
@@ -190,6 +192,8 @@ module baguio_ldpc
     .start_would_begin(start_would_begin),
     .cap_last       (cap_last),
     .cap_abort      (cap_abort),
+    .predecode_begin(predecode_begin),
+    .predecode_abort(predecode_abort),
     .cap_threshold  (cap_threshold),
     .llr_we         (llr_we),
     .llr_addr       (llr_addr),
@@ -216,9 +220,9 @@ module baguio_ldpc
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
-    .cap_begin    (cap_begin),
+    .cap_begin    (predecode_begin),
     .cap_last     (cap_last),
-    .cap_abort    (cap_abort),
+    .cap_abort    (predecode_abort),
     .cap_threshold(cap_threshold),
     .col_valid    (col_valid),
     .col_store    (col_store),

@@ -7,8 +7,8 @@ module capture
   input  logic [143:0] tap_data,
   input  logic         tap_valid,
   input  logic         tap_start,
-  input  logic         frame_valid,
-  input  logic         frame_start,
+  input  logic [2:0]   frame_valid,
+  input  logic [2:0]   frame_start,
 
   // configuration in force, and the counter clear from CTRL.SYNC
   input  logic         cfg_enable,
@@ -22,13 +22,16 @@ module capture
   input  logic         free_slot_valid,
   input  logic [1:0]   free_slot,
 
-  // codeword framing: begin at beat 0, last CAP_LAST_DELAY cycles after L, abort
+  // codeword framing: begin at beat 0, last CAP_LAST_DELAY cycles after L, abort; the slot
+  // manager and the pre-decoder each take the start from a copy of the decision of their own
   output logic         cap_begin,
   output logic         line_start,
   output logic         start_would_abort,
   output logic         start_would_begin,
   output logic         cap_last,
   output logic         cap_abort,
+  output logic         predecode_begin,
+  output logic         predecode_abort,
   output logic [2:0]   cap_threshold,
 
   // LLR store write, which has priority over the loader
@@ -44,10 +47,17 @@ module capture
   output logic [127:0] col_weak
 );
 
-  logic [1:0]   codeword_count;
   logic         own_start;
+  logic         own_line_start;
+  logic         own_abort;
   logic         capturing;
-  logic [2:0]   capturing_copy;
+  logic [3:0]   capturing_copy;
+  logic [1:0]   count_copy   [3];
+  logic [1:0]   phase_copy   [3];
+  logic [2:0]   side_line_start;
+  logic [2:0]   side_begin;
+  logic [2:0]   side_would_begin;
+  logic [2:0]   side_last_beat;
   logic [8:0]   beat;
   logic         beat_accept;
   logic         beat_continue;
@@ -60,8 +70,6 @@ module capture
   logic [1:0]   phase;
   logic [3:0]   limit;
   logic [2:0]   threshold;
-  logic         start_enable;
-  logic [1:0]   start_phase;
   logic [3:0]   start_limit;
   logic [2:0]   start_threshold;
   logic [1:0]   cap_slot;
@@ -90,34 +98,71 @@ module capture
   logic [5:0]   offset_next;
   logic         column_done;
 
-  // codeword counter, cleared only by CTRL.SYNC
-  // The framing takes the line's valid and start bits from registers of its own, which lie beside
-  // it; the data path takes them from the west registers with the data.
-  assign line_start = frame_valid & frame_start;
+  // The start decision is made three times, for capture itself (side 0), the slot manager (1) and
+  // the pre-decoder (2), which lie in three directions, each from its own pair of the line's valid
+  // and start registers, codeword count, phase and capturing flag, so that the decision's wide
+  // fanout starts beside each user. The copies agree in every cycle (a_decision_copies).
+  // The data path takes the line's bits from the west registers with the data.
+
+  // codeword counter, cleared only by CTRL.SYNC; the other sides' copies load its next value, so
+  // that they agree with it from the first edge after power-up
+  logic [1:0] count_next;
+
+  assign count_next = sync_clear ? 2'd0 : side_line_start[0] ? count_copy[0] + 2'd1 : count_copy[0];
 
   always_ff @(posedge clk) begin
-    if (sync_clear) begin
-      codeword_count <= '0;
-    end else if (line_start) begin
-      codeword_count <= codeword_count + 2'd1;
+    for (int side = 0; side < 3; side++) begin
+      count_copy[side] <= count_next;
     end
   end
+
+  always_comb begin
+    for (int side = 0; side < 3; side++) begin
+      logic       side_capturing;
+      logic [1:0] side_phase;
+      side_capturing         = capturing_copy[(side == 2) ? 3 : side];
+      side_phase             = side_capturing ? phase_copy[side] : cfg_phase;
+      side_line_start[side]  = frame_valid[side] & frame_start[side];
+      side_would_begin[side] = (side_capturing | cfg_enable) & (count_copy[side] == side_phase)
+                             & free_slot_valid;
+      side_begin[side]       = side_line_start[side] & side_would_begin[side];
+      side_last_beat[side]   = frame_valid[side] & ~frame_start[side] & beat_at_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 3; side++) begin
+      if (side_begin[side]) begin
+        phase_copy[side] <= capturing_copy[(side == 2) ? 3 : side] ? phase_copy[side] : cfg_phase;
+      end
+    end
+  end
+
+  a_decision_copies : assert property (@(posedge clk) disable iff (!rst_n)
+    (side_would_begin == {3{side_would_begin[0]}}) && (side_line_start == {3{side_line_start[0]}}));
+
+  a_phase_copies : assert property (@(posedge clk) disable iff (!rst_n)
+    capturing |-> (phase_copy[1] == phase_copy[0]) && (phase_copy[2] == phase_copy[0]));
+
+  assign line_start = side_line_start[1];
 
   // set that judges a start beat
   // The configuration block sees the busy flag two cycles late and may take a new set in the first
   // two cycles of a codeword, so a start beat inside a codeword is judged with the copy made at its
   // own start, which is the set that was in force there.
-  assign start_enable    = capturing_copy[0] | cfg_enable;
-  assign start_phase     = capturing_copy[0] ? phase : cfg_phase;
   assign start_limit     = capturing_copy[0] ? limit : cfg_limit;
   assign start_threshold = capturing_copy[0] ? threshold : cfg_threshold;
 
   // framing
+  assign own_line_start    = side_line_start[0];
+  assign own_start         = side_begin[0];
+  assign own_abort         = own_line_start & capturing_copy[0];
   assign start_would_abort = capturing_copy[1];
-  assign start_would_begin = start_enable & (codeword_count == start_phase) & free_slot_valid;
-  assign own_start         = line_start & start_would_begin;
-  assign cap_abort         = line_start & start_would_abort;
-  assign cap_begin   = own_start;
+  assign start_would_begin = side_would_begin[1];
+  assign cap_begin         = side_begin[1];
+  assign cap_abort         = side_line_start[1] & capturing_copy[1];
+  assign predecode_begin   = side_begin[2];
+  assign predecode_abort   = side_line_start[2] & capturing_copy[3];
   assign beat_accept = own_start | beat_continue;
   assign beat_number = own_start ? 9'd0 : beat;
 
@@ -127,10 +172,10 @@ module capture
   // The last beat is known from a flag kept with the counter (a_beat_at_last). A start beat ends a
   // codeword in progress and begins one where the decision allows, so each flag below takes the
   // decision at a start beat and otherwise ends at the last beat.
-  assign beat_continue = frame_valid & capturing & ~frame_start;
+  assign beat_continue = frame_valid[0] & capturing & ~frame_start[0];
   assign beat_count    = beat + 9'd1;
   assign last_accept   = beat_continue & beat_at_last;
-  assign last_beat     = frame_valid & ~frame_start & beat_at_last;
+  assign last_beat     = side_last_beat[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +183,7 @@ module capture
       beat         <= '0;
       beat_at_last <= 1'b0;
     end else begin
-      capturing <= line_start ? start_would_begin : (capturing & ~last_beat);
+      capturing <= own_line_start ? side_would_begin[0] : (capturing & ~last_beat);
       if (own_start) begin
         beat         <= 9'd1;
         beat_at_last <= 1'b0;
@@ -151,28 +196,32 @@ module capture
 
   a_beat_at_last : assert property (@(posedge clk) disable iff (!rst_n) beat_at_last == (beat == 9'(BEATS - 1)));
 
-  // Copies of the flag serve the start decision, the slot manager and the configuration block,
-  // which lie in three directions from the beat logic.
+  // Copies of the flag serve the three decisions ([0], [1] and [3]) and the configuration block
+  // ([2]); each decision's copy follows that decision and its own line registers.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] side;
+      side = (k == 3) ? 2'd2 : (k == 2) ? 2'd0 : 2'(k);
       if (!rst_n) begin
         capturing_copy[k] <= 1'b0;
       end else begin
-        capturing_copy[k] <= line_start ? start_would_begin : (capturing_copy[k] & ~last_beat);
+        capturing_copy[k] <= side_line_start[side] ? side_would_begin[side]
+                                                    : (capturing_copy[k] & ~side_last_beat[side]);
       end
     end
   end
 
-  a_capturing_copies : assert property (@(posedge clk) disable iff (!rst_n) capturing_copy == {3{capturing}});
+  a_capturing_copies : assert property (@(posedge clk) disable iff (!rst_n) capturing_copy == {4{capturing}});
 
   always_ff @(posedge clk) begin
     if (own_start) begin
       slot      <= free_slot;
-      phase     <= start_phase;
       limit     <= start_limit;
       threshold <= start_threshold;
     end
   end
+
+  assign phase = phase_copy[0];
 
   // A start beat that is not the instance's own is never accepted, so its weak flags may use
   // start_limit as well. That keeps own_start off the 36 flag inputs.
@@ -353,8 +402,8 @@ module capture
       col_valid <= 1'b0;
       col_store <= 1'b0;
     end else begin
-      col_valid <= beat_valid & column_done & ~cap_abort & (capturing | beat_last);
-      col_store <= beat_valid & column_done & ~cap_abort & (capturing | beat_last);
+      col_valid <= beat_valid & column_done & ~own_abort & (capturing | beat_last);
+      col_store <= beat_valid & column_done & ~own_abort & (capturing | beat_last);
     end
   end
 

@@ -22,10 +22,10 @@ module line_pipe (
   output logic         tap_valid,
   output logic         tap_start,
 
-  // second registers of the line's valid and start bits, for capture's framing and the slot
-  // manager; unlike the west registers they are placed with the logic that they feed
-  output logic         frame_valid,
-  output logic         frame_start,
+  // further registers of the line's valid and start bits, one pair for each copy of capture's
+  // start decision; unlike the west registers they are placed with the logic that they feed
+  output logic [2:0]   frame_valid,
+  output logic [2:0]   frame_start,
 
   // middle chain register valid: the word that chain_out would carry next cycle
   output logic         chain_mid_valid,
@@ -58,8 +58,8 @@ module line_pipe (
     tap_data          <= line_in_data;
     tap_valid         <= line_in_valid;
     tap_start         <= line_in_start;
-    frame_valid       <= line_in_valid;
-    frame_start       <= line_in_start;
+    frame_valid       <= {3{line_in_valid}};
+    frame_start       <= {3{line_in_start}};
     chain_west_data   <= chain_in_data;
     chain_west_valid  <= chain_in_valid;
     chain_west_start  <= chain_in_start;
@@ -96,6 +96,7 @@ module line_pipe (
   end
 
   // both pairs load from the same pins at every edge
-  a_frame_copies : assert property (@(posedge clk) 1'b1 |=> (frame_valid == tap_valid) && (frame_start == tap_start));
+  a_frame_copies : assert property (@(posedge clk)
+    1'b1 |=> (frame_valid == {3{tap_valid}}) && (frame_start == {3{tap_start}}));
 
 endmodule
