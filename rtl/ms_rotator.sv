@@ -29,7 +29,32 @@ module ms_rotator #(
   // a step is a multiplexer on them.
   localparam int SLICES = 12;
 
-  if (LOW_STEPS == 4) begin : g_low_four
+  if (LOW_STEPS == 5) begin : g_low_five
+    logic [767:0] by8;
+    logic [767:0] by16;
+    logic [1:0]   high_amount [SLICES];
+    logic [767:0] by32;
+    logic [767:0] turned32;
+    logic [767:0] turned64;
+
+    assign by8  = amount[3] ? {by4[47:0], by4[767:48]} : by4;
+    assign by16 = amount[4] ? {by8[95:0], by8[767:96]} : by8;
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        low_stage   <= by16;
+        high_amount <= '{default: amount[6:5]};
+      end
+    end
+
+    assign turned32 = {low_stage[191:0], low_stage[767:192]};
+    assign turned64 = {by32[383:0], by32[767:384]};
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      assign by32[64*slice +: 64] = high_amount[slice][0] ? turned32[64*slice +: 64] : low_stage[64*slice +: 64];
+      assign by64[64*slice +: 64] = high_amount[slice][1] ? turned64[64*slice +: 64] : by32[64*slice +: 64];
+    end
+  end else if (LOW_STEPS == 4) begin : g_low_four
     logic [767:0] by8;
     logic [2:0]   high_amount [SLICES];
     logic [767:0] by16;
