@@ -198,15 +198,14 @@ module ms_engine
   logic            launch_iter_last;
   logic            launch_bank;
   logic [3:0]      launch_iteration;
-  logic [4:0]      lane_pos        [LANES];
-  logic            lane_bank       [LANES];
-  logic            lane_first_iter [LANES];
+  logic [4:0]      lane_pos        [LANES / 4];
+  logic            lane_bank       [LANES / 4];
+  logic            lane_first_iter [LANES / 4];
   logic            write_issue;
   logic [7:0]      write_column;
 
   ms_schedule #(
-    .LANES      (LANES),
-    .LANE_GROUPS(LANES)
+    .LANES(LANES)
   ) u_schedule (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -663,9 +662,9 @@ module ms_engine
       .recompute_turn   (layer_turn),
       .reread_value     (lane_reread),
       .reread_old_sign  (lane_reread_sign),
-      .launch_first_iter(lane_first_iter[lane]),
-      .launch_pos       (lane_pos[lane]),
-      .launch_bank      (lane_bank[lane]),
+      .launch_first_iter(lane_first_iter[lane / 4]),
+      .launch_pos       (lane_pos[lane / 4]),
+      .launch_bank      (lane_bank[lane / 4]),
       .update_valid     (write_tag[1].valid),
       .new_value        (lane_value),
       .new_sign         (lane_sign),

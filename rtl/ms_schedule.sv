@@ -362,10 +362,9 @@ module ms_schedule
   end
 
   // The launch position, bank and first-iteration flag go to every lane, and each lane decodes
-  // them in many places, so a copy of them is kept for each group of lanes (the engine gives
-  // each lane a group of its own). The copies take the job start a cycle late, from a register
-  // of their own: no launch follows a job start in the next cycle, and the lanes' clock is off
-  // while the engine loads (a_lane_copies).
+  // them in many places, so a copy of them is kept for each group of four lanes. The copies take
+  // the job start a cycle late, from a register of their own: no launch follows a job start in the
+  // next cycle, and the lanes' clock is off while the engine loads (a_lane_copies).
   logic job_seen;
 
   always_ff @(posedge clk) begin
