@@ -79,6 +79,7 @@ module capture
   logic [35:0]  tap_hd;
   logic [35:0]  tap_weak;
   logic [143:0] llr_data;
+  logic [11:0]  llr_parity;
 
   logic         beat_valid;
   logic         beat_last;
@@ -277,15 +278,22 @@ module capture
     end
   end
 
-  // Each bank word holds 36 LLRs and the parity of each 12. The parities are formed after the
-  // register, which sits beside the banks, because the tap bits of one group come from pins
-  // spread along the west edge.
+  // Each bank word holds 36 LLRs and the parity of each 12. The parities are registered with the
+  // word, so that every bank pin is driven from a register beside the banks.
+  always_ff @(posedge clk) begin
+    if (tap_valid) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int p = 0; p < 3; p++) begin
+          llr_parity[3*m + p] <= ^tap_data[36*m + 12*p +: 12];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       llr_wdata[39*m +: 36] = llr_data[36*m +: 36];
-      for (int p = 0; p < 3; p++) begin
-        llr_wdata[39*m + 36 + p] = ^llr_data[36*m + 12*p +: 12];
-      end
+      llr_wdata[39*m + 36 +: 3] = llr_parity[3*m +: 3];
     end
   end
 

@@ -611,6 +611,23 @@ module ms_engine
                                  ? (13'd1 << post_pos) : 13'd0));
   end
 
+  // The next stage's read position reaches the old-message selects of every check of every lane,
+  // so a copy of it is kept for each group of four lanes (a_next_pos_copies).
+  logic [4:0] lane_next_pos [LANES / 4];
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < LANES / 4; group++) begin
+      if (read_tag[2].valid) begin
+        lane_next_pos[group] <= read_tag[2].pos;
+      end
+    end
+  end
+
+  for (genvar group = 0; group < LANES / 4; group++) begin : g_next_pos_check
+    a_next_pos_copies : assert property (@(posedge clk) disable iff (!rst_n)
+      next_valid |-> lane_next_pos[group] == next_pos);
+  end
+
   logic [LANES-1:0] lane_odd;
   logic [LANES-1:0] lane_changed;
   logic [767:0]     update_word;
@@ -643,7 +660,7 @@ module ms_engine
       .clk              (lane_clk),
       .next_valid       (next_valid),
       .next_first_iter  (next_first_iter),
-      .next_pos         (next_pos),
+      .next_pos         (lane_next_pos[lane / 4]),
       .post_valid       (post_valid),
       .post_value       (check_word[lane*6 +: 6]),
       .post_old_sign    (old_sign_word[lane]),
