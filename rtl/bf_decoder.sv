@@ -53,10 +53,10 @@ module bf_decoder
   localparam int STAGES      = 6;
   localparam int QUARTERS    = 4;
   localparam int QUARTER     = Z / QUARTERS;
-  // the row selects are kept for each eighth of the word, since each selects among 21 rows of
+  // the row selects are kept for each sixteenth of the word, since each selects among 21 rows of
   // registers spread over the pre-decoder
-  localparam int EIGHTHS     = 2 * QUARTERS;
-  localparam int EIGHTH      = Z / EIGHTHS;
+  localparam int GROUPS      = 4 * QUARTERS;
+  localparam int GROUP       = Z / GROUPS;
 
   // rows that ever take a circulant on the given scatter lane (0 for a, 1 for b)
   function automatic logic [ROWS-1:0] lane_rows(int lane);
@@ -136,8 +136,8 @@ module bf_decoder
   logic [127:0] spread_b;
   logic [127:0] hold_a;
   logic [127:0] hold_b;
-  logic [ROWS-1:0] row_select_a [EIGHTHS];
-  logic [ROWS-1:0] row_select_b [EIGHTHS];
+  logic [ROWS-1:0] row_select_a [GROUPS];
+  logic [ROWS-1:0] row_select_b [GROUPS];
   logic [QUARTERS-1:0] undo_a_into_a;
   logic [QUARTERS-1:0] undo_b_into_a;
   logic [QUARTERS-1:0] undo_a_into_b;
@@ -368,10 +368,10 @@ module bf_decoder
       row_select_a <= '{default: '0};
       row_select_b <= '{default: '0};
     end else begin
-      for (int e = 0; e < EIGHTHS; e++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         for (int r = 0; r < ROWS; r++) begin
-          row_select_a[e][r] <= lookup.row_a == 5'(r);
-          row_select_b[e][r] <= lookup.row_b == 5'(r);
+          row_select_a[g][r] <= lookup.row_a == 5'(r);
+          row_select_b[g][r] <= lookup.row_b == 5'(r);
         end
       end
     end
@@ -404,11 +404,11 @@ module bf_decoder
       word_a = '0;
       word_b = '0;
       for (int r = 0; r < ROWS; r++) begin
-        for (int h = 0; h < 2; h++) begin
-          word_a[h*EIGHTH +: EIGHTH] = word_a[h*EIGHTH +: EIGHTH]
-                                     | (syndrome[r][q*QUARTER + h*EIGHTH +: EIGHTH] & {EIGHTH{row_select_a[2*q + h][r]}});
-          word_b[h*EIGHTH +: EIGHTH] = word_b[h*EIGHTH +: EIGHTH]
-                                     | (syndrome[r][q*QUARTER + h*EIGHTH +: EIGHTH] & {EIGHTH{row_select_b[2*q + h][r]}});
+        for (int h = 0; h < 4; h++) begin
+          word_a[h*GROUP +: GROUP] = word_a[h*GROUP +: GROUP]
+                                   | (syndrome[r][q*QUARTER + h*GROUP +: GROUP] & {GROUP{row_select_a[4*q + h][r]}});
+          word_b[h*GROUP +: GROUP] = word_b[h*GROUP +: GROUP]
+                                   | (syndrome[r][q*QUARTER + h*GROUP +: GROUP] & {GROUP{row_select_b[4*q + h][r]}});
         end
       end
       word_a = word_a ^ (hold_a[q*QUARTER +: QUARTER] & {QUARTER{undo_a_into_a[q]}})
