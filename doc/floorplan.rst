@@ -118,7 +118,7 @@ west         ``tap_data``, ``chain_west_*``      first free site from the west
 middle       ``line_mid_*``                      first free site from the core
                                                  centre, towards the east
 middle       ``chain_mid_*``                     first free site from a
-                                                 tenth of the width east of
+                                                 fifteenth of the width east of
                                                  the centre, towards the east
 east         ``line_out_*``, ``chain_out_*``     first free site from the east
                                                  core edge

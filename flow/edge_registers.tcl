@@ -65,11 +65,11 @@ proc place_near {inst x y direction} {
 
 # Each register takes the row of its own pin, so that the port stubs stay short and the crossing
 # runs straight along the pin band. The line's middle stage starts at the core centre in x. The
-# chain's starts a tenth of the width east of it, because its last stage also takes the
-# multiplexer for the own words.
+# chain's starts a fifteenth of the width east of it, short of the next macro column, because its
+# last stage also takes the multiplexer for the own words.
 set core [$block getCoreArea]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set chain_centre [expr {$centre + ([$core xMax] - [$core xMin]) / 10}]
+set chain_centre [expr {$centre + ([$core xMax] - [$core xMin]) / 15}]
 set stages {
   tap_        {west   line_in_}
   chain_west_ {west   chain_in_}

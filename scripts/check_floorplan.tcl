@@ -176,7 +176,7 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {[llength $side_errors] == 0}] "[llength $side_errors] misplaced [lrange $side_errors 0 4]"
 result pin_partners [expr {[llength $partner_errors] == 0}] "[llength $partner_errors] east pins off their west partner [lrange $partner_errors 0 4]"
 
-# line pipe registers: west edge, core centre (the chain's a tenth of the width east of it) and
+# line pipe registers: west edge, core centre (the chain's a fifteenth of the width east of it) and
 # east edge, each near the height of its pin
 set stage_targets {
   tap_        {west   line_in_}
@@ -189,7 +189,7 @@ set stage_targets {
 set target_x [dict create \
   west [um [$core xMin]] \
   middle [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}] \
-  chain_middle [expr {0.6 * [um [$core xMax]] + 0.4 * [um [$core xMin]]}] \
+  chain_middle [expr {(17.0 * [um [$core xMax]] + 13.0 * [um [$core xMin]]) / 30.0}] \
   east [um [$core xMax]]]
 set pipe_count 0
 set pipe_errors {}
