@@ -51,8 +51,7 @@ module capture
   logic         own_line_start;
   logic         own_abort;
   logic         capturing;
-  logic [4:0]   capturing_copy;
-  logic [3:0]   weak_limit;
+  logic [3:0]   capturing_copy;
   logic [1:0]   count_copy   [3];
   logic [1:0]   phase_copy   [3];
   logic [2:0]   side_line_start;
@@ -153,7 +152,6 @@ module capture
   // two cycles of a codeword, so a start beat inside a codeword is judged with the copy made at its
   // own start, which is the set that was in force there.
   assign start_limit     = capturing_copy[0] ? limit : cfg_limit;
-  assign weak_limit      = capturing_copy[4] ? limit : cfg_limit;
   assign start_threshold = capturing_copy[0] ? threshold : cfg_threshold;
 
   // framing
@@ -199,13 +197,12 @@ module capture
 
   a_beat_at_last : assert property (@(posedge clk) disable iff (!rst_n) beat_at_last == (beat == 9'(BEATS - 1)));
 
-  // Copies of the flag serve the three decisions ([0], [1] and [3]), the configuration block ([2])
-  // and the weak-flag tables ([4]); each decision's copy follows that decision and its own line
-  // registers.
+  // Copies of the flag serve the three decisions ([0], [1] and [3]) and the configuration block
+  // ([2]); each decision's copy follows that decision and its own line registers.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 4; k++) begin
       logic [1:0] side;
-      side = (k == 3) ? 2'd2 : (k == 1) ? 2'd1 : 2'd0;
+      side = (k == 3) ? 2'd2 : (k == 2) ? 2'd0 : 2'(k);
       if (!rst_n) begin
         capturing_copy[k] <= 1'b0;
       end else begin
@@ -215,7 +212,7 @@ module capture
     end
   end
 
-  a_capturing_copies : assert property (@(posedge clk) disable iff (!rst_n) capturing_copy == {5{capturing}});
+  a_capturing_copies : assert property (@(posedge clk) disable iff (!rst_n) capturing_copy == {4{capturing}});
 
   always_ff @(posedge clk) begin
     if (own_start) begin
@@ -250,7 +247,7 @@ module capture
       logic [3:0] magnitude;
       llr               = 4'(value);
       magnitude         = llr[3] ? (~llr + 4'd1) : llr;
-      weak_start[value] = magnitude <= weak_limit;
+      weak_start[value] = magnitude <= start_limit;
       weak_held[value]  = magnitude <= limit;
     end
   end

@@ -67,13 +67,11 @@ module line_pipe (
   end
 
   // center
-  // The middle data registers hold the words inverted. The library's flip-flops give only an
-  // inverted output, so each stage then drives the next across the core with no inverter between.
   always_ff @(posedge clk) begin
-    line_mid_data    <= ~tap_data;
+    line_mid_data    <= tap_data;
     line_mid_valid   <= tap_valid;
     line_mid_start   <= tap_start;
-    chain_mid_data   <= ~chain_west_data;
+    chain_mid_data   <= chain_west_data;
     chain_mid_valid  <= chain_west_valid;
     chain_mid_start  <= chain_west_start;
     chain_mid_uncorr <= chain_west_uncorr;
@@ -81,7 +79,7 @@ module line_pipe (
 
   // east edge
   always_ff @(posedge clk) begin
-    line_out_data  <= ~line_mid_data;
+    line_out_data  <= line_mid_data;
     line_out_valid <= line_mid_valid;
     line_out_start <= line_mid_start;
     if (insert_active) begin
@@ -90,7 +88,7 @@ module line_pipe (
       chain_out_start  <= insert_start;
       chain_out_uncorr <= insert_uncorr;
     end else begin
-      chain_out_data   <= ~chain_mid_data;
+      chain_out_data   <= chain_mid_data;
       chain_out_valid  <= chain_mid_valid;
       chain_out_start  <= chain_mid_start;
       chain_out_uncorr <= chain_mid_uncorr;

@@ -611,23 +611,6 @@ module ms_engine
                                  ? (13'd1 << post_pos) : 13'd0));
   end
 
-  // The select stage's first flag restarts the running minima of every check of every lane, so
-  // a copy of it is kept for each group of four lanes as well (a_select_first_copies).
-  logic lane_select_first [LANES / 4];
-
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < LANES / 4; group++) begin
-      if (rst_n) begin
-        lane_select_first[group] <= post_first;
-      end
-    end
-  end
-
-  for (genvar group = 0; group < LANES / 4; group++) begin : g_select_first_check
-    a_select_first_copies : assert property (@(posedge clk) disable iff (!rst_n)
-      select_valid |-> lane_select_first[group] == select_first);
-  end
-
   // The next stage's read position reaches the old-message selects of every check of every lane,
   // so a copy of it is kept for each group of four lanes (a_next_pos_copies).
   logic [4:0] lane_next_pos [LANES / 4];
@@ -683,7 +666,7 @@ module ms_engine
       .post_old_sign    (old_sign_word[lane]),
       .select_valid     (select_valid),
       .select_part      (select_part),
-      .select_first     (lane_select_first[lane / 4]),
+      .select_first     (select_first),
       .select_last      (select_last),
       .select_pos       (select_pos),
       .select_bank      (select_bank),

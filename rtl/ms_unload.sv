@@ -25,14 +25,8 @@ module ms_unload (
   logic [127:0] hard;
 
   // at most four words queued or in flight, so a read every cycle keeps pace with the grant
-  // The read decision is registered from the next state of the unload, since it drives the
-  // address and enables of the six posterior macros (a_read_ahead).
-  logic read_next;
-
   assign in_flight   = 3'(arriving[0]) + 3'(arriving[1]);
-  assign read_next   = !start && active && !(take && (unload_word == 7'(WORDS - 1)))
-                    && ((read_column + 8'(read)) < 8'(WORDS))
-                    && ((count + 3'(arriving[1]) - 3'(take) + 3'(read) + 3'(arriving[0])) < 3'd4);
+  assign read        = active && (read_column < 8'(WORDS)) && ((count + in_flight) < 3'd4);
   assign unload_req  = (count != '0);
   assign unload_data = queue[0];
   assign take        = unload_req && unload_grant;
@@ -57,7 +51,6 @@ module ms_unload (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
-      read        <= 1'b0;
       read_column <= '0;
       arriving[0] <= 1'b0;
       arriving[1] <= 1'b0;
@@ -82,14 +75,10 @@ module ms_unload (
           active <= 1'b0;
         end
       end
-      read        <= start || read_next;
       arriving[0] <= read;
       arriving[1] <= arriving[0];
       unload_done <= take && (unload_word == 7'(WORDS - 1));
     end
   end
-
-  a_read_ahead : assert property (@(posedge clk) disable iff (!rst_n)
-    read == (active && (read_column < 8'(WORDS)) && ((count + in_flight) < 3'd4)));
 
 endmodule
