@@ -472,47 +472,17 @@ module bf_decoder
   end
 
   // scatter: rotation by +shift a cycle ahead of the syndrome update, one pair a cycle
-  // Each quarter of the rotated words takes the shifts from a copy of its own, loaded with the last
-  // control stage, since each shift bit selects in every bit of a rotator (a_scatter_shifts).
-  logic [6:0] scatter_shift_a [QUARTERS];
-  logic [6:0] scatter_shift_b [QUARTERS];
+  bf_rotator u_scatter_a (
+    .data   (scatter_bits),
+    .amount (ctl[STAGES].shift_a),
+    .rotated(rotated_scatter_a)
+  );
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUARTERS; q++) begin
-      if (restart[1]) begin
-        scatter_shift_a[q] <= '0;
-        scatter_shift_b[q] <= '0;
-      end else begin
-        scatter_shift_a[q] <= feed_select ? feed_lookup_pair.shift_a : ctl[STAGES-1].shift_a;
-        scatter_shift_b[q] <= feed_select ? feed_lookup_pair.shift_b : ctl[STAGES-1].shift_b;
-      end
-    end
-  end
-
-  for (genvar q = 0; q < QUARTERS; q++) begin : g_scatter
-    logic [Z-1:0] quarter_a;
-    logic [Z-1:0] quarter_b;
-    logic         unused_quarters;
-
-    bf_rotator u_scatter_a (
-      .data   (scatter_bits),
-      .amount (scatter_shift_a[q]),
-      .rotated(quarter_a)
-    );
-
-    bf_rotator u_scatter_b (
-      .data   (scatter_bits),
-      .amount (scatter_shift_b[q]),
-      .rotated(quarter_b)
-    );
-
-    assign rotated_scatter_a[q*QUARTER +: QUARTER] = quarter_a[q*QUARTER +: QUARTER];
-    assign rotated_scatter_b[q*QUARTER +: QUARTER] = quarter_b[q*QUARTER +: QUARTER];
-    assign unused_quarters = ^{quarter_a, quarter_b};
-
-    a_scatter_shifts : assert property (@(posedge clk) disable iff (!rst_n)
-      (scatter_shift_a[q] == ctl[STAGES].shift_a) && (scatter_shift_b[q] == ctl[STAGES].shift_b));
-  end
+  bf_rotator u_scatter_b (
+    .data   (scatter_bits),
+    .amount (ctl[STAGES].shift_b),
+    .rotated(rotated_scatter_b)
+  );
 
   always_ff @(posedge gclk) begin
     spread_a <= rotated_scatter_a;
