@@ -164,3 +164,76 @@ if {$fifo_count != 512} {
   utl::error FLW 45 "expected 512 transfer FIFO registers, found $fifo_count"
 }
 
+
+# The pre-decoder's syndrome registers start beside its two stores, in the free width from the west
+# store's pins to the posterior column east of them, since the stores' words enter and leave the
+# pre-decoder a column at a time. Left free, the pre-decoder was placed across the posterior column
+# from its stores, and global routing overflowed on M6 over that column. They are released after
+# global placement with the others.
+set margin 3000
+set stores {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_bf_decoder.* [$inst getName]]} {
+    lappend stores [$inst getBBox]
+  }
+}
+if {[llength $stores] != 2} {
+  utl::error FLW 48 "expected the pre-decoder's two stores"
+}
+set stores [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $stores]
+lassign $stores west_store east_store
+set syndrome_low [expr {min([$west_store yMin], [$east_store yMin]) + $margin}]
+set syndrome_high [expr {max([$west_store yMax], [$east_store yMax]) - $margin}]
+set column_left ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_ms_engine.u_post* [$inst getName]]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < $syndrome_high && [$box xMin] > [$east_store xMax]} {
+      if {$column_left eq "" || [$box xMin] < $column_left} {
+        set column_left [$box xMin]
+      }
+    }
+  }
+}
+if {$column_left eq ""} {
+  utl::error FLW 50 "no posterior macro east of the pre-decoder's stores"
+}
+set spans [list [list [expr {[$west_store xMax] + $margin}] [expr {[$east_store xMin] - $margin}]] \
+               [list [expr {[$east_store xMax] + $margin}] [expr {$column_left - $margin}]]]
+set free_width 0
+foreach span $spans {
+  set free_width [expr {$free_width + [lindex $span 1] - [lindex $span 0]}]
+}
+
+# Four bits share each of 32 places across the free width, and stack with the 21 rows in 84 places
+# up the height, so that no two registers start on the same site.
+proc syndrome_x {bit spans free_width} {
+  set offset [expr {($bit / 4 + 0.5) * $free_width / 32}]
+  foreach span $spans {
+    lassign $span left right
+    if {$offset < $right - $left} {
+      return [expr {int($left + $offset)}]
+    }
+    set offset [expr {$offset - ($right - $left)}]
+  }
+  return [expr {int([lindex $spans end 1]) - 1}]
+}
+
+set syndrome_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_bf_decoder[./]syndrome\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> row bit]} {
+    continue
+  }
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set x [syndrome_x $bit $spans $free_width]
+  set y [expr {$syndrome_low + int(($row * 4 + $bit % 4 + 0.5) * ($syndrome_high - $syndrome_low) / 84)}]
+  place_near $inst $x $y 1
+  lappend ::edge_registers $inst
+  incr syndrome_count
+}
+puts "syndrome registers held: $syndrome_count over [expr {$free_width / 1000.0}] um of free width"
+if {$syndrome_count != 2688} {
+  utl::error FLW 49 "expected 2688 syndrome registers, found $syndrome_count"
+}
