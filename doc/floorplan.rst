@@ -138,6 +138,31 @@ at placement. The start and abort now reach the pre-decoder through
 registers, and the slot manager chooses between two next states by the start
 beat, so the held registers placed better than free ones (r11t against r11)
 and make the abutted timing of the two inputs agree with the models.
+Capture's framing takes the line's valid and start bits from three further
+pairs of registers (``frame_valid``, ``frame_start``), which are not held, so
+that each copy of the start decision lies beside its users.
+
+Other held registers
+--------------------
+
+Two more groups start at fixed places in global placement and are released
+with the line pipe registers.
+
+==========================  ======  ==================================================
+registers                   count   place
+==========================  ======  ==================================================
+``u_bf_decoder.fifo``       512     the channel between the reorder buffer's banks,
+                                    whose pins face it; entry by x, bit by y
+``u_bf_decoder.syndrome``   2,688   the free width from the west pre-decoder store's
+                                    pins to the posterior column east of the stores,
+                                    four bits to a place, rows stacked up the height
+==========================  ======  ==================================================
+
+The transfer FIFO's head entry writes all four banks; left free, the FIFO
+spread between the pre-decoder and the reorder buffer (r16b, r20). Without
+the syndrome hold the pre-decoder settled across the left posterior column
+from its stores, and global routing overflowed on M6 over that column (r28,
+r32b). Both are recorded in ``runs/r16_r34_placed_slack.rst``.
 
 The port budget is 289 ps of the 723 ps period on each side. Less 22 ps of
 uncertainty and about 50 ps of setup, 360 ps remain inside the block for a

@@ -439,11 +439,36 @@ cd98522    placed paths of runs r08 and r08b
 57661b9    placed paths of run r11t
 01f8641    placed paths of run r12 (capture's busy flag)
 00c9dc8    placed paths of run r13 (decision registers, rotator amounts)
+1632731    placed paths of run r15 and trial r16p (beat counter, capture slot,
+           flip thresholds)
+5d4ce9d    placed paths of run r16 (read flags, table copy of read_k)
+3e8794d    placed paths of runs r16b and r16c (prefetch enables, thresholds)
+17aecfd    placed paths of run r17 (three slot-state options; taken back in
+           d5ddeaa)
+9fc24ab    placed paths of runs r16c to r17b (framing line registers)
+ab4b6cd    placed paths of run r17c (column offset copies)
+d0b6040    placed paths of runs r18 and r18b (row selects, lane copies)
+d5ddeaa    placed paths of run r19 (pending-mask set, two slot-state options)
+402e6f1    placed paths of runs r20 and r20b (column flag copy)
+eaa7607    placed paths of run r21 (capture flags, event registers)
+5c3877b    placed paths of run r22 (column count, one-hot mask column)
+acab63a    placed paths of run r23 (start decision made three times)
+2fbf3a2    placed paths of run r24 (read rotator split, per-lane copies)
+630f7b2    placed paths of run r25 (per-lane copies taken back)
+8923dd7    placed paths of run r26 (scatter shifts, next position, parities)
+9703c09    placed paths of run r27 (row selects for each sixteenth)
+97644b9    placed paths of run r28 (inverted line registers; taken back)
+f6117ad    placed paths of run r29 (unload read decision; taken back)
+df0a83c    placed paths of run r30 (select-first copies; taken back)
+536a806    runs r29 to r31: back to the RTL of 91fd1dc
+d6dae7b    routing of run r28 (scatter shift copies taken out)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
 handshake, as Configuration and resets requires; before it, a set agreed
 before the reset, or at random after power-up, could be taken at the
-release. The others change no output in any cycle. Every bench run compares
+release. Commit eaa7607 registers the event reports where they reach the
+event synchronizer, which delays each count by one core cycle, well within
+the 30 fabric cycles that the interface allows. The others change no output in any cycle. Every bench run compares
 the chain output word for word and cycle for cycle with the model, before
 and after each.

@@ -189,3 +189,64 @@ mode held at 0; r07 reads the same there.
      - 0
      - 120,105 cells synthesized
      - r14 from global route on, routed clock tree evened out; the layout of the whole sign-off run
+   * - r16
+     - 1632731
+     - placement
+     - -105.5
+     - -11.01
+     - .
+     - .
+     - .
+     - .
+     - first of the placements after r15; record r16_r34_placed_slack
+   * - r20b
+     - d5ddeaa
+     - placement
+     - -202.8
+     - -1.00
+     - .
+     - .
+     - .
+     - .
+     - transfer FIFO held in the reorder buffer's channel: one family short
+   * - r22
+     - eaa7607
+     - placement
+     - -45.9
+     - -0.64
+     - .
+     - .
+     - .
+     - .
+     - two endpoints below -36 ps
+   * - r28
+     - 91fd1dc
+     - detailed routing
+     - -43.9 placed
+     - -0.21 placed
+     - .
+     - 15,316
+     - 563
+     - 126,508 cells synthesized, 63.3%
+     - best placement of the series; M6 over the posterior column did not route
+   * - r32b
+     - d6dae7b
+     - global routing
+     - -11.6 placed
+     - -0.04 placed
+     - .
+     - 13,776
+     - .
+     - 62.4%
+     - without the scatter copies; still the pre-decoder across the column
+   * - r33_final
+     - 77ca128
+     - GDS, sign-off
+     - +37.1 (-52.8 placed)
+     - 0
+     - 0 violations
+     - 1,997
+     - 0
+     - 123,084 cells synthesized, 171,584 after layout
+     - syndrome registers held beside the pre-decoder's stores; the layout of
+       the whole sign-off run (record r33_signoff)
