@@ -61,8 +61,15 @@ on r33, as did the sign-off's own ``equiv`` check, and they stand in. The
 item is listed in ``signoff/pending`` with a reason that starts with
 ``tool:``; the pending list is read at the start of a run, so the row was
 added after this run had started, and ``signoff run --only rtl`` was run
-again with it (below). Declaring the range [3:0] in the RTL would avoid the
-naming, at the cost of a new layout, which this run did not have time for.
+again with it on the same layout (1,813 s), which reads the item as open::
+
+  OPEN  rtl          5 of 6 items passed
+          fail registers: 140 of 33667 registers' next states differ from the RTL:
+          u_bf_decoder.flip_at[0][1], ... and 135 more [open: tool: the check reads ...]
+  SIGNOFF PARTIAL baguio_ldpc (not signed off): 0 passed; open: rtl
+
+The whole run was not repeated with the row. Declaring the range [3:0] in the
+RTL would avoid the naming, at the cost of a new layout, which was not made.
 
 Figures of the run, as recorded in ``runs/signoff.csv``:
 
