@@ -135,70 +135,68 @@ module ms_lane #(
 
   // q = sat31(p - r_old)
   // |q| limited to 15 is taken from p - r_old and its negation, both formed at once, because
-  // the saturation at 31 cannot change it.
+  // the saturation at 31 cannot change it. Both signs of r_old are formed as well, and the old
+  // sign, which comes with the posterior, picks one at the end.
   logic signed [6:0] p_wide;
   logic signed [6:0] m_wide;
-  logic signed [6:0] difference;
-  logic signed [6:0] negated;
+  logic signed [6:0] sum_plus;
+  logic signed [6:0] sum_minus;
+  logic [3:0]        magnitude_plus;
+  logic [3:0]        magnitude_minus;
 
   always_comb begin
-    p_wide = $signed({post_value[5], post_value});
-    m_wide = $signed({3'b000, old_magnitude});
-    if (post_old_sign) begin
-      difference = p_wide + m_wide;
-      negated    = -p_wide - m_wide;
-    end else begin
-      difference = p_wide - m_wide;
-      negated    = m_wide - p_wide;
-    end
+    p_wide          = $signed({post_value[5], post_value});
+    m_wide          = $signed({3'b000, old_magnitude});
+    sum_plus        = p_wide + m_wide;
+    sum_minus       = p_wide - m_wide;
+    magnitude_plus  = sum_plus[6] ? limit15(-p_wide - m_wide) : limit15(sum_plus);
+    magnitude_minus = sum_minus[6] ? limit15(m_wide - p_wide) : limit15(sum_minus);
   end
 
   always_ff @(posedge clk) begin
     if (post_valid) begin
-      q_sign_reg    <= difference[6];
-      magnitude_reg <= difference[6] ? limit15(negated) : limit15(difference);
+      q_sign_reg    <= post_old_sign ? sum_plus[6] : sum_minus[6];
+      magnitude_reg <= post_old_sign ? magnitude_plus : magnitude_minus;
       hd_reg        <= post_value[5];
     end
   end
 
   // compare-select
-  logic [3:0] base_min1;
-  logic [3:0] base_min2;
-  logic [4:0] base_idx;
-  logic       base_sign;
-  logic       base_par;
-  logic [3:0] next_min1;
-  logic [3:0] next_min2;
-  logic [4:0] next_idx;
-  logic       next_sign;
-  logic       next_par;
+  // The first part of a check starts from empty minima (15, 15, position 0), every other part
+  // from the running values in place 0. Both results are formed, and select_first, which one
+  // register drives into every lane, picks one of them at the end.
+  // A message holds idx in bits 12:8, min2 in 7:4 and min1 in 3:0.
+  function automatic logic [12:0] compare_select(input logic [3:0] min1, input logic [3:0] min2,
+                                                 input logic [4:0] idx, input logic [3:0] magnitude,
+                                                 input logic [4:0] pos);
+    if (magnitude < min1) begin
+      return {pos, min1, magnitude};
+    end
+    if (magnitude < min2) begin
+      return {idx, magnitude, min1};
+    end
+    return {idx, min2, min1};
+  endfunction
+
+  logic [12:0] first_message;
+  logic [12:0] running_message;
+  logic [12:0] next_message;
+  logic [3:0]  next_min1;
+  logic [3:0]  next_min2;
+  logic [4:0]  next_idx;
+  logic        next_sign;
+  logic        next_par;
 
   always_comb begin
-    if (select_first) begin
-      base_min1 = 4'd15;
-      base_min2 = 4'd15;
-      base_idx  = '0;
-      base_sign = 1'b0;
-      base_par  = 1'b0;
-    end else begin
-      base_min1 = running_min1[0];
-      base_min2 = running_min2[0];
-      base_idx  = running_idx[0];
-      base_sign = running_sign[0];
-      base_par  = running_par[0];
-    end
-    next_min1 = base_min1;
-    next_min2 = base_min2;
-    next_idx  = base_idx;
-    if (magnitude_reg < base_min1) begin
-      next_min2 = base_min1;
-      next_min1 = magnitude_reg;
-      next_idx  = select_pos;
-    end else if (magnitude_reg < base_min2) begin
-      next_min2 = magnitude_reg;
-    end
-    next_sign = base_sign ^ q_sign_reg;
-    next_par  = base_par ^ hd_reg;
+    first_message   = compare_select(4'd15, 4'd15, 5'd0, magnitude_reg, select_pos);
+    running_message = compare_select(running_min1[0], running_min2[0], running_idx[0], magnitude_reg,
+                                     select_pos);
+    next_message    = select_first ? first_message : running_message;
+    next_min1       = next_message[3:0];
+    next_min2       = next_message[7:4];
+    next_idx        = next_message[12:8];
+    next_sign       = q_sign_reg ^ (running_sign[0] & !select_first);
+    next_par        = hd_reg ^ (running_par[0] & !select_first);
   end
 
   // the running values turn by one part in every select cycle, the current part in place 0
@@ -285,7 +283,7 @@ module ms_lane #(
 
     always_ff @(posedge clk) begin
       if (post_valid) begin
-        q_low_reg <= 5'(sat31(difference));
+        q_low_reg <= 5'(sat31(post_old_sign ? sum_plus : sum_minus));
       end
     end
 
@@ -313,23 +311,46 @@ module ms_lane #(
   end
 
   // r' of the launch, ready for the write-back in the next cycle
+  // Both banks' r' and plane bits are formed, and the launch bank picks one of them at the
+  // register. The bank copy is shared by four lanes and has the widest fanout of the launch
+  // inputs, so it meets a single multiplexer, not the position compare and the normalization.
+  // The plane bits of both banks are registered, and the bank is picked at the write-back from a
+  // lane's own copy of the launch bank.
+  logic [3:0]        bank_magnitude [2][CPC];
+  logic              bank_plane     [2][CPC];
   logic [3:0]        update_magnitude  [CPC];
   logic              update_final_sign [CPC];
-  logic [CPC-1:0]    update_plane;
+  logic [CPC-1:0]    update_plane      [2];
+  logic              update_bank;
 
-  always_ff @(posedge clk) begin
-    for (int check = 0; check < CPC; check++) begin
-      update_magnitude[check]  <= norm((launch_pos == final_idx[launch_bank][check]) ?
-                                       final_min2[launch_bank][check] : final_min1[launch_bank][check]);
-      update_final_sign[check] <= final_sign[launch_bank][check];
-      update_plane[check]      <= {3'b000, final_idx[launch_bank][check], final_min2[launch_bank][check],
-                                   final_min1[launch_bank][check]}[launch_pos[3:0]];
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int check = 0; check < CPC; check++) begin
+        bank_magnitude[bank][check] = norm((launch_pos == final_idx[bank][check]) ?
+                                           final_min2[bank][check] : final_min1[bank][check]);
+        bank_plane[bank][check]     = {3'b000, final_idx[bank][check], final_min2[bank][check],
+                                       final_min1[bank][check]}[launch_pos[3:0]];
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int check = 0; check < CPC; check++) begin
+      update_magnitude[check]  <= bank_magnitude[launch_bank][check];
+      update_final_sign[check] <= final_sign[launch_bank][check];
+      update_plane[0][check]   <= bank_plane[0][check];
+      update_plane[1][check]   <= bank_plane[1][check];
+    end
+    update_bank <= launch_bank;
+  end
+
   // p' = sat31(q + r') for every check of the lane
+  // q + |r'| and q - |r'| are both formed, and the sign of r', which takes q's sign, picks one at
+  // the end. The saturation keeps the sign, so the hard decision is read from the sums.
   logic              update_sign [CPC];
   logic signed [5:0] update_q    [CPC];
+  logic signed [6:0] update_up   [CPC];
+  logic signed [6:0] update_down [CPC];
   logic signed [5:0] update_p    [CPC];
   logic [CPC-1:0]    changed;
 
@@ -337,8 +358,13 @@ module ms_lane #(
     for (int check = 0; check < CPC; check++) begin
       update_q[check]    = write_q[check*6 +: 6];
       update_sign[check] = update_final_sign[check] ^ update_q[check][5];
-      update_p[check]    = subtract_r(update_q[check], !update_sign[check], update_magnitude[check]);
-      changed[check]     = update_p[check][5] ^ write_hd[check];
+      update_up[check]   = $signed({update_q[check][5], update_q[check]})
+                         + $signed({3'b000, update_magnitude[check]});
+      update_down[check] = $signed({update_q[check][5], update_q[check]})
+                         - $signed({3'b000, update_magnitude[check]});
+      update_p[check]    = update_sign[check] ? sat31(update_down[check]) : sat31(update_up[check]);
+      changed[check]     = (update_sign[check] ? update_down[check][6] : update_up[check][6])
+                         ^ write_hd[check];
     end
   end
 
@@ -348,7 +374,7 @@ module ms_lane #(
         new_value[check*6 +: 6] <= update_p[check];
         new_sign[check]         <= update_sign[check];
       end
-      plane_bits <= update_plane;
+      plane_bits <= update_plane[update_bank];
     end
     sign_changed <= update_valid && (|changed);
   end

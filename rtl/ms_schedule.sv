@@ -325,37 +325,52 @@ module ms_schedule
       if (!rst_n || job_start) begin
         write_k <= '0;
       end else if (launch) begin
-        write_k <= (write_last && (launch_layer == 5'(ROWS - 1))) ? '0 : write_k + 9'd1;
+        write_k <= launch_iter_last ? '0 : write_k + 9'd1;
       end
     end
   end
 
-  assign write_last       = (launch_pos == 5'(LAYER_WEIGHT[launch_layer] - 1));
-  assign launch_iter_last = write_last && (launch_layer == 5'(ROWS - 1));
+  // The end of the launch's layer and its last layer are kept as flags beside the launch position
+  // and layer, since they decide the next value of every lane group's copies, which lie across the
+  // lane array; the layer's weight is looked up one launch ahead (a_launch_flags).
+  logic launch_at_last;
+  logic launch_at_last_layer;
+  logic [4:0] launch_next_layer;
+
+  assign write_last        = launch_at_last;
+  assign launch_iter_last  = launch_at_last && launch_at_last_layer;
+  assign launch_next_layer = launch_at_last_layer ? 5'd0 : launch_layer + 5'd1;
+
+  a_launch_flags : assert property (@(posedge clk) disable iff (!rst_n)
+    (launch_at_last == (launch_pos == 5'(LAYER_WEIGHT[launch_layer] - 1)))
+    && (launch_at_last_layer == (launch_layer == 5'(ROWS - 1))));
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
-      launch_pos       <= '0;
-      launch_layer     <= '0;
-      launch_bank      <= 1'b0;
-      launch_iteration <= 4'd1;
-      stop_seen        <= 1'b0;
+      launch_pos           <= '0;
+      launch_layer         <= '0;
+      launch_bank          <= 1'b0;
+      launch_iteration     <= 4'd1;
+      launch_at_last       <= (LAYER_WEIGHT[0] == 1);
+      launch_at_last_layer <= (ROWS == 1);
+      stop_seen            <= 1'b0;
     end else begin
       if (stop) begin
         stop_seen <= 1'b1;
       end
       if (launch) begin
         if (write_last) begin
-          launch_pos  <= '0;
-          launch_bank <= ~launch_bank;
-          if (launch_layer == 5'(ROWS - 1)) begin
-            launch_layer     <= '0;
+          launch_pos           <= '0;
+          launch_bank          <= ~launch_bank;
+          launch_layer         <= launch_next_layer;
+          launch_at_last       <= (LAYER_WEIGHT[launch_next_layer] == 1);
+          launch_at_last_layer <= (launch_next_layer == 5'(ROWS - 1));
+          if (launch_at_last_layer) begin
             launch_iteration <= launch_iteration + 4'd1;
-          end else begin
-            launch_layer <= launch_layer + 5'd1;
           end
         end else begin
-          launch_pos <= launch_pos + 5'd1;
+          launch_pos     <= launch_pos + 5'd1;
+          launch_at_last <= (launch_pos == 5'(LAYER_WEIGHT[launch_layer] - 2));
         end
       end
     end
@@ -393,7 +408,7 @@ module ms_schedule
         if (write_last) begin
           lane_pos[group]  <= '0;
           lane_bank[group] <= ~lane_bank[group];
-          if (launch_layer == 5'(ROWS - 1)) begin
+          if (launch_at_last_layer) begin
             lane_first_iter[group] <= 1'b0;
           end
         end else begin
