@@ -12,8 +12,8 @@ module ahb_config_cdc (
   input  logic       core_clk,
   input  logic       core_rst_n,
   input  logic       capture_busy,
-  output logic       cfg_enable,
-  output logic [1:0] cfg_phase,
+  output logic [2:0] cfg_enable_side,
+  output logic [5:0] cfg_phase_side,
   output logic [2:0] cfg_threshold,
   output logic [3:0] cfg_limit,
   output logic [3:0] cfg_iter_limit,
@@ -35,6 +35,7 @@ module ahb_config_cdc (
   logic [SET_BITS-1:0] previous_set;
   logic                agreed;
   logic                busy_seen;
+  logic                cfg_enable;
   logic                sync_pending;
   logic                sync_request;
   logic                sync_request_synced;
@@ -108,23 +109,34 @@ module ahb_config_cdc (
   end
 
   // configuration in force
+  // ENABLE and PHASE decide each start beat in capture's three start decisions, which lie in three
+  // directions, so each decision takes them from a copy of its own (cfg_enable_side and
+  // cfg_phase_side, two bits a copy); the copies load as cfg_enable, which serves STATUS
+  // (a_side_copies).
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cfg_enable     <= RESET_SET[13];
-      cfg_phase      <= RESET_SET[12:11];
-      cfg_threshold  <= RESET_SET[10:8];
-      cfg_limit      <= RESET_SET[7:4];
-      cfg_iter_limit <= RESET_SET[3:0];
+      cfg_enable      <= RESET_SET[13];
+      cfg_enable_side <= {3{RESET_SET[13]}};
+      cfg_phase_side  <= {3{RESET_SET[12:11]}};
+      cfg_threshold   <= RESET_SET[10:8];
+      cfg_limit       <= RESET_SET[7:4];
+      cfg_iter_limit  <= RESET_SET[3:0];
     end else if (agreed && !busy_seen) begin
-      cfg_enable     <= received_set[13];
-      cfg_threshold  <= received_set[10:8];
-      cfg_limit      <= received_set[7:4];
-      cfg_iter_limit <= received_set[3:0];
-      if (!cfg_enable) begin
-        cfg_phase <= received_set[12:11];
+      cfg_enable      <= received_set[13];
+      cfg_enable_side <= {3{received_set[13]}};
+      cfg_threshold   <= received_set[10:8];
+      cfg_limit       <= received_set[7:4];
+      cfg_iter_limit  <= received_set[3:0];
+      for (int side = 0; side < 3; side++) begin
+        if (!cfg_enable_side[side]) begin
+          cfg_phase_side[side*2 +: 2] <= received_set[12:11];
+        end
       end
     end
   end
+
+  a_side_copies : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    (cfg_enable_side == {3{cfg_enable}}) && (cfg_phase_side == {3{cfg_phase_side[1:0]}}));
 
   sync_2ff u_enable_sync (
     .clk (fabric_clk),

@@ -56,8 +56,8 @@ module baguio_ldpc
   logic               insert_start;
   logic               insert_uncorr;
 
-  logic               cfg_enable;
-  logic [1:0]         cfg_phase;
+  logic [2:0]         cfg_enable_side;
+  logic [5:0]         cfg_phase_side;
   logic [2:0]         cfg_threshold;
   logic [3:0]         cfg_limit;
   logic [3:0]         cfg_iter_limit;
@@ -65,7 +65,7 @@ module baguio_ldpc
   logic               capture_busy;
   logic [EVENTS-1:0]  core_events;
 
-  logic               free_slot_valid;
+  logic [2:0]         free_slot_valid;
   logic [1:0]         free_slot;
   logic               cap_begin;
   logic               line_start;
@@ -93,7 +93,7 @@ module baguio_ldpc
   logic [2:0]         xfer_slot;
   logic [6:0]         xfer_word;
   logic [127:0]       xfer_data;
-  logic               xfer_grant;
+  logic               xfer_free;
   logic               xfer_done;
 
   logic [15:0]        now;
@@ -178,8 +178,8 @@ module baguio_ldpc
     .tap_start      (tap_start),
     .frame_valid    (frame_valid),
     .frame_start    (frame_start),
-    .cfg_enable     (cfg_enable),
-    .cfg_phase      (cfg_phase),
+    .cfg_enable_side(cfg_enable_side),
+    .cfg_phase_side (cfg_phase_side),
     .cfg_limit      (cfg_limit),
     .cfg_threshold  (cfg_threshold),
     .sync_clear     (sync_clear),
@@ -236,7 +236,7 @@ module baguio_ldpc
     .xfer_req     (xfer_req),
     .xfer_word    (xfer_word),
     .xfer_data    (xfer_data),
-    .xfer_grant   (xfer_grant),
+    .xfer_free    (xfer_free),
     .xfer_done    (xfer_done)
   );
 
@@ -321,7 +321,7 @@ module baguio_ldpc
     .xfer_slot   (xfer_slot),
     .xfer_word   (xfer_word),
     .xfer_data   (xfer_data),
-    .xfer_grant  (xfer_grant),
+    .xfer_free   (xfer_free),
     .unload_req  (unload_req),
     .unload_slot (unload_slot),
     .unload_word (unload_word),
@@ -372,8 +372,8 @@ module baguio_ldpc
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
     .capture_busy  (capture_busy),
-    .cfg_enable    (cfg_enable),
-    .cfg_phase     (cfg_phase),
+    .cfg_enable_side(cfg_enable_side),
+    .cfg_phase_side (cfg_phase_side),
     .cfg_threshold (cfg_threshold),
     .cfg_limit     (cfg_limit),
     .cfg_iter_limit(cfg_iter_limit),

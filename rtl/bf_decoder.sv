@@ -25,7 +25,7 @@ module bf_decoder
   output logic         xfer_req,
   output logic [6:0]   xfer_word,
   output logic [127:0] xfer_data,
-  input  logic         xfer_grant,
+  input  logic         xfer_free,
   output logic         xfer_done
 );
 
@@ -625,7 +625,7 @@ module bf_decoder
                       + {3'd0, read_arrive} + {3'd0, read_landed};
   assign read_request = transfer_open & allowed_seen & (read_word != 7'(PAYLOAD_COLS)) & (in_flight < 4'd4);
   assign xfer_req     = fifo_count != 3'd0;
-  assign xfer_take    = xfer_req & xfer_grant;
+  assign xfer_take    = xfer_req & xfer_free;
   assign xfer_data    = fifo[0];
 
   always_ff @(posedge clk) begin

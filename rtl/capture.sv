@@ -11,15 +11,15 @@ module capture
   input  logic [2:0]   frame_start,
 
   // configuration in force, and the counter clear from CTRL.SYNC
-  input  logic         cfg_enable,
-  input  logic [1:0]   cfg_phase,
+  input  logic [2:0]   cfg_enable_side,
+  input  logic [5:0]   cfg_phase_side,
   input  logic [3:0]   cfg_limit,
   input  logic [2:0]   cfg_threshold,
   input  logic         sync_clear,
   output logic         capture_busy,
 
   // slot handed out by the slot manager
-  input  logic         free_slot_valid,
+  input  logic [2:0]   free_slot_valid,
   input  logic [1:0]   free_slot,
 
   // codeword framing: begin at beat 0, last CAP_LAST_DELAY cycles after L, abort; the slot
@@ -122,10 +122,11 @@ module capture
       logic       side_capturing;
       logic [1:0] side_phase;
       side_capturing         = capturing_copy[(side == 2) ? 3 : side];
-      side_phase             = side_capturing ? phase_copy[side] : cfg_phase;
+      side_phase             = side_capturing ? phase_copy[side] : cfg_phase_side[side*2 +: 2];
       side_line_start[side]  = frame_valid[side] & frame_start[side];
-      side_would_begin[side] = (side_capturing | cfg_enable) & (count_copy[side] == side_phase)
-                             & free_slot_valid;
+      side_would_begin[side] = (side_capturing | cfg_enable_side[side])
+                             & (count_copy[side] == side_phase)
+                             & free_slot_valid[side];
       side_begin[side]       = side_line_start[side] & side_would_begin[side];
       side_last_beat[side]   = frame_valid[side] & ~frame_start[side] & beat_at_last;
     end
@@ -134,7 +135,8 @@ module capture
   always_ff @(posedge clk) begin
     for (int side = 0; side < 3; side++) begin
       if (side_begin[side]) begin
-        phase_copy[side] <= capturing_copy[(side == 2) ? 3 : side] ? phase_copy[side] : cfg_phase;
+        phase_copy[side] <= capturing_copy[(side == 2) ? 3 : side] ? phase_copy[side]
+                                                                   : cfg_phase_side[side*2 +: 2];
       end
     end
   end

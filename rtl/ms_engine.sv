@@ -725,19 +725,29 @@ module ms_engine
   assign write_column = write_tag[4].column;
 
   // clean tracking per iteration parity
-  logic [1:0] read_dirty;
-  logic [1:0] write_dirty;
-  logic       odd_seen;
-  logic       select_parity;
-  logic       odd_parity_tag;
-  logic       clean;
-  logic       at_limit;
-  logic       stop_next;
+  // The lanes' sign changes of the write in stage 2 are gathered for each group of four lanes
+  // into changed_seen, beside the lanes, and count as dirty for the write's parity from stage 3 on:
+  // the clean decision reads them with the dirty flags, which they set a cycle later. A clear in
+  // that cycle wins, as it would have over the flag set a cycle earlier. The lanes lie across the
+  // whole lane array.
+  logic [1:0]         read_dirty;
+  logic [1:0]         write_dirty;
+  logic [LANES/4-1:0] changed_seen;
+  logic               dirty_clear;
+  logic               odd_seen;
+  logic               select_parity;
+  logic               odd_parity_tag;
+  logic               clean;
+  logic               at_limit;
+  logic               stop_next;
+
+  assign dirty_clear = read_issue && read_first && (read_layer == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || (job_start && (state == IDLE))) begin
       read_dirty     <= '0;
       write_dirty    <= '0;
+      changed_seen   <= '0;
       odd_seen       <= 1'b0;
       select_parity  <= 1'b0;
       odd_parity_tag <= 1'b0;
@@ -745,21 +755,25 @@ module ms_engine
       odd_seen       <= |lane_odd;
       select_parity  <= select_iter_parity;
       odd_parity_tag <= select_parity;
-      if (read_issue && read_first && (read_layer == '0)) begin
+      if (|changed_seen) begin
+        write_dirty[write_tag[3].iter_parity] <= 1'b1;
+      end
+      if (dirty_clear) begin
         read_dirty[read_iteration[0]]  <= 1'b0;
         write_dirty[read_iteration[0]] <= 1'b0;
       end
       if (odd_seen) begin
         read_dirty[odd_parity_tag] <= 1'b1;
       end
-      if (write_tag[2].valid && (|lane_changed)) begin
-        write_dirty[write_tag[2].iter_parity] <= 1'b1;
+      for (int group = 0; group < LANES / 4; group++) begin
+        changed_seen[group] <= write_tag[2].valid && (|lane_changed[group*4 +: 4]);
       end
     end
   end
 
   // stop decision, made with the last write of an iteration in stage 3 and taken at the write
-  assign clean    = !read_dirty[write_tag[3].iter_parity] && !write_dirty[write_tag[3].iter_parity];
+  assign clean    = !read_dirty[write_tag[3].iter_parity] && !write_dirty[write_tag[3].iter_parity]
+                 && !(|changed_seen);
   assign at_limit = (write_tag[3].iteration >= iter_limit);
   assign stop_next = write_tag[3].valid && write_tag[3].iter_last && (clean || at_limit || read_halt_deadline);
 

@@ -25,8 +25,15 @@ module ms_unload (
   logic [127:0] hard;
 
   // at most four words queued or in flight, so a read every cycle keeps pace with the grant
+  // Whether columns are left to read is kept as a flag beside the column count, since the read
+  // chooses the posterior store's address across both posterior columns (a_columns_left).
+  logic columns_left;
+
   assign in_flight   = 3'(arriving[0]) + 3'(arriving[1]);
-  assign read        = active && (read_column < 8'(WORDS)) && ((count + in_flight) < 3'd4);
+  assign read        = active && columns_left && ((count + in_flight) < 3'd4);
+
+  a_columns_left : assert property (@(posedge clk) disable iff (!rst_n)
+    columns_left == (read_column < 8'(WORDS)));
   assign unload_req  = (count != '0);
   assign unload_data = queue[0];
   assign take        = unload_req && unload_grant;
@@ -50,22 +57,25 @@ module ms_unload (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active      <= 1'b0;
-      read_column <= '0;
-      arriving[0] <= 1'b0;
-      arriving[1] <= 1'b0;
-      count       <= '0;
-      unload_word <= '0;
-      unload_done <= 1'b0;
+      active       <= 1'b0;
+      read_column  <= '0;
+      columns_left <= 1'b1;
+      arriving[0]  <= 1'b0;
+      arriving[1]  <= 1'b0;
+      count        <= '0;
+      unload_word  <= '0;
+      unload_done  <= 1'b0;
     end else begin
       if (start) begin
-        active      <= 1'b1;
-        read_column <= '0;
-        count       <= '0;
-        unload_word <= '0;
+        active       <= 1'b1;
+        read_column  <= '0;
+        columns_left <= 1'b1;
+        count        <= '0;
+        unload_word  <= '0;
       end else begin
         if (read) begin
-          read_column <= read_column + 8'd1;
+          read_column  <= read_column + 8'd1;
+          columns_left <= (read_column < 8'(WORDS - 1));
         end
         if (take) begin
           unload_word <= unload_word + 7'd1;

@@ -12,7 +12,7 @@ module rob (
   input  logic [2:0]   xfer_slot,
   input  logic [6:0]   xfer_word,
   input  logic [127:0] xfer_data,
-  output logic         xfer_grant,
+  output logic         xfer_free,
 
   input  logic         unload_req,
   input  logic [2:0]   unload_slot,
@@ -23,6 +23,7 @@ module rob (
 
   logic [3:0]   read_hit;
   logic [3:0]   xfer_hit;
+  logic [3:0]   xfer_bank;
   logic [3:0]   unload_hit;
   logic [3:0]   bank_ce;
   logic [3:0]   bank_we;
@@ -36,13 +37,17 @@ module rob (
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       read_hit[m]   = read_req   && (read_slot[2:1]   == 2'(m));
-      xfer_hit[m]   = xfer_req   && (xfer_slot[2:1]   == 2'(m));
+      xfer_bank[m]  = (xfer_slot[2:1] == 2'(m));
+      xfer_hit[m]   = xfer_req && xfer_bank[m];
       unload_hit[m] = unload_req && (unload_slot[2:1] == 2'(m));
     end
   end
 
   // fixed port order
-  assign xfer_grant   = xfer_req && ((xfer_hit & read_hit) == 4'b0);
+  // The transfer is told whether its bank is free of the readout, whatever its request, and takes
+  // the grant itself: its request comes from the far side of the core and would otherwise make a
+  // round trip in one cycle.
+  assign xfer_free    = ((xfer_bank & read_hit) == 4'b0);
   assign unload_grant = unload_req && ((unload_hit & (read_hit | xfer_hit)) == 4'b0);
 
   always_comb begin

@@ -9,7 +9,7 @@ module slot_manager
   output logic [15:0]       now,
 
   // capture
-  output logic              free_slot_valid,
+  output logic [2:0]        free_slot_valid,
   output logic [1:0]        free_slot,
   input  logic              cap_begin,
   input  logic              line_start,
@@ -252,15 +252,20 @@ module slot_manager
     end
   end
 
+  // The free flag is kept three times, one for each of capture's start decisions, which lie in
+  // three directions; the copies agree in every cycle (a_free_copies).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_slot_valid <= 1'b1;
+      free_slot_valid <= '1;
       free_slot       <= '0;
     end else begin
-      free_slot_valid <= line_start ? offer_valid[1] : offer_valid[0];
+      free_slot_valid <= {3{line_start ? offer_valid[1] : offer_valid[0]}};
       free_slot       <= line_start ? offer_slot[1] : offer_slot[0];
     end
   end
+
+  a_free_copies : assert property (@(posedge clk) disable iff (!rst_n)
+    free_slot_valid == {3{free_slot_valid[0]}});
 
   // engine queue, oldest in entry 0
   always_ff @(posedge clk) begin
