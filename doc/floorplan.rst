@@ -145,24 +145,41 @@ that each copy of the start decision lies beside its users.
 Other held registers
 --------------------
 
-Two more groups start at fixed places in global placement and are released
+Four more groups start at fixed places in global placement and are released
 with the line pipe registers.
 
-==========================  ======  ==================================================
-registers                   count   place
-==========================  ======  ==================================================
-``u_bf_decoder.fifo``       512     the channel between the reorder buffer's banks,
-                                    whose pins face it; entry by x, bit by y
-``u_bf_decoder.syndrome``   2,688   the free width from the west pre-decoder store's
-                                    pins to the posterior column east of the stores,
-                                    four bits to a place, rows stacked up the height
-==========================  ======  ==================================================
+============================  ======  ==================================================
+registers                     count   place
+============================  ======  ==================================================
+``u_bf_decoder.fifo``         512     the channel between the reorder buffer's banks,
+                                      whose pins face it; entry by x, bit by y
+``u_bf_decoder.landed_word``  128     half way from the hard-decision store's read pin
+                                      of each bit to that bit's FIFO entries
+``u_bf_decoder.syndrome``     2,688   the free width from the west pre-decoder store's
+                                      pins to the posterior column east of the stores,
+                                      four bits to a place, rows stacked up the height
+``u_slot_manager`` registers  391     a block of eight to a row half way from the core's
+                                      west edge to the reorder buffer's channel, at 40%
+                                      of the core's height
+============================  ======  ==================================================
 
 The transfer FIFO's head entry writes all four banks; left free, the FIFO
 spread between the pre-decoder and the reorder buffer (r16b, r20). Without
 the syndrome hold the pre-decoder settled across the left posterior column
 from its stores, and global routing overflowed on M6 over that column (r28,
-r32b). Both are recorded in ``runs/r16_r34_placed_slack.rst``.
+r32b). Both are recorded in ``runs/r16_r34_placed_slack.rst``. With the FIFO
+held and its landing register free, the landing register stayed beside the
+store, and its load of the FIFO crossed most of the core's width in one
+cycle: 54 to 68 ps short at placement in runs r37 and r39. Held half way,
+the register shares the crossing with the store's read register, whose path
+to it had 338 ps and more to spare (``runs/r35_r53_placed_slack.rst``).
+
+The slot manager serves capture's start decision at the west edge, the
+pre-decoder, the engine's loader and the reorder buffer and chain insertion
+in the east. Left free it was placed beside the reorder buffer, in the north
+or in the north-east from one run to the next (r37 to r50), and its free flag
+or the configuration's copies for it then crossed the core. Held at the
+loader's height half way across, it is within about 160 um of each partner.
 
 The port budget is 289 ps of the 723 ps period on each side. Less 22 ps of
 uncertainty and about 50 ps of setup, 360 ps remain inside the block for a

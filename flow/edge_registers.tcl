@@ -27,8 +27,16 @@ proc free_at {y from to} {
 }
 
 # Put the register in the row that holds y, on the first free site from x towards the
-# given side (1 east, -1 west), and hold it there.
+# given side (1 east, -1 west), or else towards the other side, and hold it there.
 proc place_near {inst x y direction} {
+  if {![place_towards $inst $x $y $direction]} {
+    if {![place_towards $inst $x $y [expr {-$direction}]]} {
+      utl::error FLW 41 "no free site near x [expr {$x / 1000.0}] y [expr {$y / 1000.0}] for [$inst getName]"
+    }
+  }
+}
+
+proc place_towards {inst x y direction} {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -55,12 +63,12 @@ proc place_near {inst x y direction} {
         $inst setLocation $slot $best
         $inst setPlacementStatus FIRM
         dict lappend ::occupied $best [list $slot [expr {$slot + $width}]]
-        return
+        return 1
       }
       incr slot [expr {$direction * $site}]
     }
   }
-  utl::error FLW 41 "no free site near x [expr {$x / 1000.0}] y [expr {$y / 1000.0}] for [$inst getName]"
+  return 0
 }
 
 # Each register takes the row of its own pin, so that the port stubs stay short and the crossing
@@ -164,6 +172,100 @@ if {$fifo_count != 512} {
   utl::error FLW 45 "expected 512 transfer FIFO registers, found $fifo_count"
 }
 
+# The store pin behind a net, through buffers, inverters and the store wrapper's read register.
+proc store_driver {net} {
+  set registers 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} {
+      return $driver
+    }
+    if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+      set input [$cell findITerm A]
+    } elseif {$registers == 0 && [$cell findITerm CLK] ne "NULL"} {
+      set input [$cell findITerm D]
+      incr registers
+    } else {
+      return ""
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The landing register of the transfer takes the hard-decision store's registered read word and
+# loads the FIFO in the reorder buffer's channel, across most of the core's width. Each bit starts
+# half way between its store pin and its FIFO entries, so that the read register's path and the
+# FIFO load share the crossing: at placement the first had 338 ps and more to spare (run r37),
+# while the load missed by 68 ps with the register beside the store. They are released with the
+# others.
+set landed_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_bf_decoder[./]landed_word\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    continue
+  }
+  set d_pin [$inst findITerm D]
+  if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} {
+    continue
+  }
+  set store_pin [store_driver [$d_pin getNet]]
+  if {$store_pin eq ""} {
+    utl::error FLW 51 "no store pin behind [$inst getName]"
+  }
+  set pin_box [$store_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set fifo_y [expr {$channel_low + int(($bit + 0.5) * ($channel_high - $channel_low) / 128)}]
+  place_near $inst [expr {($pin_x + $channel_left) / 2}] [expr {($pin_y + $fifo_y) / 2}] 1
+  lappend ::edge_registers $inst
+  incr landed_count
+}
+puts "transfer landing registers held: $landed_count"
+if {$landed_count != 128} {
+  utl::error FLW 52 "expected 128 transfer landing registers, found $landed_count"
+}
+
+# The slot manager serves capture's start decision at the west edge, the pre-decoder, the engine's
+# loader and the reorder buffer and chain insertion in the east. Left free, it was placed beside
+# the reorder buffer (runs r37 to r41) or in the north-east (r38), and its free-slot flag then
+# crossed the core to capture. Its registers start in a block half way from the core's west edge
+# to the reorder buffer's channel, at 40% of the core's height, where the loader lies, eight to a
+# row in name order. They are released with the others.
+set slot_x [expr {([$core xMin] + $channel_left) / 2}]
+set slot_y [expr {[$core yMin] + int(0.4 * ([$core yMax] - [$core yMin]))}]
+set slot_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_slot_manager.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend slot_registers $inst
+  }
+}
+set slot_registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                        $slot_registers]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
+foreach inst $slot_registers {
+  set x [expr {$slot_x + ($index % 8) * 1512}]
+  set y [expr {$slot_y + ($index / 8) * $row_height}]
+  place_near $inst $x $y 1
+  lappend ::edge_registers $inst
+  incr index
+}
+puts "slot manager registers held: $index at x [expr {$slot_x / 1000.0}] y [expr {$slot_y / 1000.0}] um"
+if {$index < 300} {
+  utl::error FLW 53 "expected at least 300 slot manager registers, found $index"
+}
 
 # The pre-decoder's syndrome registers start beside its two stores, in the free width from the west
 # store's pins to the posterior column east of them, since the stores' words enter and leave the
@@ -237,3 +339,4 @@ puts "syndrome registers held: $syndrome_count over [expr {$free_width / 1000.0}
 if {$syndrome_count != 2688} {
   utl::error FLW 49 "expected 2688 syndrome registers, found $syndrome_count"
 }
+
