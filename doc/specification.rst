@@ -462,6 +462,10 @@ f6117ad    placed paths of run r29 (unload read decision; taken back)
 df0a83c    placed paths of run r30 (select-first copies; taken back)
 536a806    runs r29 to r31: back to the RTL of 91fd1dc
 d6dae7b    routing of run r28 (scatter shift copies taken out)
+5cc1260    placed paths of runs r33 to r48 (lanes' late bank, sign and
+           first-part selects, launch flags)
+0459fe2    placed paths of runs r37 to r52 (side copies of the free flag,
+           ENABLE and PHASE; transfer grant; clean flags; unload flag)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next

@@ -250,3 +250,25 @@ mode held at 0; r07 reads the same there.
      - 123,084 cells synthesized, 171,584 after layout
      - syndrome registers held beside the pre-decoder's stores; the layout of
        the whole sign-off run (record r33_signoff)
+   * - r35_r53_placed_slack
+     - 5cc1260, 0459fe2, 960df2f
+     - placement
+     - -226.5 to -32.4 placed
+     - .
+     - .
+     - .
+     - .
+     - .
+     - eighteen placements after r33, each answering the families of the
+       runs before; r53 is the first within -36 ps
+   * - r53_final
+     - 960df2f
+     - GDS
+     - +4.7 (-32.4 placed)
+     - 0
+     - +5.6
+     - 1,699
+     - 0
+     - 124,906 cells synthesized, 173,772 after layout, 62.3%
+     - the landing register and the slot manager held; clocks 371.3 and
+       58.2 ps at SS
