@@ -113,6 +113,15 @@ where almost every bit is weak. The second is refused at the deadline, so its
 window carries the hard decisions of four failed pre-decoder iterations, and
 one wrong count anywhere in the gather changes them.
 
+The case ``core_reset`` resets the core domain 440 beats into an own
+capture, where the column offset is 24, and the first own codeword after the
+release is of kind ``h``, so that its output after the iteration limit
+depends on the LLRs that capture stores for it. A copy of capture whose
+quarter-0 or quarter-1 offset copy misses the reset fails the case (seen
+once for each on the simulator); for quarters 2 and 3, which the first beat
+does not reach, it passes, a weakness listed with the mutant row of
+``signoff/pending``.
+
 Making codewords
 ~~~~~~~~~~~~~~~~
 
