@@ -118,9 +118,11 @@ capture, where the column offset is 24, and the first own codeword after the
 release is of kind ``h``, so that its output after the iteration limit
 depends on the LLRs that capture stores for it. A copy of capture whose
 quarter-0 or quarter-1 offset copy misses the reset fails the case (seen
-once for each on the simulator); for quarters 2 and 3, which the first beat
-does not reach, it passes, a weakness listed with the mutant row of
-``signoff/pending``.
+once for each on the simulator). For quarters 2 and 3 it passes, also with a
+codeword of kind ``b`` after the reset: the stale copy places only the first
+beat, which belongs to quarters 0 and 1, and each bit that it misplaces in
+quarter 3 is written again by a later beat of the same column (read from the
+RTL, not proved).
 
 Making codewords
 ~~~~~~~~~~~~~~~~
