@@ -271,4 +271,5 @@ mode held at 0; r07 reads the same there.
      - 0
      - 124,906 cells synthesized, 173,772 after layout, 62.3%
      - the landing register and the slot manager held; clocks 371.3 and
-       58.2 ps at SS
+       58.2 ps at SS; the layout of the whole sign-off run, SIGNOFF OPEN
+       with setup +8.3 ps and hold +4.5 ps (record r53_signoff)
