@@ -86,3 +86,8 @@ max = 0
 figure = "spill_share_margin_pct"
 value = "bench_spill_pct - 0.3125 * bench_lanes"
 min = 0
+
+# outline at RTL freeze: 1.3:1 at 62% starting utilization, 29 M7 periods wide (356.4 x 274.1 um)
+[[goal]]
+figure = "die_area_um2"
+max = 98000
