@@ -86,7 +86,7 @@ module bf_decoder
   logic         gate_enable;
   logic [2:0]   threshold_seen;
   logic [2:0]   threshold_min;
-  logic [4:1]   flip_at [QUARTERS];
+  logic [3:0]   flip_at [QUARTERS];
   logic [8:0]   timer;
   logic [2:0]   iteration;
   logic         decision;
@@ -269,7 +269,8 @@ module bf_decoder
 
   // The threshold is held as the unsatisfied-check counts that flip a weak bit, one copy for each
   // quarter of the word, since the 128 comparisons lie across the pre-decoder. They load a cycle
-  // after the start, from the threshold registered with it, and are first read in RUN.
+  // after the start, from the threshold registered with it, and are first read in RUN. Bit
+  // count - 1 of a copy flips a weak bit that has count unsatisfied checks (count 1 to 4).
   always_ff @(posedge clk) begin
     threshold_seen <= cap_threshold;
   end
@@ -278,7 +279,7 @@ module bf_decoder
     if (begin_seen) begin
       for (int q = 0; q < QUARTERS; q++) begin
         for (int count = 1; count <= 4; count++) begin
-          flip_at[q][count] <= 3'(count) >= threshold_min;
+          flip_at[q][count-1] <= 3'(count) >= threshold_min;
         end
       end
     end
