@@ -466,6 +466,8 @@ d6dae7b    routing of run r28 (scatter shift copies taken out)
            first-part selects, launch flags)
 0459fe2    placed paths of runs r37 to r52 (side copies of the free flag,
            ENABLE and PHASE; transfer grant; clean flags; unload flag)
+2b4f594    sign-off rtl check of run r53 (the pre-decoder's flip thresholds
+           declared from bit 0)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
