@@ -81,11 +81,18 @@ ci:
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB=$< DEF=$@ $(OPENROAD_EXE) -exit -no_init scripts/write_def.tcl
 
+EARLY_CORES ?= 4
+
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(EARLY_CORES) --out $(BUILD)/signoff_early
+
+# the whole sign-off run, then the project's own checks of the same layout
+SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 
 signoff: flow
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	scripts/own_checks.sh || status=1; exit $$status
 
 # The layout is proved from the flow's final netlist, or else from its latest database at
 # placement or later. Both proofs hold scan_en and test_mode at 0.
