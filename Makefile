@@ -110,3 +110,4 @@ equivalence:
 
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/handoff.mk

@@ -19,10 +19,12 @@ read_verilog $case_dir/abut_top.v
 link_design abut_top
 read_sdc $case_dir/abut.sdc
 
-# the wires between the instances are zero, as the pins abut
+# The wires between the instances are zero, as the pins abut. Each instance takes the
+# parasitics extracted for this corner.
 if {$mode eq "flat"} {
-  read_spef -path u_west $results/6_final.spef
-  read_spef -path u_east $results/6_final.spef
+  set spef $views_dir/baguio_ldpc_[string tolower $corner].spef
+  read_spef -path u_west $spef
+  read_spef -path u_east $spef
 }
 
 # Each boundary pin of u_east carries the worst path from a register of u_west to a register of

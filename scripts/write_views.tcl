@@ -8,13 +8,13 @@ file mkdir $out_dir
 read_kit_lefs
 read_kit_libs $corner
 read_def $results/6_final.def
+read_spef $::env(SPEF)
 
 # The SDC has no set_driving_cell, which would add the clock port's driver to every arc of the
 # model. Propagated clocks put the tree's latency into the clock-to-output and check arcs.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
 
 set name [string tolower $corner]
 write_timing_model -library_name baguio_ldpc_$name -cell_name baguio_ldpc $out_dir/baguio_ldpc_$name.lib
