@@ -111,3 +111,4 @@ equivalence:
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/handoff.mk
+include scripts/size.mk

@@ -421,6 +421,141 @@ Floorplan, clocks and power
 
 These are described in :doc:`floorplan`.
 
+Size
+----
+
+The block contains 20 SRAM macros and, at LANES = 32, about 125,000 standard
+cells as synthesized and about 175,000 as routed. The counts in this section
+are of standard cells. The macros are counted apart, and taps, end caps and
+fill are not counted. The synthesizer's own total for run r53, 124,906,
+includes the 20 macros.
+
+==============  ==============  ==============  =======
+standard cells  first estimate  corrected plan  run r53
+==============  ==============  ==============  =======
+synthesized     not estimated   about 125,000   124,886
+placed          about 85,000    about 136,000   135,922
+routed          not estimated   about 175,000   173,772
+==============  ==============  ==============  =======
+
+The first estimate, about 85,000 standard cells as placed, was made for the
+block as a whole and not unit by unit, and it left out most of what layout
+adds. Run r53 places 135,922 standard cells and routes 173,772. Three parts
+of the logic and the hold repair of layout make up most of the difference:
+
+* The engine's lanes, 50,428 cells synthesized (40% of the block) with
+  15,904 registers. Each lane keeps, for each of its four checks, four
+  register copies of the message (prefetch, old, retired and write), two
+  banks of minima and a second Q subtraction for the re-read posterior that
+  replaced the lane FIFO, and this state follows the 128 checks of a layer
+  rather than the lane count (halving the lanes saved only 2.2% in run r01).
+* The engine's read and write rotators, 17,574 cells. Each turns a 768-bit
+  word of 128 posteriors by any of 128 places and is split over register
+  stages to meet the period, which takes 3,948 registers.
+* The pre-decoder, 31,086 cells. Its 2,688 syndrome bits are registers, each
+  updated from both scatter lanes (14,467 cells with the masks and the zero
+  test). Each gather lane selects one of 21 syndrome rows for all 128 bits
+  (4,961 cells), and the four 128-bit rotators of the gather and the scatter
+  take 4,516 more.
+* Hold repair, 33,083 cells, two thirds of what layout adds. The layout
+  times scan shift through chains that join registers with no logic between,
+  so 19,124 hold cells delay scan inputs alone at the fast corner, and 7,949
+  delay SRAM inputs alone, because the fakeram views ask 50 ps of hold on
+  every input.
+
+The corrected plan is therefore about 125,000 standard cells synthesized at
+32 lanes and about 175,000 after layout. The macros, the 12,673 taps and end
+caps and the fill come in addition.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Registers and combinational cells that keep the hierarchical names of
+synthesis are counted in their own unit. Every other cell (combinational
+cells, inferred clock gates and the cells that layout adds) is counted in the
+unit of the nearest register or SRAM input that its output reaches through
+such cells, with ties going to the unit that has more of those pins, and a
+cell that reaches none of them is counted with the nearest register that
+drives it. Clock tree buffers are counted apart.
+
+The pre-decoder's syndrome is its syndrome registers with their masks, clears
+and zero test. Its row select is the registers of the selected rows
+(``selected_a``, ``selected_b``) with their row selects and undo flags, and
+its rotators are the registers after the gather and scatter rotators
+(``first_*``, ``spread_*``, ``hold_*``). The engine's parts are its instances
+``g_lane[*]``, ``u_read_rotator``, ``u_write_rotator``, ``u_message_store``,
+``u_post0`` to ``u_post5`` (the posterior store's read registers),
+``u_schedule``, ``u_loader`` and ``u_unload``. The lane FIFO (``ms_fifo``) is
+not built at 32 lanes, where the re-read replaces it. The logic in front of
+an SRAM counts for the store that holds it. The table gives the counts of run
+r53, placed after placement and its repairs, and routed from the final
+database.
+
+===================================  =========  ===========  =======  =======
+unit                                 registers  synthesized  placed   routed
+===================================  =========  ===========  =======  =======
+line pass-through (``u_line_pipe``)        549          951    1,891    3,864
+capture (``u_capture``)                    835        3,397    3,847    4,481
+LLR store (``u_llr_store``)                160          365      390    2,143
+pre-decoder, syndrome                    2,753       14,467   15,172   15,328
+pre-decoder, row select                    944        4,961    5,431    5,938
+pre-decoder, rotators                      768        4,516    4,914    5,215
+pre-decoder, others                      1,584        7,142    8,012    9,819
+slot manager (``u_slot_manager``)          391        1,101    1,191    1,288
+engine, 32 lanes                        15,904       50,428   52,367   66,570
+engine, read rotator                     2,352        9,979   11,077   12,591
+engine, write rotator                    1,596        7,595    8,577    9,697
+engine, message store                      948        3,023    3,692    5,608
+engine, posterior store                    774        3,832    4,797    7,112
+engine, schedule                           490        3,741    3,969    4,200
+engine, loader                             680        1,577    1,759    2,426
+engine, unload                             534        1,571    1,798    2,197
+engine, others                             644        1,591    1,807    2,884
+reorder buffer (``u_rob``)                 520        1,176    1,537    4,672
+chain insertion (``u_chain_out``)          219          996    1,043    1,174
+AHB registers (``u_ahb_regs``)             534        2,470    2,638    2,723
+core reset synchronizer                      2            7       13       12
+clock tree buffers                           0            0        0    3,830
+total                                   33,181      124,886  135,922  173,772
+===================================  =========  ===========  =======  =======
+
+Cells that layout adds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cells that layout adds are told apart by the names that the flow gives
+them, and tie cells by their masters. Every name of the synthesized netlist
+counts as synthesized. The table gives the counts of run r53, with a column
+taken after the clock tree is built and timing is repaired again. Not counted
+are 2,223 taps and 10,450 end caps, placed with the floorplan, and 181,672
+fill cells (104,919 decaps and 76,753 fillers), placed after routing.
+
+============================================================  ======  ==========  ======
+kind (instance names)                                         placed  clock tree  routed
+============================================================  ======  ==========  ======
+repair buffers and inverters (``rebuffer*``, ``load_slew*``)  11,117      11,576  12,197
+gates rebuilt by timing repair (``remap*``)                        0         229     229
+hold cells (``hold*``)                                             0      24,660  33,079
+hold ECO delay cells (``eco_hold*``)                               0           0       4
+clock tree buffers (``clkbuf_*``)                                  0       3,830   3,830
+clock-gate loads (``clkload*``)                                    0           0       0
+port buffers (``input*``, ``output*``)                           425         425     425
+scan port buffers (``scan_*_buffer_*``)                           32          28      28
+tie cells                                                          4           4       4
+others                                                             0           0       0
+synthesized cells removed                                       -542        -905    -910
+added, net                                                    11,036      39,847  48,886
+============================================================  ======  ==========  ======
+
+Almost all hold cells are ``BUFx2`` and ``BUFx4`` buffers. The repair of the
+clock tree stage inserts 24,660 of them, and the repair after global routing
+most of the rest. The synthesized cells removed are mostly buffers and
+inverters that placement and the timing repairs take out, and gates of the
+cones that timing repair rebuilds.
+
+The tables are written by ``make cell-report`` into ``build/cell_report.txt``
+from the synthesized netlist and the placed, clock tree and routed databases
+in ``build/``.
+
 Freeze
 ------
 
