@@ -53,26 +53,34 @@ therefore mirrored (``MY``), and one whose logic lies to its west stays
 =================================  ======  ======  =============================
 macros                             x (um)  orient  y (um)
 =================================  ======  ======  =============================
-``u_llr_store/u_bank0``            2.16    MY      95.81 (top at the north edge)
-``u_llr_store/u_bank1``            42.48   R0      95.81
-``u_llr_store/u_bank2``            66.82   MY      95.81
-``u_llr_store/u_bank3``            107.14  R0      95.81
-``u_bf_decoder/u_hd_store``        32.16   MY      2.16
+``u_llr_store/u_bank0``            2.16    MY      105.26 (top at the north edge)
+``u_llr_store/u_bank1``            42.48   MY      105.26
+``u_llr_store/u_bank2``            70.80   MY      105.26
+``u_llr_store/u_bank3``            111.12  R0      105.26
+``u_bf_decoder/u_hd_store``        32.16   R0      2.16
 ``u_bf_decoder/u_weak_store``      76.85   R0      2.16
-``u_ms_engine/.../u_post0..2``     131.47  MY      2.16, 90.29, 178.42
-``u_ms_engine/.../u_post3..5``     202.27  R0      2.16, 90.29, 178.42
-``u_ms_engine/.../u_msg0..1``      223.01  MY      2.16, 90.14
-``u_ms_engine/.../u_msg2..3``      263.71  R0      2.16, 90.14
-``u_rob/u_bank0..1``               284.45  MY      178.42, 90.43
-``u_rob/u_bank2..3``               325.15  R0      178.42, 90.43
+``u_ms_engine/.../u_post0..2``     135.46  MY      2.16, 94.99, 187.87
+``u_ms_engine/.../u_post3..5``     214.56  R0      2.16, 94.99, 187.87
+``u_ms_engine/.../u_msg0..1``      235.30  MY      2.16, 90.14
+``u_ms_engine/.../u_msg2..3``      276.00  R0      2.16, 90.14
+``u_rob/u_bank0..1``               296.74  MY      187.87, 99.89
+``u_rob/u_bank2..3``               337.44  R0      187.87, 99.89
 =================================  ======  ======  =============================
 
-The coordinates are those of the 344.064 x 264.600 um outline. The LLR macros form two facing pairs with capture and loader logic in a 20 um
-channel between each pair. The posterior columns face the lane array, which
-takes the channel between them (54 um at this outline). The message and
-reorder-buffer macros form facing pairs with 24 um channels, laid out from the
-east edge, and the lane channel takes what remains. The script stops if the
-lane channel falls below 30 um.
+The coordinates are those of the 356.352 x 274.050 um outline (29 periods).
+Bank 0 of the LLR store faces east into the west channel, which holds
+capture, and bank 3 faces west into the east channel, which holds the
+loader. Bank 1 and bank 2 both face east, because the loader that reads them lies
+east, while capture's write data reaches them over the macros on M5 and M6.
+Bank 1's pins face an 8 um gap before bank 2, which carries routing only.
+With bank 1 facing the west channel, its read registers were pulled 50 um
+east of its pins, and holding them at the pins left the loader's parity
+check 134 ps short (runs r50 to r52). The hard-decision and weak-flag stores
+both face west, where the pre-decoder's read registers and capture's column
+words lie. The posterior columns face the lane array, which takes the
+channel between them. The message and reorder-buffer macros form facing
+pairs with 24 um channels, laid out from the east edge, and the lane channel
+takes what remains. The script stops if the lane channel falls below 30 um.
 
 A fakeram_256x128 has 267 signal pins (128 + 128 + 8 + 3) on its 84 um edge.
 A facing pair puts 534 pins into one 24 um channel, against about 500 M5 and

@@ -95,14 +95,15 @@ set sram_height 84.0
 set llr_channel 20.0
 set sram_channel 24.0
 set back_gap [expr {2 * $halo}]
+set pin_gap 8.0
 
 # LLR store: two facing pairs in the north-west
 set llr_y [expr {$top - $llr_height}]
 set x $left
 place_sram {u_llr_store[./]u_bank0} $x $llr_y MY
 set x [expr {$x + $llr_width + $llr_channel}]
-place_sram {u_llr_store[./]u_bank1} $x $llr_y R0
-set x [expr {$x + $llr_width + $back_gap}]
+place_sram {u_llr_store[./]u_bank1} $x $llr_y MY
+set x [expr {$x + $llr_width + $pin_gap}]
 place_sram {u_llr_store[./]u_bank2} $x $llr_y MY
 set x [expr {$x + $llr_width + $llr_channel}]
 place_sram {u_llr_store[./]u_bank3} $x $llr_y R0
@@ -110,7 +111,7 @@ set llr_east [expr {$x + $llr_width}]
 
 # hard decisions and weak flags: a facing pair in the south-west, clear of the west pin band
 set x [expr {$left + 30.0}]
-place_sram {u_bf_decoder[./]u_hd_store} $x $bottom MY
+place_sram {u_bf_decoder[./]u_hd_store} $x $bottom R0
 set x [expr {$x + $sram_width + 28.0}]
 place_sram {u_bf_decoder[./]u_weak_store} $x $bottom R0
 
