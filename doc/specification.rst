@@ -416,6 +416,32 @@ report is a pulse, high for eight core cycles and low for at least eight, and
 the fabric side counts its rising edges. A core reset can only end a pulse, so
 it never adds a count, and the events it drops are not reported.
 
+An event sets its IRQ_STATUS bit at the same fabric clock edge at which its
+counter counts it, so the bit follows the latency that :doc:`interface` gives
+for the counters.
+
+Outputs outside transfers
+-------------------------
+
+Every output has a defined value in every cycle. The line and the chain are
+defined above in every cycle. Where :doc:`interface` leaves an output open
+outside a transfer, the RTL drives the values below. The testbench checks the
+AHB outputs in every fabric cycle.
+
+=================  ==============================================================
+output             value
+=================  ==============================================================
+``ahb_hrdata``     zero outside the data phase of a word read, so also in both
+                   cycles of an ERROR response and during a fabric reset
+``ahb_hreadyout``  high in every cycle except the first cycle of an ERROR response,
+                   also during a fabric reset
+``ahb_hresp``      high in the two cycles of an ERROR response and low otherwise
+``ahb_irq``        high in every cycle in which a bit is set in both IRQ_STATUS and
+                   IRQ_ENABLE, and low during a fabric reset
+``scan_out``       zero in the RTL, and the ends of the scan chains once they are
+                   stitched in the layout
+=================  ==============================================================
+
 Floorplan, clocks and power
 ---------------------------
 

@@ -60,7 +60,7 @@ Test cases
 ----------
 
 Each case is a folder ``tests/cases/NAME/`` with a hand-written
-``scenario.txt`` and four files that ``make_vectors.py`` writes next to it.
+``scenario.txt`` and five files that ``make_vectors.py`` writes next to it.
 Times are core cycles from cycle 0, the first rising edge of ``core_clk``.
 Numbers are decimal unless written with ``0x``, and ``#`` starts a comment.
 
@@ -96,11 +96,47 @@ file                contents
 ``payload.hex``     per codeword with a window, in ``expect.txt`` order, 456 lines of
                     ``chain_out_data`` as 8 hex digits
 ``counters.txt``    the nine counters at the end, then ``spill_pct`` and ``codeword_cycles``
+``events.txt``      every event up to the end, in cycle order: its cycle, counter and own index
 ==================  =========================================================================
 
 Beats of codewords that are not own are filler made by the testbench. The
 figure ``codeword_cycles`` is the mean distance between the first and last
 own window, and ``spill_pct`` is SPILLED over CAPTURED in percent.
+
+Testbench checks
+~~~~~~~~~~~~~~~~
+
+The testbench compares the outputs below in every cycle, the core outputs
+from the fourth core cycle and the AHB outputs once the power-up reset has
+reached the slave. ``scan_out`` is not compared, because the same testbench
+runs on the netlist, where it carries the scan chains.
+
+====================================  ==========================================================
+output                                compared with
+====================================  ==========================================================
+``line_out_*``                        ``line_in_*`` of three cycles earlier
+``chain_out_*`` in a window           the words of ``payload.hex`` and the flag, or all low in
+                                      the idle tail and in the window of a dropped codeword
+``chain_out_*`` otherwise             ``chain_in_*`` of three cycles earlier
+``ahb_hrdata``                        the value that the scenario gives for a read, and zero
+                                      outside the data phase of a word read
+``ahb_hreadyout``, ``ahb_hresp``      the response that the slave owes to the transfers so far
+``ahb_irq``                           IRQ_STATUS and IRQ_ENABLE as the testbench follows them
+====================================  ==========================================================
+
+The testbench follows IRQ_ENABLE from the writes of the scenario and
+IRQ_STATUS from the writes, the fabric resets and ``events.txt``. An event may
+set its bit from its cycle in the model to 110 core cycles later, and
+``ahb_irq`` is not compared while an enabled bit that is clear may be set so.
+A write that clears a bit in that span, or a bit still in it at the end, fails
+the case. At the end IRQ_STATUS is read and compared with the bits so
+followed. Each of these checks was seen to fail on the simulator, on copies of
+the RTL with ``ahb_hrdata`` not gated by the read, with HRESP high or
+HREADYOUT low during a fabric reset, with ``ahb_irq`` set by FLAGGED without
+its enable or a fabric cycle late, and with the chain's insert flag set by
+the core reset. The reading of ``events.txt`` failed on a missing file, an
+unknown counter name and a short line, and the interrupt check failed with a
+chain collision of ``events.txt`` moved 161 cycles later or 139 earlier.
 
 The case ``recompute`` holds an engine codeword that is clean in its fourth
 iteration only when the second Q at 32 lanes removes an old message of 8 or
@@ -121,8 +157,20 @@ quarter-0 or quarter-1 offset copy misses the reset fails the case (seen
 once for each on the simulator). For quarters 2 and 3 it passes, also with a
 codeword of kind ``b`` after the reset: the stale copy places only the first
 beat, which belongs to quarters 0 and 1, and each bit that it misplaces in
-quarter 3 is written again by a later beat of the same column (read from the
-RTL, not proved).
+quarters 2 and 3 is written again by beats 1 to 3 of the same column. With the
+reset 9, 15 and 442 cycles into the capture, the column words that capture
+passed to the pre-decoder were the same as with the RTL unchanged, for either
+quarter (simulator, scenarios outside the cases). The case also has a chain collision in the first window after the reset, with
+``ahb_irq`` enabled for it and for the deadline stop before it. IRQ_STATUS is
+read and cleared after the deadline stop and after that window, and
+CHAIN_COLLISIONS is read after the window.
+
+The case ``collision`` has a chain collision in each of its four own
+windows, one after another, with ``ahb_irq`` enabled for CHAIN_COLLISION.
+IRQ_STATUS is read and cleared after each of the first three reports, so
+``ahb_irq`` rises and falls with each, and CHAIN_COLLISIONS is read after
+each. The case ``burst`` enables every interrupt, so that ``ahb_irq`` is
+compared low until its first event and high after it.
 
 Making codewords
 ~~~~~~~~~~~~~~~~
@@ -163,6 +211,13 @@ not, and the events those codewords would have made after the reset. A
 T, and an offset of 480 or more hits nothing. PARITY_ERRORS is always zero,
 because the model drives no corrupted LLR word. The reorder-buffer port
 order is not modeled, since it changes no output that the testbench sees.
+
+A known miss of the model: with a core reset four cycles after an own
+start, the model counts CAPTURED as 8 where the RTL counts 7, because the
+reset ends the capture report before it reaches the fabric side, which the
+specification allows (a core reset drops the events it ends). It was found by
+a scenario outside the cases, which therefore keep no reset that close to a
+start.
 
 Random spill placement
 ----------------------

@@ -29,6 +29,9 @@ def write_case(folder):
         if not c.dropped:
             payload += [f"{word:08x}" for word in payload_words(c.result)]
 
+    events = [f"{cycle} {name} {c.own_index}" for cycle, name, c in sorted(block.events, key=lambda e: e[0])
+              if cycle <= block.scenario.end]
+
     counters = [f"{name} {values[name]}" for name in COUNTERS]
     counters += [f"{name} {value:g}" for name, value in block.figures(values).items()]
 
@@ -36,6 +39,7 @@ def write_case(folder):
     (folder / "expect.txt").write_text("\n".join(expect) + "\n" if expect else "")
     (folder / "payload.hex").write_text("\n".join(payload) + "\n" if payload else "")
     (folder / "counters.txt").write_text("\n".join(counters) + "\n")
+    (folder / "events.txt").write_text("\n".join(events) + "\n" if events else "")
     return block, values
 
 

@@ -11,6 +11,9 @@ module baguio_ldpc_tb;
   localparam int QUIET_GUARD   = 4;
   localparam int ERROR_LIMIT   = 10;
   localparam int IRQ_SETTLE    = 4;
+  localparam int IRQ_BITS      = 5;
+  localparam int MAX_EVENTS    = 64;
+  localparam int REPORT_LATENCY = 110;
   localparam int WATCHDOG_SLACK = 20000;
 
   // register map
@@ -204,6 +207,8 @@ module baguio_ldpc_tb;
   logic [31:0]  payload [MAX_OWN * PAYLOAD_WORDS];
   logic [31:0]  counter_expected [COUNTERS];
   bit           counter_given [COUNTERS];
+  int           irq_event [IRQ_BITS][MAX_EVENTS];
+  int           irq_event_total [IRQ_BITS];
   real          model_codeword_cycles = -1.0;
   real          model_spill_pct = -1.0;
 
@@ -262,6 +267,7 @@ module baguio_ldpc_tb;
   task automatic read_expected();
     int    file;
     int    own_index, line_index, first_beat, last_beat, window, flag;
+    int    event_at;
     string name, value;
 
     file = $fopen({case_folder, "/expect.txt"}, "r");
@@ -332,6 +338,35 @@ module baguio_ldpc_tb;
         finish_fail({"counters.txt has no ", COUNTER_NAME[i]});
       end
     end
+
+    // events that set an IRQ_STATUS bit, in cycle order
+    file = $fopen({case_folder, "/events.txt"}, "r");
+    if (file == 0) begin
+      finish_fail({"cannot open ", case_folder, "/events.txt; run the model first"});
+    end
+    while ($fscanf(file, "%d %s %d", event_at, name, own_index) == 3) begin
+      int kind = -1;
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (name == COUNTER_NAME[i]) begin
+          kind = i;
+        end
+      end
+      if (kind < 0) begin
+        finish_fail({"events.txt names no counter: ", name});
+      end
+      if (COUNTER_IRQ_BIT[kind] >= 0) begin
+        int bit_index = COUNTER_IRQ_BIT[kind];
+        if (irq_event_total[bit_index] >= MAX_EVENTS) begin
+          finish_fail("too many interrupt events for the bench");
+        end
+        irq_event[bit_index][irq_event_total[bit_index]] = event_at;
+        irq_event_total[bit_index]++;
+      end
+    end
+    if (!$feof(file)) begin
+      finish_fail({"events.txt has a line the bench cannot read in ", case_folder});
+    end
+    $fclose(file);
   endtask
 
   // chain_in words that land in an own window, counted from the start of the next one
@@ -449,7 +484,7 @@ module baguio_ldpc_tb;
                        line_out_valid, line_out_start, line_out_data, line_expected[1], line_expected[0], line_expected[145:2]));
       end
     end
-    if (out < RESET_CYCLES + 4) begin
+    if (out < PASS_LATENCY + 1) begin
       return;
     end
 
@@ -503,6 +538,82 @@ module baguio_ldpc_tb;
   logic [31:0] last_read;
   int        fabric_cycle = 0;
 
+  // slave state as the registers hold it after the last fabric edge
+  bit                 slave_known = 1'b0;
+  bit                 slave_read = 1'b0;
+  bit                 slave_error = 1'b0;
+  bit                 slave_error_late = 1'b0;
+  logic [IRQ_BITS-1:0] enable_model = '0;
+  logic [IRQ_BITS-1:0] status_model = '0;
+  logic [IRQ_BITS-1:0] status_open = '0;
+  int                 irq_next [IRQ_BITS];
+
+  // An event may set its IRQ_STATUS bit from the model's cycle of it to REPORT_LATENCY cycles
+  // later, and the bit is left open over that span.
+  function automatic void advance_status(int now);
+    for (int b = 0; b < IRQ_BITS; b++) begin
+      while (irq_next[b] < irq_event_total[b] && now >= irq_event[b][irq_next[b]] + REPORT_LATENCY) begin
+        status_model[b] = 1'b1;
+        irq_next[b]++;
+      end
+      status_open[b] = irq_next[b] < irq_event_total[b] && now >= irq_event[b][irq_next[b]];
+    end
+  endfunction
+
+  // AHB outputs in every cycle
+  task automatic check_slave();
+    logic [IRQ_BITS-1:0] enabled_set;
+    logic [IRQ_BITS-1:0] enabled_open;
+    if (!slave_known) begin
+      return;
+    end
+    if (ahb_hreadyout !== !slave_error) begin
+      fail($sformatf("HREADYOUT %b, expected %b", ahb_hreadyout, !slave_error));
+    end
+    if (ahb_hresp !== (slave_error || slave_error_late)) begin
+      fail($sformatf("HRESP %b, expected %b", ahb_hresp, slave_error || slave_error_late));
+    end
+    if (!slave_read && ahb_hrdata !== '0) begin
+      fail($sformatf("HRDATA 0x%08h outside the data phase of a read", ahb_hrdata));
+    end
+
+    enabled_set = status_model & enable_model;
+    enabled_open = status_open & enable_model & ~status_model;
+    if ((enabled_set != '0 || enabled_open == '0) && ahb_irq !== |enabled_set) begin
+      fail($sformatf("ahb_irq %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", ahb_irq, status_model, enable_model));
+    end
+  endtask
+
+  // register effects at the end of a write's data phase
+  task automatic write_slave(transfer_t transfer);
+    logic [IRQ_BITS-1:0] bits = transfer.data[IRQ_BITS-1:0];
+    if (transfer.addr[11:2] == REG_IRQ_ENABLE[11:2]) begin
+      enable_model = bits;
+    end
+    if (transfer.addr[11:2] == REG_IRQ_STATUS[11:2]) begin
+      if ((bits & status_open) != '0) begin
+        fail($sformatf("IRQ_STATUS bits 0x%02h cleared while an event of them is reported", bits & status_open));
+      end
+      status_model = status_model & ~bits;
+    end
+  endtask
+
+  task automatic update_slave();
+    bit taken = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1;
+    if (fabric_rst_n !== 1'b1) begin
+      slave_known = 1'b1;
+      slave_read = 1'b0;
+      slave_error = 1'b0;
+      slave_error_late = 1'b0;
+      enable_model = '0;
+      status_model = '0;
+      return;
+    end
+    slave_error_late = slave_error;
+    slave_read = taken && !ahb_hwrite && ahb_hsize == 3'd2;
+    slave_error = taken && ahb_hsize != 3'd2;
+  endtask
+
   task automatic complete(transfer_t transfer);
     bit error_expected = transfer.size != 3'd2;
     if (ahb_hresp !== error_expected) begin
@@ -511,6 +622,10 @@ module baguio_ldpc_tb;
     end
     if (!transfer.write && transfer.check && !error_expected && ahb_hrdata !== transfer.data) begin
       fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", transfer.addr, ahb_hrdata, transfer.data));
+    end
+
+    if (transfer.write && !error_expected) begin
+      write_slave(transfer);
     end
     last_read = ahb_hrdata;
   endtask
@@ -526,6 +641,8 @@ module baguio_ldpc_tb;
     if (fabric_rst_n === 1'b1 && fabric_cycle > 2 && $isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) begin
       fail("unknown value on an AHB control output");
     end
+    advance_status(cycle);
+    check_slave();
 
     // a transfer in the data phase completes when HREADYOUT is high
     advance = fabric_rst_n !== 1'b1 || ahb_hreadyout === 1'b1;
@@ -567,6 +684,7 @@ module baguio_ldpc_tb;
       ahb_hsize <= address_busy ? address_phase.size : 3'd2;
       ahb_hwdata <= data_busy && data_phase.write ? data_phase.data : $urandom;
     end
+    update_slave();
   end
 
   task automatic ahb_drain();
@@ -603,14 +721,14 @@ module baguio_ldpc_tb;
   logic [4:0]  irq_expected;
 
   task automatic read_counters();
-    irq_expected = '0;
     for (int i = 0; i < COUNTERS; i++) begin
       ahb_read(REG_COUNTERS + 12'(4 * i), counter_expected[i]);
       counter_read[i] = last_read;
-      if (COUNTER_IRQ_BIT[i] >= 0 && counter_expected[i] != 0) begin
-        irq_expected[COUNTER_IRQ_BIT[i]] = 1'b1;
-      end
     end
+    if ((status_open & ~status_model) != '0) begin
+      fail($sformatf("IRQ_STATUS bits 0x%02h still open at the end", status_open & ~status_model));
+    end
+    irq_expected = status_model;
     ahb_read(REG_IRQ_STATUS, 32'(irq_expected));
     ahb_read(REG_CAPABILITY, 32'h0000_0800 | 32'(8'(lanes_expected)));
     capability = last_read;
