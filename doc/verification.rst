@@ -216,8 +216,7 @@ A known miss of the model: with a core reset four cycles after an own
 start, the model counts CAPTURED as 8 where the RTL counts 7, because the
 reset ends the capture report before it reaches the fabric side, which the
 specification allows (a core reset drops the events it ends). It was found by
-a scenario outside the cases, which therefore keep no reset that close to a
-start.
+a scenario outside the cases. No case holds a reset that close to a start.
 
 Random spill placement
 ----------------------
