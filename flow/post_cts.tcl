@@ -1,5 +1,30 @@
 set block [ord::get_db_block]
 
+# Trunk buffers of the tree, those that drive other clock buffers or clock gates, become the
+# largest buffer. The builder sized them for their load alone, and the trees behind the engine's
+# nested clock gates came out with x8 buffers driving 90 um spans, the latest branches of the
+# block (383.6 ps at SS in r55 against 380).
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set trunks 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getMaster] eq $trunk_master} {
+    continue
+  }
+  set drives_tree 0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$load getInst] getMaster]
+    if {![$load isOutputSignal] && ([string match clkbuf_* [[$load getInst] getName]] || [string match ICG* [$master getName]])} {
+      set drives_tree 1
+      break
+    }
+  }
+  if {$drives_tree} {
+    $inst swapMaster $trunk_master
+    incr trunks
+  }
+}
+puts "clock trunk buffers made BUFx16f: $trunks"
+
 # Follow a net back through buffers to its port. A clock gate ends the search, so no gated net
 # is ever picked for an SRAM.
 proc clock_root {net} {
