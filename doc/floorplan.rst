@@ -248,6 +248,14 @@ reorder-buffer pair have their clock pins at the north edge, where no register
 lies within 45 to 150 um, so their buffers drive the longest wires and these
 SRAMs are the latest sinks of the tree.
 
+Right after the tree is built, every clock buffer that drives another clock
+buffer or a clock gate becomes a ``BUFx16f`` (686 of them in r56). The
+builder sizes each gated tree for its own load, and the trees behind the
+engine's nested clock gates came out with ``BUFx8`` trunks across 90 um
+spans, whose registers were the latest of the block (383.6 ps at SS in r55).
+Only the gated trees were tried as well (r57), which left the gates later
+and the latest register at 387.4 ps (``runs/r54_r57_orientation_clock.rst``).
+
 After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port budgets count from the mean arrival, and timing is repaired.
 
