@@ -112,3 +112,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/handoff.mk
 include scripts/size.mk
+include scripts/power.mk

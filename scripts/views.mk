@@ -8,10 +8,10 @@ ABUT_CASE := tests/cases/abut
 # each corner in a session of its own
 check-clocks:
 	mkdir -p $(VIEWS_DIR)
-	status=0; for corner in SS FF; do \
+	status=0; for corner in SS TT FF; do \
 	    CORNER=$$corner RESULTS=$(VIEWS_RESULTS) SDC=constraints/func.sdc \
 	        $(VIEWS_RUN) scripts/check_clocks.tcl >$(VIEWS_DIR)/clocks_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(corner |SS |FF |FAIL|clocks )' $(VIEWS_DIR)/clocks_$$corner.log; \
+	    grep -E '^(corner |SS |TT |FF |FAIL|clocks )' $(VIEWS_DIR)/clocks_$$corner.log; \
 	done; exit $$status
 
 check-vt:
