@@ -273,3 +273,26 @@ mode held at 0; r07 reads the same there.
      - the landing register and the slot manager held; clocks 371.3 and
        58.2 ps at SS; the layout of the whole sign-off run, SIGNOFF OPEN
        with setup +8.3 ps and hold +4.5 ps (record r53_signoff)
+   * - r54_r57_orientation_clock
+     - 2b4f594, 8a11a4c, 71b1d14
+     - GDS (r54, r55, r56, r57), placement (r55a, r55b)
+     - +5.9 (r56; -42.5 placed)
+     - 0
+     - +5.0
+     - 1,215
+     - 0
+     - 124,906 cells synthesized, 174,462 after layout, 62.4%
+     - flip_at from bit 0; LLR bank 1 and the hard-decision store face
+       their logic; clock trunks made BUFx16f (SS insertion 379.5 ps);
+       r57 (gated trees only) missed insertion at 387.4 ps
+   * - r56_signoff
+     - 71b1d14
+     - GDS, whole sign-off from a clean checkout
+     - +6.9 sign-off (+5.9 flow)
+     - 0
+     - +1.8 (FF)
+     - 1,215
+     - 0
+     - 124,886 standard cells synthesized, 174,462 after layout, 97,658 um2
+     - make signoff: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 open;
+       own checks 8 of 8 pass (record r56_signoff)

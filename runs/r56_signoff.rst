@@ -1,0 +1,92 @@
+r56: make signoff from a clean checkout
+=======================================
+
+r56 is commit ``71b1d14``: the RTL with the flip thresholds declared from bit
+0 (``2b4f594``), the bench that compares every AHB output in every cycle
+(``1c0b17f``), the floorplan of r55 and the clock trunks of r56
+(``runs/r54_r57_orientation_clock.rst``). ``make signoff SIGNOFF_FLAGS=--record``
+ran in a fresh clone of that commit with an empty ``build/``. It synthesized,
+ran the flow to GDS (its ``6_final.def`` is byte for byte that of the working
+r56), ran ``signoff run signoff/baguio_ldpc.toml -j 10 --record`` (signoff
+1.6d, about 4,600 s) and then the project's own checks, and exited 0::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  size         2 of 2 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  design       14 of 14 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        4 of 4 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  OPEN  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+          equivalent) [open: ...]
+  PASS  drc          3 of 3 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  goals        4 of 4 items passed
+  SIGNOFF OPEN baguio_ldpc (not signed off): 26 passed; open: mutants; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  own checks: 8 passed, 0 failed
+
+The lock is compared where the locked limits are on hand; in the clone they
+were not, and a run from the working copy compares them (the outline goal of
+at most 98,000 um2 is met at 97,658 um2 in the ``goals`` check either way).
+
+The ``rtl`` check passes for the first time: with ``flip_at`` declared
+``[3:0]`` its reading of the RTL pairs every register with the netlist, so the
+'tool:' row is gone. The mutant check draws the same 30 mutants as on r53 and
+catches 25, one fewer than 85% needs; the bench's stronger AHB and interrupt
+checks catch none of the five survivors, and each survivor was simulated or
+read as the mutant row of ``signoff/pending`` says. A first attempt at this
+run, beside a ``--release`` run, was stopped by the machine running out of
+memory in the sign-off command, so the two were run one after the other.
+
+=====================================  ==========  ==========
+figure                                 r53         r56
+=====================================  ==========  ==========
+setup, func, SS (ps)                   +8.3        +6.9
+hold, worst corner (ps)                +4.5        +1.8 (FF)
+IR drop, VDD                           1.38%       1.82% (12.7 mV)
+power, workload at TT (mW)             156.3       156.7
+clock insertion, SS (ps)               371.3       379.5
+clock skew, SS (ps)                    58.2        56.4
+SLVT share                             6.0%        4.35%
+cells after layout                     173,772     174,462
+models against flat, largest           1.4 ps      1.0 ps
+mutants, all modules                   25 of 30    25 of 30
+verdict                                OPEN (2)    OPEN (1)
+=====================================  ==========  ==========
+
+The worst setup path at SS runs from the schedule's lane position to a
+lane's recompute magnitude, and the worst hold endpoint is a lane register's
+scan input at FF. The own checks on the same build: placed slack -42.5 ps,
+floorplan check pass (every macro faces its logic, utilization 62.4%, M7
+34.5% free, 16 chains of 14 x 2,187, 2,174 and 373 flops), clocks within 380
+and 60 ps at SS, TT and FF, SLVT 4.35%, both equivalence proofs, the reset
+check (8,341 core and 2,415 fabric cycles), scan shift through every chain,
+and the abutted pair within 1.0 ps of flat timing at every corner.
+
+Global routing of r56 ended its first pass 1,215 tracks over capacity, all
+cleared by the router. The overflow lies along the pin edge of the east
+posterior column (``u_post3`` to ``u_post5``, x 214.6 um), where the lane
+array's words enter 256 pins per macro; the west column shows none. It was
+not worked on.
+
+.. image:: pictures/r56_final.png
