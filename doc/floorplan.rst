@@ -26,13 +26,18 @@ quantity                              value
 ====================================  =============================
 macros, 4 x 20.33 x 166.6 um          13,548 um2
 macros, 16 x 16.72 x 84 um            22,472 um2
-cells at 85,000 (estimate)            about 19,000 um2
-core area at 62%                      about 88,700 um2
-core width, 1.3 x height              about 339.6 um
-die width (28 periods)                344.064 um
-die height (980 rows + margins)       264.600 um
-core                                  339.744 x 260.280 um
+cells, 124,886 synthesized            21,805 um2 (with scan flops)
+core area at 62%                      about 93,300 um2
+core width, 1.3 x height              about 348.2 um
+die width (29 periods)                356.352 um
+die height                            274.050 um
+core                                  352.026 x 269.730 um
 ====================================  =============================
+
+The figures are those of run r56. The outline was first planned for 85,000
+cells (about 19,000 um2 of cells, 28 periods, 344.064 x 264.600 um). The
+synthesized size, given in the Size section of the specification, takes it
+to 29 periods.
 
 The height has a floor of its own. Three posterior macros are stacked in one
 column, which needs 3 x 84 um plus four 2 um halos, 260 um of core or 264.32 um
