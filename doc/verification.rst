@@ -218,6 +218,19 @@ reset ends the capture report before it reaches the fabric side, which the
 specification allows (a core reset drops the events it ends). It was found by
 a scenario outside the cases. No case holds a reset that close to a start.
 
+Mutants
+-------
+
+The sign-off command draws 30 mutants from all modules and 20 from control
+logic, and a mutant counts as caught when some output differs from the
+unchanged RTL in some cycle of the bench. On commit ``71b1d14`` (run r56) it
+catches 25 of 30 over all modules, one fewer than 85% needs, and 19 of 20 in
+control logic. Each of the five survivors (0, 7, 10, 24 and 29 of the draw)
+was applied to a copy of the RTL and simulated in all twelve cases, and no
+core or fabric output differed from the unchanged RTL in any cycle. The
+mutant row of ``signoff/pending`` gives for each why no case shows it, and
+which parts of that rest on the simulator and which on reading the RTL.
+
 Random spill placement
 ----------------------
 
