@@ -296,3 +296,14 @@ mode held at 0; r07 reads the same there.
      - 124,886 standard cells synthesized, 174,462 after layout, 97,658 um2
      - make signoff: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 open;
        own checks 8 of 8 pass (record r56_signoff)
+   * - r56_release
+     - 71b1d14
+     - release run on the build of r56_signoff
+     - +6.9 sign-off
+     - 0
+     - +1.8 (FF)
+     - 1,215
+     - 0
+     - as r56_signoff
+     - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants fails;
+       make handoff passes (record r56_signoff)

@@ -89,4 +89,25 @@ posterior column (``u_post3`` to ``u_post5``, x 214.6 um), where the lane
 array's words enter 256 pins per macro; the west column shows none. It was
 not worked on.
 
+Release run
+-----------
+
+After ``make signoff``, ``make handoff HANDOFF_RUN=r56`` wrote the 12 views
+and the manifest from the same build, with every check of the hand-off
+passing (no M7 shape of the abstract in a stripe, both constraint files
+loading on the netlist without a warning, the latency found in every
+model). Then ``signoff run signoff/baguio_ldpc.toml --release -j 10`` ran on
+the same build (about 4,400 s)::
+
+  FAIL  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+          equivalent) [open: ...]
+  PASS  record       21 of 21 items passed
+  SIGNOFF FAIL baguio_ldpc (not signed off): 27 passed; failed: mutants; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the run above. Under the release bars an
+open item fails, so the mutant row that leaves ``make signoff`` OPEN makes
+the release run FAIL. This is the verdict of release 1.0.
+
 .. image:: pictures/r56_final.png
