@@ -1,5 +1,5 @@
 r54 to r57: the rtl check's range, the macro orientation and the clock trunks
-===========================================================================
+=============================================================================
 
 r54 is r53 with one RTL change (commit 2b4f594): the pre-decoder's flip
 thresholds ``flip_at`` are declared ``[3:0]`` and indexed by count - 1, where
