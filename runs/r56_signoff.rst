@@ -110,4 +110,23 @@ Every other check passed as in the run above. Under the release bars an
 open item fails, so the mutant row that leaves ``make signoff`` OPEN makes
 the release run FAIL. This is the verdict of release 1.0.
 
+CI
+--
+
+``.ci/run`` ran on commit ``32b3606`` in a fresh clone with an empty
+``HOME``, with the function sign-off and the early run beside the flow and
+the layout checks beside the project's checks. It took 34 minutes (20:20 to
+20:54 by the machine's clock), against about 60 to 70 before. The flow
+reached GDS 8 minutes in and the project's checks ended at 12 minutes; the
+sign-off layout checks then set the end, with the routing check alone at
+1,549 s, because it runs its tiles one after another. 14 steps passed
+(``early`` and ``layout_checks`` among them). ``signoff_function`` failed
+with SIGNOFF ERROR ("holds files that signoff did not write"): a first
+launch of the replica, with the machine's environment cleared by mistake,
+had been stopped, and its simulator processes, still running, wrote into
+the new clone's folder. That step alone, run again in the same clone with
+its own ``--out``, gave lock N/A, design, bench and coverage PASS and the
+listed mutant row OPEN, exit 0, which CI counts as a pass. The 30-minute aim
+is not met, by the routing check's length.
+
 .. image:: pictures/r56_final.png
