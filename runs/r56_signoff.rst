@@ -10,7 +10,7 @@ ran the flow to GDS (its ``6_final.def`` is byte for byte that of the working
 r56), ran ``signoff run signoff/baguio_ldpc.toml -j 10 --record`` (signoff
 1.6d, about 4,600 s) and then the project's own checks, and exited 0::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked limits in the clone, nothing compared)
   PASS  size         2 of 2 items passed
   PASS  bench        16 of 16 items passed
   PASS  design       14 of 14 items passed
