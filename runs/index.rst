@@ -307,3 +307,26 @@ mode held at 0; r07 reads the same there.
      - as r56_signoff
      - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants fails;
        make handoff passes (record r56_signoff)
+   * - r58_clock_gate_groups
+     - 5f60c32
+     - GDS (from r56's placement)
+     - +18.5 flow (-42.5 placed)
+     - 0
+     - +6.9
+     - 1,298
+     - 0
+     - 124,886 standard cells synthesized, 169,737 after layout, 62.4%
+     - the registers of interchangeable clock gates shared out by place
+       before the tree: SS insertion 352.0 ps (r56: 379.5), skew 56.3 ps,
+       3,154 fewer hold cells from the tree stage
+   * - r58_signoff
+     - ba6ec0b
+     - GDS, whole sign-off from a clean checkout
+     - +19.6 sign-off (+18.5 flow)
+     - 0
+     - +7.8 (FF)
+     - 1,298
+     - 0
+     - 124,886 standard cells synthesized, 169,737 after layout, 97,658 um2
+     - make signoff: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 open;
+       own checks 8 of 8 pass (record r58_signoff)
