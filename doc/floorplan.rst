@@ -34,10 +34,10 @@ die height                            274.050 um
 core                                  352.026 x 269.730 um
 ====================================  =============================
 
-The figures are those of run r56. The outline was first planned for 85,000
-cells (about 19,000 um2 of cells, 28 periods, 344.064 x 264.600 um). The
-synthesized size, given in the Size section of the specification, takes it
-to 29 periods.
+The figures are those of runs r56 and r58, which share the floorplan. The
+outline was first planned for 85,000 cells (about 19,000 um2 of cells, 28
+periods, 344.064 x 264.600 um). The synthesized size, given in the Size
+section of the specification, takes it to 29 periods.
 
 The height has a floor of its own. Three posterior macros are stacked in one
 column, which needs 3 x 84 um plus four 2 um halos, 260 um of core or 264.32 um
@@ -253,13 +253,25 @@ reorder-buffer pair have their clock pins at the north edge, where no register
 lies within 45 to 150 um, so their buffers drive the longest wires and these
 SRAMs are the latest sinks of the tree.
 
+Synthesis splits the registers of one enable among clock gates of about 15
+registers each, without regard to place, so that one gate clocked registers
+up to 150 um apart, and the trees behind such gates held the latest
+registers of the block. Before the tree is built, gates that share their
+clock, their enable and their test enable (traced back through buffers) are
+taken as interchangeable. Their registers are split in halves across the
+longer side of their extent until each gate has its own share, and each gate
+moves to the middle of its share. In r58 this touched 295 groups and cut the
+summed extent of the gated registers from 75,333 um to 49,596 um. The latest
+register at SS came from 379.5 ps to 352.0 ps, and the tree step inserted
+23,000 hold buffers instead of 26,154.
+
 Right after the tree is built, every clock buffer that drives another clock
-buffer or a clock gate becomes a ``BUFx16f`` (686 of them in r56). The
-builder sizes each gated tree for its own load, and the trees behind the
-engine's nested clock gates came out with ``BUFx8`` trunks across 90 um
-spans, whose registers were the latest of the block (383.6 ps at SS in r55).
-Only the gated trees were tried as well (r57), which left the gates later
-and the latest register at 387.4 ps (``runs/r54_r57_orientation_clock.rst``).
+buffer or a clock gate becomes a ``BUFx16f`` (686 of them in r56, 671 in r58).
+The builder sizes each gated tree for its own load, and the trees behind the
+engine's nested clock gates came out with ``BUFx8`` trunks across 90 um spans,
+whose registers were the latest of the block (383.6 ps at SS in r55). Only the
+gated trees were tried as well (r57), which left the gates later and the
+latest register at 387.4 ps (``runs/r54_r57_orientation_clock.rst``).
 
 After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port budgets count from the mean arrival, and timing is repaired.
@@ -270,9 +282,9 @@ the routed tree, then puts a delay cell before every hold endpoint within
 5 ps of a miss, mostly SRAM data pins (``tools/eco_hold.tcl``). The tree is built from SLVT buffers (``BUFx16f``,
 ``BUFx12`` and ``BUFx8``) and clock wires are estimated on M5 (19 ohm/um
 against the platform's 51). The inferred clock gates (``ICGx2``, about 1,800
-of them) stay LVT, and each adds one level. The clock buffers are about 4,100
-of the SLVT cells, which is 2.5% of all cells. Most of the SLVT share comes
-from the timing repair after the tree.
+of them) stay LVT, and each adds one level. The 3,441 clock buffers of r58
+are most of its 5,875 SLVT cells, and 2.0% of all cells. The rest of the
+SLVT share comes from the timing repair after the tree.
 
 Scan
 ----

@@ -453,20 +453,20 @@ Size
 The block contains 20 SRAM macros and, at LANES = 32, about 125,000 standard
 cells as synthesized and about 175,000 as routed. The counts in this section
 are of standard cells. The macros are counted apart, and taps, end caps and
-fill are not counted. The synthesizer's own total for run r56, 124,906,
+fill are not counted. The synthesizer's own total for run r58, 124,906,
 includes the 20 macros.
 
 ==============  ==============  ==============  =======
-standard cells  first estimate  corrected plan  run r56
+standard cells  first estimate  corrected plan  run r58
 ==============  ==============  ==============  =======
 synthesized     not estimated   about 125,000   124,886
 placed          about 85,000    about 137,000   136,852
-routed          not estimated   about 175,000   174,462
+routed          not estimated   about 175,000   169,737
 ==============  ==============  ==============  =======
 
 The first estimate, about 85,000 standard cells as placed, was made for the
 block as a whole and not unit by unit, and it left out most of what layout
-adds. Run r56 places 136,852 standard cells and routes 174,462. Three parts
+adds. Run r58 places 136,852 standard cells and routes 169,737. Three parts
 of the logic and the hold repair of layout make up most of the difference:
 
 * The engine's lanes, 50,428 cells synthesized (40% of the block) with
@@ -483,9 +483,9 @@ of the logic and the hold repair of layout make up most of the difference:
   test). Each gather lane selects one of 21 syndrome rows for all 128 bits
   (4,961 cells), and the four 128-bit rotators of the gather and the scatter
   take 4,516 more.
-* Hold repair, 33,833 cells, two thirds of what layout adds. The layout
+* Hold repair, 29,450 cells, two thirds of what layout adds. The layout
   times scan shift through chains that join registers with no logic between,
-  so 19,665 hold cells delay scan inputs alone at the fast corner, and 7,813
+  so 16,921 hold cells delay scan inputs alone at the fast corner, and 7,797
   delay SRAM inputs alone, because the fakeram views ask 50 ps of hold on
   every input.
 
@@ -514,35 +514,35 @@ its rotators are the registers after the gather and scatter rotators
 ``u_schedule``, ``u_loader`` and ``u_unload``. The lane FIFO (``ms_fifo``) is
 not built at 32 lanes, where the re-read replaces it. The logic in front of
 an SRAM counts for the store that holds it. The table gives the counts of run
-r56, placed after placement and its repairs, and routed from the final
+r58, placed after placement and its repairs, and routed from the final
 database.
 
 ===================================  =========  ===========  =======  =======
 unit                                 registers  synthesized  placed   routed
 ===================================  =========  ===========  =======  =======
-line pass-through (``u_line_pipe``)        549          951    2,029    3,447
-capture (``u_capture``)                    835        3,397    4,086    4,785
-LLR store (``u_llr_store``)                160          365      400    1,792
-pre-decoder, syndrome                    2,753       14,467   15,047   15,312
-pre-decoder, row select                    944        4,961    5,447    5,876
-pre-decoder, rotators                      768        4,516    4,993    5,228
-pre-decoder, others                      1,584        7,142    7,898   10,290
-slot manager (``u_slot_manager``)          391        1,101    1,205    1,235
-engine, 32 lanes                        15,904       50,428   52,733   69,167
-engine, read rotator                     2,352        9,979   11,081   12,304
-engine, write rotator                    1,596        7,595    8,633    9,021
-engine, message store                      948        3,023    3,884    5,766
-engine, posterior store                    774        3,832    4,767    7,276
-engine, schedule                           490        3,741    3,950    4,147
-engine, loader                             680        1,577    1,834    2,113
-engine, unload                             534        1,571    1,793    2,208
-engine, others                             644        1,591    1,825    2,658
-reorder buffer (``u_rob``)                 520        1,176    1,541    4,044
-chain insertion (``u_chain_out``)          219          996    1,051    1,184
-AHB registers (``u_ahb_regs``)             534        2,470    2,643    2,731
+line pass-through (``u_line_pipe``)        549          951    2,029    3,619
+capture (``u_capture``)                    835        3,397    4,086    4,548
+LLR store (``u_llr_store``)                160          365      400    1,744
+pre-decoder, syndrome                    2,753       14,467   15,047   15,466
+pre-decoder, row select                    944        4,961    5,447    5,740
+pre-decoder, rotators                      768        4,516    4,993    5,477
+pre-decoder, others                      1,584        7,142    7,898   10,241
+slot manager (``u_slot_manager``)          391        1,101    1,205    1,283
+engine, 32 lanes                        15,904       50,428   52,733   64,591
+engine, read rotator                     2,352        9,979   11,081   12,445
+engine, write rotator                    1,596        7,595    8,633    8,972
+engine, message store                      948        3,023    3,884    5,758
+engine, posterior store                    774        3,832    4,767    7,135
+engine, schedule                           490        3,741    3,950    4,211
+engine, loader                             680        1,577    1,834    1,956
+engine, unload                             534        1,571    1,793    2,088
+engine, others                             644        1,591    1,825    2,764
+reorder buffer (``u_rob``)                 520        1,176    1,541    4,286
+chain insertion (``u_chain_out``)          219          996    1,051    1,204
+AHB registers (``u_ahb_regs``)             534        2,470    2,643    2,757
 core reset synchronizer                      2            7       12       11
-clock tree buffers                           0            0        0    3,867
-total                                   33,181      124,886  136,852  174,462
+clock tree buffers                           0            0        0    3,441
+total                                   33,181      124,886  136,852  169,737
 ===================================  =========  ===========  =======  =======
 
 Cells that layout adds
@@ -550,30 +550,30 @@ Cells that layout adds
 
 The cells that layout adds are told apart by the names that the flow gives
 them, and tie cells by their masters. Every name of the synthesized netlist
-counts as synthesized. The table gives the counts of run r56, with a column
+counts as synthesized. The table gives the counts of run r58, with a column
 taken after the clock tree is built and timing is repaired again. Not counted
-are 2,223 taps and 11,700 end caps, placed with the floorplan, and 182,821
+are 2,223 taps and 11,700 end caps, placed with the floorplan, and 184,164
 fill cells (decaps and fillers), placed after routing.
 
 ============================================================  ======  ==========  ======
 kind (instance names)                                         placed  clock tree  routed
 ============================================================  ======  ==========  ======
-repair buffers and inverters (``rebuffer*``, ``load_slew*``)  11,873      11,883  11,969
-gates rebuilt by timing repair (``remap*``)                        0         294     301
-hold cells (``hold*``)                                             0      26,154  33,667
-hold ECO delay cells (``eco_hold*``)                               0           0     166
-clock tree buffers (``clkbuf_*``)                                  0       3,867   3,867
+repair buffers and inverters (``rebuffer*``, ``load_slew*``)  11,873      11,976  11,990
+gates rebuilt by timing repair (``remap*``)                        0         274     274
+hold cells (``hold*``)                                             0      23,000  29,448
+hold ECO delay cells (``eco_hold*``)                               0           0       2
+clock tree buffers (``clkbuf_*``)                                  0       3,441   3,441
 clock-gate loads (``clkload*``)                                    0           0       0
 port buffers (``input*``, ``output*``)                           425         425     425
-scan port buffers (``scan_*_buffer_*``)                           32          29      29
+scan port buffers (``scan_*_buffer_*``)                           32          28      28
 tie cells                                                          3           3       3
 others                                                             0           0       0
-synthesized cells removed                                       -367        -837    -851
-added, net                                                    11,966      41,818  49,576
+synthesized cells removed                                       -367        -753    -760
+added, net                                                    11,966      38,394  44,851
 ============================================================  ======  ==========  ======
 
 Almost all hold cells are ``BUFx2`` and ``BUFx4`` buffers. The repair of the
-clock tree stage inserts 26,154 of them, and the repair after global routing
+clock tree stage inserts 23,000 of them, and the repair after global routing
 most of the rest. The synthesized cells removed are mostly buffers and
 inverters that placement and the timing repairs take out, and gates of the
 cones that timing repair rebuilds.
