@@ -330,3 +330,14 @@ mode held at 0; r07 reads the same there.
      - 124,886 standard cells synthesized, 169,737 after layout, 97,658 um2
      - make signoff: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 open;
        own checks 8 of 8 pass (record r58_signoff)
+   * - r58_release
+     - ba6ec0b
+     - release run on the build of r58_signoff
+     - +19.6 sign-off
+     - 0
+     - +7.8 (FF)
+     - 1,298
+     - 0
+     - as r58_signoff
+     - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants fails;
+       make handoff passes (record r58_signoff)

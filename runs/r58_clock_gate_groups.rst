@@ -56,8 +56,13 @@ standard cells routed                  174,462          169,737
 The clock figures are ``make check-clocks``. The insertion margin at SS is
 now 28.0 ps. Skew did not move. The earliest registers are lane 4's
 ``final_idx`` and LLR bank 1's read registers (318 ps late arrival), the
-latest are lanes 20 and 21's recompute messages (380 ps), and what sets
-that spread was not traced.
+latest are lanes 20 and 21's recompute messages (380 ps). Both sit behind
+the engine's gate and then an inferred gate, but the builder hung the
+inferred gates at different depths of the engine's tree: three buffers
+below the engine's gate for the earliest lane register
+(``clockgate$_1490``, reached at 207 ps early) and five for the latest
+(``clockgate$_1091``, at 305 ps late). Balancing the inferred gates' clock
+pins within the engine's tree was not tried.
 
 Before the whole run, a sign-off run of the checks that the reconnection
 could break was made on the trial build (``--only
