@@ -54,7 +54,11 @@ Clocks
 ``core_clk`` runs at 1.3824 GHz (723 ps) and ``fabric_clk`` at 400 MHz
 (2.5 ns). The two are asynchronous, and every crossing inside the block
 passes a two-flop synchronizer or a handshake, so the ONU need not relate
-them. Both trees enter at the south edge.
+them. ``fabric_clk`` may run slower, down to 346 MHz. Below that, an event
+report of the core can hold a single fabric clock edge, and a metastable
+sample at that edge would lose it (:doc:`specification`, Status counters and
+interrupts). Timing is signed off at 400 MHz. Both trees enter at the south
+edge.
 
 The insertion delay below runs from the clock pin to the clock pins of the
 registers, the SRAMs left out. Each arrival is taken midway between the early

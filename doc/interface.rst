@@ -9,7 +9,7 @@ port                 dir    width  clock      description
 ===================  =====  =====  =========  ==================================================
 core_clk             in     1      .          core clock, 1.3824 GHz
 core_rst_n           in     1      async      core reset, active low
-fabric_clk           in     1      .          AHB-Lite clock, 400 MHz
+fabric_clk           in     1      .          AHB-Lite clock, 346 to 400 MHz
 fabric_rst_n         in     1      fabric     HRESETn, active low, released on a fabric_clk edge
 line_in_data         in     144    core       36 LLRs, LLR k in bits 4k+3 to 4k
 line_in_valid        in     1      core       beat valid

@@ -413,8 +413,11 @@ counter and latched in IRQ_STATUS. An event is reported once per codeword or
 window. The core holds up to 15 unreported events of each kind and reports
 one every 16 core cycles, so none is lost at the rates the line allows. Each
 report is a pulse, high for eight core cycles and low for at least eight, and
-the fabric side counts its rising edges. A core reset can only end a pulse, so
-it never adds a count, and the events it drops are not reported.
+the fabric side counts its rising edges. Each level lasts 5.79 ns, so that
+two fabric clock edges fall within it and a pulse is seen even after a
+metastable first sample. ``fabric_clk`` must therefore run at 346 MHz or
+faster, up to its 400 MHz. A core reset can only end a pulse, so it never
+adds a count, and the events it drops are not reported.
 
 An event sets its IRQ_STATUS bit at the same fabric clock edge at which its
 counter counts it, so the bit follows the latency that :doc:`interface` gives
