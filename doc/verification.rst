@@ -232,16 +232,21 @@ mutant row of ``signoff/pending`` gives for each why no case shows it, and
 which parts of that rest on the simulator and which on reading the RTL.
 
 Three attempts were made on this draw. The core reset case was given a
-codeword that does not converge after the reset (for survivors 10 and 29).
-The bench was made to compare every AHB output and the chain output in every
+codeword that does not converge after the reset (for survivors 10 and 29). The
+bench was made to compare every AHB output and the chain output in every
 cycle, with collisions in four consecutive windows and in the first window
 after a core reset (for survivor 0). Each survivor was then simulated in all
 twelve cases, and survivor 29 also with core resets 9, 15 and 442 cycles into
 an own capture. None was caught, so the mutant target stays missed at 25 of
-30. By those simulations and by reading the RTL, no survivor changes a port
-in a state that the block reaches with 32 lanes and a 400 MHz fabric clock.
-Version 1.6d of the sign-off command
-draws the same 30 mutants and catches the same 25.
+30. By those simulations and by reading the RTL, no survivor changes a port in
+a state that the block reaches with 32 lanes and a 400 MHz fabric clock.
+Version 1.6d of the sign-off command draws the same 30 mutants and catches the
+same 25.
+
+The bench does not model a metastable sample in a synchronizer, so the rule
+that each event report holds two fabric clock edges is not tested. Survivor
+0, which shortens the report to six core cycles (4.3 ns, one or two edges at
+400 MHz), would show only through such a sample.
 
 Random spill placement
 ----------------------
