@@ -127,7 +127,7 @@ extended, into the posterior store, runs iterations of 21 layers and unloads
 the hard decisions of columns 0 to 113 into the reorder buffer.
 
 For each circulant k of layer l, with the old message R_k of that edge
-(zero in the first iteration):
+(zero in the first iteration)::
 
     Q_k    = sat31(P - R_k)             for each of the 128 checks
     min1, min2, idx, sign product over the layer's Q_k:
