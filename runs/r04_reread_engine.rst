@@ -24,15 +24,15 @@ flags hung on the slot manager's free-slot choice through a 35-way enable.
 The line pipe's output registers were placed far from the east edge, with
 600 ps of buffered wire to their pins.
 
-========================  ==========  ===========
-figure                    placement   final (flow)
-========================  ==========  ===========
-worst setup slack         -308 ps     -58.5 ps
-setup violations          1,681 (<-36 ps)  1,052
-hold violations           .           158
-router DRC violations     .           0
-cell area                 .           61,663 um2, 65%
-========================  ==========  ===========
+=====================  ===============  ===============
+figure                 placement        final (flow)
+=====================  ===============  ===============
+worst setup slack      -308 ps          -58.5 ps
+setup violations       1,681 (<-36 ps)  1,052
+hold violations        .                158
+router DRC violations  .                0
+cell area              .                61,663 um2, 65%
+=====================  ===============  ===============
 
 Fixes that followed, each keeping every cycle the specification states: the
 lanes turn their parts in place and compute the old magnitudes a cycle

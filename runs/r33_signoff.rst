@@ -73,18 +73,18 @@ RTL would avoid the naming, at the cost of a new layout, which was not made.
 
 Figures of the run, as recorded in ``runs/signoff.csv``:
 
-===========================  ===============  ===============
-figure                       r33              r15
-===========================  ===============  ===============
-setup slack                  +38.5 ps         +45.1 ps
-hold slack                   +4.6 ps          +3.7 ps
-power                        157.6 mW         152.8 mW
-cells synthesized            123,064          120,085
-                             (without the 20 macros)
-cell area                    26,139 um2       25,764 um2
-wire length                  1.81 m           1.77 m
-timed endpoints              140,847          137,171
-===========================  ===============  ===============
+=================  =======================  ==========
+figure             r33                      r15
+=================  =======================  ==========
+setup slack        +38.5 ps                 +45.1 ps
+hold slack         +4.6 ps                  +3.7 ps
+power              157.6 mW                 152.8 mW
+cells synthesized  123,064                  120,085
+                   (without the 20 macros)
+cell area          26,139 um2               25,764 um2
+wire length        1.81 m                   1.77 m
+timed endpoints    140,847                  137,171
+=================  =======================  ==========
 
 The flow's own report after the routing ECO (four delay cells at hold
 endpoints) reads +37.1 ps setup, +5.2 ps hold and no slew, capacitance,

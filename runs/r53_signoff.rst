@@ -61,18 +61,18 @@ stronger case (``signoff run --only mutants``, 615 s) gave the same 25 of 30.
 
 Figures of the run, as recorded in ``runs/signoff.csv``:
 
-===========================  ===============  ===============
-figure                       r53              r33
-===========================  ===============  ===============
-setup slack                  +8.3 ps          +38.5 ps
-hold slack                   +4.5 ps          +4.6 ps
-power                        156.3 mW         157.6 mW
-cells synthesized            124,886          123,064
-                             (without the 20 macros)
-cell area                    26,314 um2       26,139 um2
-wire length                  1.83 m           1.81 m
-timed endpoints              141,567          140,847
-===========================  ===============  ===============
+=================  =======================  ==========
+figure             r53                      r33
+=================  =======================  ==========
+setup slack        +8.3 ps                  +38.5 ps
+hold slack         +4.5 ps                  +4.6 ps
+power              156.3 mW                 157.6 mW
+cells synthesized  124,886                  123,064
+                   (without the 20 macros)
+cell area          26,314 um2               26,139 um2
+wire length        1.83 m                   1.81 m
+timed endpoints    141,567                  140,847
+=================  =======================  ==========
 
 The worst setup slack is in the functional mode at SS; the worst hold slack
 at FF. The flow's own report after the routing ECO (four delay cells at hold
