@@ -341,3 +341,14 @@ mode held at 0; r07 reads the same there.
      - as r58_signoff
      - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants fails;
        make handoff passes (record r58_signoff)
+   * - r59_trunks_as_built
+     - da3a50a with the trunk swap switched off in a working copy
+     - GDS and a whole sign-off run on that build (trial, not kept)
+     - +28.4 sign-off (+21.4 flow)
+     - 0
+     - +3.8 (FF)
+     - 1,189
+     - 0
+     - 124,886 standard cells synthesized, 62.4%
+     - trunk buffers as the builder sized them: SS insertion 369.0 ps and
+       skew 50.9 ps; SIGNOFF OPEN as r58, hold at FF 4.0 ps lower
