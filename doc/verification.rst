@@ -245,8 +245,15 @@ same 25.
 
 The bench does not model a metastable sample in a synchronizer, so the rule
 that each event report holds two fabric clock edges is not tested. Survivor
-0, which shortens the report to six core cycles (4.3 ns, one or two edges at
-400 MHz), would show only through such a sample.
+0 shortens the report to six core cycles (4.34 ns), which is longer than a
+fabric period by 1.84 ns at 400 MHz and by 1.45 ns at 346 MHz. With edges
+at *d* and *d* + *T* after the report rises, either the first edge lies at
+least the whole excess from both transitions, or both lie inside and one of
+them lies at least half the excess (0.92 ns at 400 MHz, 0.72 ns at 346 MHz)
+from both. That edge samples a settled level, so a metastable sample at the
+other cannot lose the report, and survivor 0 would not show through one. It
+changes a port only with a fabric clock below 230 MHz, outside the specified
+346 to 400 MHz.
 
 Random spill placement
 ----------------------
