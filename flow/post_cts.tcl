@@ -51,7 +51,8 @@ proc clock_root {net} {
 }
 
 # Each SRAM clock pin gets a clock buffer of its own, fed from the net above the leaf buffer
-# nearest to the pin and placed beside that leaf buffer. The fakeram views need 50 ps of hold on
+# nearest to the pin and placed beside that leaf buffer. flow/sram_clock.tcl later moves the feed
+# to where the SRAM's own paths want its clock. The fakeram views need 50 ps of hold on
 # every input, so an SRAM must not be clocked later than the registers that launch into it. Hung
 # straight on a leaf net with its long wire added, it came up to 80 ps after them, and its load
 # delayed the registers on that net as well.
@@ -115,5 +116,11 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(BAGUIO_SDC)
 estimate_parasitics -placement
+source [file join $::env(BAGUIO_FLOW) scan_order.tcl]
+estimate_parasitics -placement
+# Setup is repaired first, so that each SRAM's clock is chosen from repaired paths; hold repair
+# follows once the SRAM clocks are set.
+repair_timing_helper -setup
+source [file join $::env(BAGUIO_FLOW) sram_clock.tcl]
 repair_timing_helper
 detailed_placement

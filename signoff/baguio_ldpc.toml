@@ -21,7 +21,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered again after the clock tree, so the chains exist only in the layout"
 
 [[macro]]
 name = "fakeram_256x128"
