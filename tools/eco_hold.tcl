@@ -1,6 +1,6 @@
-# Before the hold cells, the routed clock tree is evened out: after routing, a few leaf clusters
-# of the lanes came 45 ps after the median register (run r14), more than the tree was built to.
-repair_clock_tree -max_skew 35 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# The routed clock tree is no longer evened out here. Since the SRAMs are clocked early on purpose
+# (flow/sram_clock.tcl), repair_clock_tree counted them as skew and delayed the registers' tree to
+# meet them: SS insertion 352.0 -> 376.7 ps on trial t72. On r58 its rounds were all undone.
 
 # Hold misses that the repairs before routing left, mostly at SRAM data pins whose clocks come
 # late, get a delay cell each on the routed design, where the routed parasitics show them. An
