@@ -1,5 +1,7 @@
 CHECKS_DIR := $(BUILD)/checks
-SCAN_DEF ?= $(PLACED_DEF)
+# The chains are ordered again after the clock tree (flow/scan_order.tcl), so shift is simulated
+# on the routed layout.
+SCAN_DEF ?= $(FLOW_RESULTS)/6_final.def
 CHECK_SEED ?= 1
 
 .PHONY: scan-shift reset-check placed-timing
