@@ -243,15 +243,73 @@ Both trees enter from the south edge. Before the tree is built, the SRAM clock
 pins are disconnected, so that the SRAMs are not placed on a macro tree of
 their own. Afterwards each SRAM gets a ``BUFx12`` SLVT buffer
 (``clkbuf_sram_<n>``) placed beside the leaf buffer nearest to its clock pin
-and fed from the net above that leaf buffer. The SRAM is then clocked at about
-the latency of the registers around it. The fakeram views ask 50 ps of hold on
-every input at every corner, and an SRAM hung straight on a leaf net, with its
-own wire added, came up to 80 ps after the registers that launch into it. The
-distance is taken from the clock pin, which is the topmost pin of the pin
-edge, and never from the macro origin. The LLR banks and the upper
-reorder-buffer pair have their clock pins at the north edge, where no register
-lies within 45 to 150 um, so their buffers drive the longest wires and these
-SRAMs are the latest sinks of the tree.
+and fed from the net above that leaf buffer, which clocks it at about the
+latency of the registers around it. The distance is taken from the clock pin,
+which is the topmost pin of the pin edge, and never from the macro origin.
+
+Each SRAM's arrival is then chosen from its own paths
+(``flow/sram_clock.tcl``). The fakeram views ask 50 ps of hold on every input
+at every corner, and in r58 every SRAM was clocked inside or after the range
+of the registers that launch into it, up to 28 ps after the latest at FF, so
+that 7,797 hold cells delayed SRAM inputs alone
+(``runs/r58_hold_causes.rst``). An earlier SRAM clock moves margin from the
+write side's setup to its hold and to the read side's setup, which had 286 ps
+or more at SS. Once the tree is built, the flow repairs setup alone, and then
+for each SRAM, from the slack of its inputs with the placement's parasitics:
+
+* hold advance: the largest shortfall of an input's hold slack (FF) against
+  the flow's 10 ps hold margin, divided by 0.69, the ratio of the tree's
+  insertion at FF to that at SS in r58, to give slow-corner time;
+* setup advance: the smallest setup slack (SS) of an input, after setup
+  repair;
+* target: the present arrival less the smaller of the two.
+
+Where the target lies 5 ps or more before the present arrival, the SRAM's
+buffer is fed from another net of the ungated tree, at the input of one of
+that net's buffers within 300 um of the clock pin whose straight line to the
+pin crosses no macro, through one buffer every 50 um or less on that line
+(``clkbuf_sram_<n>_r<k>`` before the SRAM's own buffer). A long wire driven by
+a single buffer had come up to 90 ps later in the placement's estimate than
+after routing, so that hold repair before routing delayed inputs for nothing;
+the chains are estimated within about 10 ps of their routed delay except in
+the LLR banks (trial t75). The eight taps whose estimate (the tap's arrival,
+25 ps and 32 ps a buffer at SS) lies nearest the target are measured one at a
+time, and the one nearest the target is kept, an arrival before the target
+counting three times its distance. The remaining hold misses then get cells
+from the flow's hold repair. In r60 (ps at SS with the placement's
+parasitics; before and after are the arrivals with the first feed and with
+the one kept):
+
+==================================  =========  ==========  ======  ======  =====  =======================  =======
+SRAM                                hold adv.  setup adv.  target  before  after  fed from                 buffers
+==================================  =========  ==========  ======  ======  =====  =======================  =======
+u_bf_decoder.u_hd_store                  55.7        90.5   285.5   341.2  286.5  clknet_5_1__f_core_clk         1
+u_bf_decoder.u_weak_store                13.8       268.5   320.4   334.2  320.5  clknet_leaf_9_core_clk         1
+u_llr_store.u_bank0                     227.1       204.8   241.9   446.8  336.9  clknet_4_2_0_core_clk          3
+u_llr_store.u_bank1                     154.9       171.4   245.3   400.2  334.0  clknet_5_2__f_core_clk         2
+u_llr_store.u_bank2                     115.7       160.5   256.3   372.1  277.0  clknet_1_0_0_core_clk          4
+u_llr_store.u_bank3                      99.5       152.5   254.1   353.6  271.2  clknet_1_0_0_core_clk          4
+u_ms_engine.u_message_store.u_msg0       54.7        56.2   285.3   340.0  285.4  clknet_5_17__f_core_clk        1
+u_ms_engine.u_message_store.u_msg1       54.2        81.9   286.7   340.9  288.1  clknet_4_3_0_core_clk          2
+u_ms_engine.u_message_store.u_msg2       14.7       116.9   311.5   326.2  310.1  clknet_leaf_78_core_clk        1
+u_ms_engine.u_message_store.u_msg3       58.3        73.8   286.2   344.5  288.7  clknet_3_4_0_core_clk          3
+u_ms_engine.u_post0                      58.2        66.9   276.2   334.3  276.6  clknet_4_4__f_core_clk         2
+u_ms_engine.u_post1                      55.8        70.3   271.1   326.9  274.4  clknet_4_5_0_core_clk          2
+u_ms_engine.u_post2                       9.9       100.5   317.5   327.4  317.1  clknet_4_5_0_core_clk          3
+u_ms_engine.u_post3                      54.8        70.8   284.6   339.4  284.0  clknet_leaf_3_core_clk         1
+u_ms_engine.u_post4                      65.0        83.0   275.2   340.2  281.4  clknet_5_12__f_core_clk        1
+u_ms_engine.u_post5                      13.6        63.7   328.8   342.4  328.3  clknet_5_13__f_core_clk        3
+u_rob.u_bank0                            97.1       121.9   283.2   380.3  335.8  clknet_leaf_1_core_clk         3
+u_rob.u_bank1                            50.5        62.7   290.1   340.6  292.9  clknet_5_9__f_core_clk         1
+u_rob.u_bank2                           131.8        44.3   359.5   403.9  359.0  clknet_5_9__f_core_clk         3
+u_rob.u_bank3                            61.6       110.8   287.4   349.0  286.7  clknet_leaf_1_core_clk         1
+==================================  =========  ==========  ======  ======  =====  =======================  =======
+
+The LLR banks and ``u_rob.u_bank0`` have their clock pins at the north edge,
+far from the upper tree, and stay after their targets; ``u_rob.u_bank2`` is
+held by the setup of its write data from the pre-decoder's FIFO count, and
+``u_bf_decoder.u_weak_store``, ``u_msg2``, ``u_post2`` and ``u_post5`` needed
+little. The arrivals after routing are in ``runs/r60_hold_at_causes.rst``.
 
 Synthesis splits the registers of one enable among clock gates of about 15
 registers each, without regard to place, so that one gate clocked registers
@@ -277,13 +335,17 @@ After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port budgets count from the mean arrival, and timing is repaired.
 
 Insertion delay at the registers must stay within 380 ps and skew within 60 ps
-at the SS and FF corners. After detailed routing, the routing ECO evens out
-the routed tree, then puts a delay cell before every hold endpoint within
-5 ps of a miss, mostly SRAM data pins (``tools/eco_hold.tcl``). The tree is built from SLVT buffers (``BUFx16f``,
+at the SS and FF corners. After detailed routing, the routing ECO puts a
+delay cell before every hold endpoint within 5 ps of a miss
+(``tools/eco_hold.tcl``). It no longer evens out the routed tree: the tree
+repair counted the early SRAM clocks as skew and delayed the registers' tree
+towards them (trial t72, SS insertion 376.7 ps against 351.3 ps without it in
+t73). The tree is built from SLVT buffers (``BUFx16f``,
 ``BUFx12`` and ``BUFx8``) and clock wires are estimated on M5 (19 ohm/um
 against the platform's 51). The inferred clock gates (``ICGx2``, about 1,800
-of them) stay LVT, and each adds one level. The 3,441 clock buffers of r58
-are most of its 5,875 SLVT cells, and 2.0% of all cells. The rest of the
+of them) stay LVT, and each adds one level. The 3,463 clock buffers of r60
+(22 of them in the SRAM clock chains) are more than half of its 6,305 SLVT
+cells, and 2.3% of all cells. The rest of the
 SLVT share comes from the timing repair after the tree.
 
 Scan
@@ -294,14 +356,32 @@ right after the floorplan, with SE on ``scan_en``. The reset synchronizer
 (``u_core_reset_sync``) and the first stage of every two-flop synchronizer
 (``stage1`` of a ``*sync*`` instance) keep their plain flops and are never
 stitched. After the first global placement the scan flops are stitched by
-location into 16 chains.
+location into 16 chains, in vertical strips of equal count, so that the
+placer sees the chains' wires (``flow/scan_stitch.tcl``).
 
-========  ==============  ==========================================
+Once the clock tree is built, and before any timing repair, the chains are
+ordered again (``flow/scan_order.tcl``). A hop whose two registers hang on
+one leaf clock net meets shift-mode hold at FF with no cell (clock to QN
+against the SI hold time and the uncertainty, about 10 ps of slack), while a
+hop between leaves takes the skew between them. The same 16 chains keep
+their ports and their lengths:
+
+========  ==============  =====================================================
 chain     clock           flops
-========  ==============  ==========================================
-0 to 14   ``core_clk``    vertical strips of equal count, west to east
+========  ==============  =====================================================
+0 to 14   ``core_clk``    equal counts, dealt out west to east by the x of the
+                          centre of each register's leaf clock net
 15        ``fabric_clk``  every fabric flop
-========  ==============  ==========================================
+========  ==============  =====================================================
+
+Each chain is built backwards from its ``scan_out`` buffer. The registers of
+one leaf net follow one another, in nearest-neighbour order from the point
+reached. The next leaf group is the nearest of those whose clock arrival (SS,
+with the placement's parasitics) lies within 15 ps of the earliest group
+left, so that no hop's capture clock arrives more than 15 ps after its
+launch clock. Trial t70 (``runs/r60_hold_at_causes.rst``) had 30,512 of the
+33,149 hops within one leaf against 8,023 in r58, and the hold cells that
+delay scan inputs alone fell from 16,921 to 1,756.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, from QN to SI. SDFH has
 only QN, so each flop inverts the shifted data. ``scan_en`` gets its own

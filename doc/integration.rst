@@ -4,8 +4,8 @@ Integration
 Baguio-LDPC is delivered as one hard macro, ``baguio_ldpc``, that the ONU
 places four times in a row, west to east, with abutting edges. Every instance
 is the same GDS, and each one is told its place in the row only by
-CTRL.PHASE. The layout of record is run r58 (commit ``ba6ec0b``), and every
-figure in this document is of r58 unless another run is named.
+CTRL.PHASE. The layout of record is run r60 (commit ``18e3ebb``), and every
+figure in this document is of r60 unless another run is named.
 
 Block and abutment
 ------------------
@@ -70,19 +70,24 @@ limits are 380 ps of insertion and 60 ps of skew at every corner.
 ======  ==========  =========  =========  ========  ========  =========  ======
 corner  clock       registers  mean (ps)  min (ps)  max (ps)  skew (ps)  result
 ======  ==========  =========  =========  ========  ========  =========  ======
-SS      core_clk    32,796     320.2      295.7     352.0     56.3       pass
-TT      core_clk    32,796     256.1      233.7     278.6     44.8       pass
-FF      core_clk    32,796     222.9      201.3     241.7     40.4       pass
-SS      fabric_clk  385        66.4       64.0      77.6      13.6       pass
-TT      fabric_clk  385        51.0       49.2      59.3      10.1       pass
-FF      fabric_clk  385        42.6       40.9      49.2      8.2        pass
+SS      core_clk    32,796     319.8      295.9     348.6     52.7       pass
+TT      core_clk    32,796     255.7      234.0     275.8     41.8       pass
+FF      core_clk    32,796     222.6      201.6     241.2     39.7       pass
+SS      fabric_clk  385        64.9       62.7      76.1      13.4       pass
+TT      fabric_clk  385        49.9       48.2      58.3      10.1       pass
+FF      fabric_clk  385        41.8       40.0      48.4      8.4        pass
 ======  ==========  =========  =========  ========  ========  =========  ======
 
-At SS the latest register is reached 28.0 ps inside the 380 ps limit, since
+At SS the latest register is reached 31.4 ps inside the 380 ps limit, since
 the registers of interchangeable clock gates are shared out by place before
 the tree is built (run r56 reached 379.5 ps, :doc:`floorplan`). Skew is
-within its limit at every corner, by 3.7 ps at SS, which is the margin that
-an ECO on the tree has.
+within its limit at every corner, by 7.3 ps at SS (3.7 ps in r58, whose
+routing ECO still evened out the routed tree).
+
+The SRAMs are not in these figures. Each is clocked ahead of the registers
+that write it, as far as its write side's setup allows, so that its inputs
+need few hold cells (:doc:`floorplan`, Clock). After routing their clock
+pins are reached at 254.3 to 353.2 ps at SS and 184.1 to 249.6 ps at FF.
 
 Balancing core_clk across the row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,9 +100,9 @@ for the ONU's clock tree builder and are not an extra latency.
 ======  ==============================  ==============================
 corner  min_clock_tree_path, rise (ps)  max_clock_tree_path, rise (ps)
 ======  ==============================  ==============================
-SS      274.7 to 297.9                  346.3 to 369.2
-TT      216.7 to 232.8                  285.6 to 301.5
-FF      186.5 to 198.4                  254.5 to 266.2
+SS      228.3 to 251.4                  342.6 to 365.5
+TT      188.1 to 204.2                  269.2 to 285.0
+FF      166.8 to 178.6                  233.8 to 245.4
 ======  ==============================  ==============================
 
 The ranges run from an ideal transition to 319 ps at the pin. The ONU builds
@@ -106,8 +111,10 @@ and drives each pin with the same transition, so that the registers of all
 four instances see the same mean arrival. The skew between neighbouring
 ``core_clk`` pins must stay within the hold uncertainty of the constraints
 (8 ps), so that the port budgets, which each instance meets on its own, also
-hold between instances. The abutted pair leaves 66.3 ps of hold slack at FF
-and 295.4 ps of setup slack at SS at zero skew between the pins.
+hold between instances. The abutted pair leaves 70.1 ps of hold slack at FF
+and 314.5 ps of setup slack at SS at zero skew between the pins. The
+earliest insertion is that of the earliest SRAM clock pin (in r58, before
+the SRAMs were clocked early, 274.7 ps at SS).
 
 The ONU times its own tree only up to the ``core_clk`` pin and adds nothing
 for the block's tree, which the model arcs already contain.
@@ -127,20 +134,20 @@ with each fakeram7_2048x39 drawing 2.5 mW and each fakeram_256x128 1.2 mW.
 The ONU's grid must therefore deliver the supply at the straps, and the drop
 of its own grid comes on top of the block's.
 
-=====  =====================  =================================
-rail   sign-off run on r58    worst place
-=====  =====================  =================================
-VDD    1.07% (7.49 mV)        a clock buffer at (232.6, 92.6) um
-VSS    0.96% (6.72 mV)        a clock buffer at (232.6, 92.9) um
-=====  =====================  =================================
+=====  =====================  ============================================
+rail   sign-off run on r60    worst place
+=====  =====================  ============================================
+VDD    0.99% (6.93 mV)        ``clkbuf_sram_9_r1`` at (254.6, 61.8) um
+VSS    0.83% (5.82 mV)        ``clkbuf_sram_15`` at (212.0, 238.1) um
+=====  =====================  ============================================
 
-The block thus takes 36% of the 3% that the limit allows inside it (61% on
-r56, before the clock gates were shared out).
+The block thus takes 33% of the 3% that the limit allows inside it (36% on
+r58, 61% on r56, before the clock gates were shared out).
 
 Power at each corner
 ~~~~~~~~~~~~~~~~~~~~
 
-``make power`` reads the routed database of r58 with its SPEF and the
+``make power`` reads the routed database of r60 with its SPEF and the
 functional constraints, one corner in each session, and annotates the
 switching activity of an RTL simulation of the bench case ``workload`` (full
 line rate, 30 own codewords of 120, one in ten spilled to the engine). Each
@@ -148,7 +155,7 @@ register of the layout takes the toggle rate and duty of its RTL bit by
 name, and the SRAM pins and the input ports take those of the simulation
 likewise. The activity of every other pin is propagated through the logic. All 33,181 registers, all 4,620 SRAM signal
 pins and all 253 inputs other than the clocks are annotated, 38,054 of
-664,474 pins in all. The script fails below 95% in any of the three groups.
+622,398 pins in all. The script fails below 95% in any of the three groups.
 
 The window is the steady part of the workload, core cycles 17,280 to 55,680
 (38,400 cycles, 27.8 us), in which capture, the pre-decoder, the engine and
@@ -159,9 +166,9 @@ because the simulation has no cell delays.
 ======  =========  ========  =========  =======  ===============  ==============
 corner  total      internal  switching  leakage  SRAM macros      standard cells
 ======  =========  ========  =========  =======  ===============  ==============
-SS      129.8 (e)  104.9     18.8       6.09     77.5 (e), 59.7%  52.3
-TT      136.0 (e)  109.1     23.9       3.00     77.5 (e), 57.0%  58.5
-FF      154.3 (e)  121.2     30.2       2.82     77.5 (e), 50.2%  76.8
+SS      127.5 (e)  103.7     17.9       5.90     77.5 (e), 60.7%  50.0
+TT      133.5 (e)  107.7     22.8       2.99     77.5 (e), 58.0%  56.0
+FF      150.9 (e)  119.2     28.9       2.81     77.5 (e), 51.3%  73.4
 ======  =========  ========  =========  =======  ===============  ==============
 
 The figures are in mW, and those marked (e) are estimates. The fakeram views
@@ -183,16 +190,17 @@ whole case (core cycles 0 to 73,200) on r55, ``make power`` came within
 
 ================  ==============  ==============  ====================
 TT (mW)           steady window   whole case      sign-off run
-                  (r58)           (r55)           (r58)
+                  (r60)           (r55)           (r60)
 ================  ==============  ==============  ====================
-standard cells    58.5            50.6            50.0
+standard cells    56.0            50.6            47.9
 SRAM macros       77.5 (e)        77.4 (e)        106.6 (e)
-total             136.0 (e)       128.0 (e)       156.5 (e)
+total             133.5 (e)       128.0 (e)       154.5 (e)
 ================  ==============  ==============  ====================
 
 The first two columns are ``make power``. With the 29.2 mW of the drop
 analysis added, the whole case of r55 gives 157.2 mW. The whole case was not
-run on r58.
+run on r60. On r58 the three columns read 58.5, 50.6 and 50.0 mW for the
+standard cells and 136.0, 128.0 and 156.5 mW in all.
 
 Reset and bring-up
 ------------------
@@ -242,9 +250,10 @@ In functional operation ``test_mode`` and ``scan_en`` are tied low and
 functional mode with both held at 0.
 
 Every flop but the reset synchronizer and the first stage of each two-flop
-synchronizer is a scan flop (``SDFH``). The chains below are those of the
-floorplan check and the scan shift simulation of r58's placed layout, both of
-which pass. ``SDFH`` has only an inverting output, so a chain with an odd
+synchronizer is a scan flop (``SDFH``). The chains are stitched after
+placement and ordered again once the clock tree is built (:doc:`floorplan`,
+Scan). The chains below are those of the scan shift simulation of r60's
+routed layout, which passes. ``SDFH`` has only an inverting output, so a chain with an odd
 count of inversions (parity 1) returns its input inverted.
 
 =======  ==============  ======  ======
@@ -335,14 +344,14 @@ the tree, which would show that the latency is missing. The SRAM views are
 typical only, so every figure that passes through an SRAM is an estimate.
 
 The kit's extraction rules hold a single RC model, so the three SPEF files
-are extracted with the same model, and on r58 they are identical. The resolved SDC files
+are extracted with the same model, and on r60 they are identical. The resolved SDC files
 are read at SS against the routed design with its SS parasitics. Their port
 delays count from the clock pin of the one register whose arrival is nearest
 the mean arrival of the tree (``-reference_pin``), so they follow the tree at
 every corner and need no helper script. Each is loaded once more on the
 routed netlist, and any warning fails the hand-off.
 
-``make handoff`` on r58 passes every one of these checks. No M7 shape of
+``make handoff`` on r60 passes every one of these checks. No M7 shape of
 the abstract lies in one of the 30 stripes, both SDC files load on the
 netlist without a warning (2 clocks, 255 inputs, 232 outputs), and the
 manifest finds the latency in every model:
@@ -350,9 +359,9 @@ manifest finds the latency in every model:
 ======  ===============================  ===========================
 model   clock tree arcs of core_clk      shortest clock-to-output
 ======  ===============================  ===========================
-SS      274.7 to 413.8 ps                378.7 ps
-TT      216.7 to 342.3 ps                297.5 ps
-FF      186.5 to 303.1 ps                254.2 ps
+SS      228.3 to 406.2 ps                375.4 ps
+TT      188.1 to 326.7 ps                297.8 ps
+FF      166.8 to 284.3 ps                254.4 ps
 ======  ===============================  ===========================
 
 The tree ranges take in both edges and every transition of the tables.
@@ -370,14 +379,14 @@ Models against flat
 ``line_in_*`` and ``chain_in_*`` with no wire between them, and times every
 boundary pin once flat (routed netlists with each instance's parasitics) and
 once with the models, at SS, TT and FF. The two must agree within 10 ps on
-every pin. On r58 they agree on all 181 pins at every corner.
+every pin. On r60 they agree on all 181 pins at every corner.
 
 ======  ===========  ==========  ===========  ==========  ==================  ======
 corner  flat setup   flat hold   model setup  model hold  largest difference  result
 ======  ===========  ==========  ===========  ==========  ==================  ======
-SS      295.4 ps     150.9 ps    294.7 ps     150.8 ps    0.9 ps              pass
-TT      409.1 ps     100.3 ps    408.3 ps     100.4 ps    1.0 ps              pass
-FF      473.4 ps     66.3 ps     472.6 ps     66.3 ps     0.9 ps              pass
+SS      314.5 ps     155.5 ps    313.7 ps     155.4 ps    1.1 ps              pass
+TT      432.9 ps     103.3 ps    431.9 ps     103.3 ps    1.1 ps              pass
+FF      495.4 ps     70.1 ps     494.6 ps     70.1 ps     1.0 ps              pass
 ======  ===========  ==========  ===========  ==========  ==================  ======
 
 The slacks are the worst boundary slack of the pair. The largest differences
@@ -388,5 +397,4 @@ Not run
 
 The power figures rest on RTL activity. A simulation of the routed netlist
 and glitch power were not run, and no SRAM view exists at SS or FF, so the
-SRAM power is that of the typical view at every corner. The scan chains were
-simulated on the placed layout of r58, not on the routed one.
+SRAM power is that of the typical view at every corner.

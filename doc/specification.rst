@@ -454,23 +454,24 @@ Size
 ----
 
 The block contains 20 SRAM macros and, at LANES = 32, about 125,000 standard
-cells as synthesized and about 175,000 as routed. The counts in this section
+cells as synthesized and about 150,000 as routed. The counts in this section
 are of standard cells. The macros are counted apart, and taps, end caps and
-fill are not counted. The synthesizer's own total for run r58, 124,906,
+fill are not counted. The synthesizer's own total for run r60, 124,906,
 includes the 20 macros.
 
-==============  ==============  ==============  =======
-standard cells  first estimate  corrected plan  run r58
-==============  ==============  ==============  =======
-synthesized     not estimated   about 125,000   124,886
-placed          about 85,000    about 137,000   136,852
-routed          not estimated   about 175,000   169,737
-==============  ==============  ==============  =======
+==============  ==============  ==============  =======  =======
+standard cells  first estimate  corrected plan  run r58  run r60
+==============  ==============  ==============  =======  =======
+synthesized     not estimated   about 125,000   124,886  124,886
+placed          about 85,000    about 137,000   136,852  136,852
+routed          not estimated   about 175,000   169,737  148,704
+==============  ==============  ==============  =======  =======
 
 The first estimate, about 85,000 standard cells as placed, was made for the
 block as a whole and not unit by unit, and it left out most of what layout
-adds. Run r58 places 136,852 standard cells and routes 169,737. Three parts
-of the logic and the hold repair of layout make up most of the difference:
+adds. Run r60 places 136,852 standard cells and routes 148,704 (r58:
+169,737, before the hold repair was taken to its causes). Three parts of the
+logic and what layout adds make up most of the difference:
 
 * The engine's lanes, 50,428 cells synthesized (40% of the block) with
   15,904 registers. Each lane keeps, for each of its four checks, four
@@ -486,14 +487,18 @@ of the logic and the hold repair of layout make up most of the difference:
   test). Each gather lane selects one of 21 syndrome rows for all 128 bits
   (4,961 cells), and the four 128-bit rotators of the gather and the scatter
   take 4,516 more.
-* Hold repair, 29,450 cells, two thirds of what layout adds. The layout
-  times scan shift through chains that join registers with no logic between,
-  so 16,921 hold cells delay scan inputs alone at the fast corner, and 7,797
-  delay SRAM inputs alone, because the fakeram views ask 50 ps of hold on
-  every input.
+* What layout adds, 23,818 cells net in r60: 11,738 repair buffers and
+  inverters, 8,646 hold cells and 3,463 clock tree buffers. In r58 hold
+  repair alone took 29,450 cells, 16,921 on scan inputs alone and 7,797 on
+  SRAM inputs alone. The scan chains are now ordered once the clock tree is
+  built, so that most hops join two registers of one leaf clock net, and each
+  SRAM is clocked ahead of the registers that write it as far as its write
+  side's setup allows (:doc:`floorplan`, Clock and Scan). In r60, 1,776 hold
+  cells delay scan inputs alone, 2,062 SRAM inputs alone and 4,460 register
+  data inputs alone.
 
-The corrected plan is therefore about 125,000 standard cells synthesized at
-32 lanes and about 175,000 after layout. The macros, the 13,923 taps and end
+The corrected plan was about 125,000 standard cells synthesized at 32 lanes
+and about 175,000 after layout; r60 routes 148,704. The macros, the 13,923 taps and end
 caps and the fill come in addition.
 
 Cells by unit
@@ -517,35 +522,35 @@ its rotators are the registers after the gather and scatter rotators
 ``u_schedule``, ``u_loader`` and ``u_unload``. The lane FIFO (``ms_fifo``) is
 not built at 32 lanes, where the re-read replaces it. The logic in front of
 an SRAM counts for the store that holds it. The table gives the counts of run
-r58, placed after placement and its repairs, and routed from the final
+r60, placed after placement and its repairs, and routed from the final
 database.
 
 ===================================  =========  ===========  =======  =======
 unit                                 registers  synthesized  placed   routed
 ===================================  =========  ===========  =======  =======
-line pass-through (``u_line_pipe``)        549          951    2,029    3,619
-capture (``u_capture``)                    835        3,397    4,086    4,548
-LLR store (``u_llr_store``)                160          365      400    1,744
-pre-decoder, syndrome                    2,753       14,467   15,047   15,466
-pre-decoder, row select                    944        4,961    5,447    5,740
-pre-decoder, rotators                      768        4,516    4,993    5,477
-pre-decoder, others                      1,584        7,142    7,898   10,241
-slot manager (``u_slot_manager``)          391        1,101    1,205    1,283
-engine, 32 lanes                        15,904       50,428   52,733   64,591
-engine, read rotator                     2,352        9,979   11,081   12,445
-engine, write rotator                    1,596        7,595    8,633    8,972
-engine, message store                      948        3,023    3,884    5,758
-engine, posterior store                    774        3,832    4,767    7,135
-engine, schedule                           490        3,741    3,950    4,211
-engine, loader                             680        1,577    1,834    1,956
-engine, unload                             534        1,571    1,793    2,088
-engine, others                             644        1,591    1,825    2,764
-reorder buffer (``u_rob``)                 520        1,176    1,541    4,286
-chain insertion (``u_chain_out``)          219          996    1,051    1,204
-AHB registers (``u_ahb_regs``)             534        2,470    2,643    2,757
+line pass-through (``u_line_pipe``)        549          951    2,029    3,230
+capture (``u_capture``)                    835        3,397    4,086    4,137
+LLR store (``u_llr_store``)                160          365      400      746
+pre-decoder, syndrome                    2,753       14,467   15,047   15,050
+pre-decoder, row select                    944        4,961    5,447    5,475
+pre-decoder, rotators                      768        4,516    4,993    4,990
+pre-decoder, others                      1,584        7,142    7,898    8,500
+slot manager (``u_slot_manager``)          391        1,101    1,205    1,218
+engine, 32 lanes                        15,904       50,428   52,733   56,234
+engine, read rotator                     2,352        9,979   11,081   11,292
+engine, write rotator                    1,596        7,595    8,633    8,596
+engine, message store                      948        3,023    3,884    4,315
+engine, posterior store                    774        3,832    4,767    5,070
+engine, schedule                           490        3,741    3,950    3,965
+engine, loader                             680        1,577    1,834    1,853
+engine, unload                             534        1,571    1,793    1,875
+engine, others                             644        1,591    1,825    2,329
+reorder buffer (``u_rob``)                 520        1,176    1,541    2,567
+chain insertion (``u_chain_out``)          219          996    1,051    1,094
+AHB registers (``u_ahb_regs``)             534        2,470    2,643    2,694
 core reset synchronizer                      2            7       12       11
-clock tree buffers                           0            0        0    3,441
-total                                   33,181      124,886  136,852  169,737
+clock tree buffers                           0            0        0    3,463
+total                                   33,181      124,886  136,852  148,704
 ===================================  =========  ===========  =======  =======
 
 Cells that layout adds
@@ -553,31 +558,32 @@ Cells that layout adds
 
 The cells that layout adds are told apart by the names that the flow gives
 them, and tie cells by their masters. Every name of the synthesized netlist
-counts as synthesized. The table gives the counts of run r58, with a column
+counts as synthesized. The table gives the counts of run r60, with a column
 taken after the clock tree is built and timing is repaired again. Not counted
-are 2,223 taps and 11,700 end caps, placed with the floorplan, and 184,164
+are 2,223 taps and 11,700 end caps, placed with the floorplan, and 186,951
 fill cells (decaps and fillers), placed after routing.
 
 ============================================================  ======  ==========  ======
 kind (instance names)                                         placed  clock tree  routed
 ============================================================  ======  ==========  ======
-repair buffers and inverters (``rebuffer*``, ``load_slew*``)  11,873      11,976  11,990
-gates rebuilt by timing repair (``remap*``)                        0         274     274
-hold cells (``hold*``)                                             0      23,000  29,448
-hold ECO delay cells (``eco_hold*``)                               0           0       2
-clock tree buffers (``clkbuf_*``)                                  0       3,441   3,441
+repair buffers and inverters (``rebuffer*``, ``load_slew*``)  11,873      11,812  11,738
+gates rebuilt by timing repair (``remap*``)                        0         211     210
+hold cells (``hold*``)                                             0       5,426   8,645
+hold ECO delay cells (``eco_hold*``)                               0           0       1
+clock tree buffers (``clkbuf_*``)                                  0       3,463   3,463
 clock-gate loads (``clkload*``)                                    0           0       0
 port buffers (``input*``, ``output*``)                           425         425     425
 scan port buffers (``scan_*_buffer_*``)                           32          28      28
 tie cells                                                          3           3       3
 others                                                             0           0       0
-synthesized cells removed                                       -367        -753    -760
-added, net                                                    11,966      38,394  44,851
+synthesized cells removed                                       -367        -692    -695
+added, net                                                    11,966      20,676  23,818
 ============================================================  ======  ==========  ======
 
 Almost all hold cells are ``BUFx2`` and ``BUFx4`` buffers. The repair of the
-clock tree stage inserts 23,000 of them, and the repair after global routing
-most of the rest. The synthesized cells removed are mostly buffers and
+clock tree stage inserts 5,426 of them, and the repair after global routing
+most of the rest (r58: 23,000 and 29,448 in all). The clock tree buffers
+include the 22 buffers of the SRAM clock chains. The synthesized cells removed are mostly buffers and
 inverters that placement and the timing repairs take out, and gates of the
 cones that timing repair rebuilds.
 
