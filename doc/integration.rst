@@ -202,6 +202,11 @@ analysis added, the whole case of r55 gives 157.2 mW. The whole case was not
 run on r60. On r58 the three columns read 58.5, 50.6 and 50.0 mW for the
 standard cells and 136.0, 128.0 and 156.5 mW in all.
 
+Sign-off's power check was also run at SS and FF on r60, with only its
+corner changed (``runs/r60_signoff.rst``). It gives 149.9 mW at SS,
+154.5 mW at TT and 169.4 mW at FF, against 151.7, 156.5 and 172.1 mW on
+release 1.1 (r58) run in the same way.
+
 Reset and bring-up
 ------------------
 

@@ -352,3 +352,50 @@ mode held at 0; r07 reads the same there.
      - 124,886 standard cells synthesized, 62.4%
      - trunk buffers as the builder sized them: SS insertion 369.0 ps and
        skew 50.9 ps; SIGNOFF OPEN as r58, hold at FF 4.0 ps lower
+   * - r58_hold_causes
+     - 8bbee51
+     - hold cells of r58 counted by cause, chain hops and SRAM clock pins
+       timed at SS and FF, make power at three corners
+     - +19.6 sign-off
+     - 0
+     - +7.8 (FF)
+     - 1,298
+     - 0
+     - 169,737 standard cells, 29,450 of them hold cells
+     - baseline of the hold repair at its causes: 16,921 cells on scan inputs
+       alone, 7,797 on SRAM inputs alone
+   * - r60_hold_at_causes
+     - 18e3ebb (trials t70 to t78)
+     - GDS, from r58's placement
+     - +35.7 flow
+     - 0
+     - +7.4 (FF, flow)
+     - 707
+     - 0
+     - 148,704 standard cells, 8,646 of them hold cells
+     - chains ordered after the tree, SRAMs clocked from their own paths,
+       no tree repair in the routing ECO; scan-alone hold cells 1,776
+   * - r60_signoff
+     - 6fa6c0b
+     - make signoff from a clean checkout (build inputs of d76052e)
+     - +43.7 sign-off
+     - 0
+     - +5.7 (FF)
+     - 707
+     - 0
+     - 124,886 standard cells synthesized, 148,704 after layout, 97,658 um2
+     - make signoff: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 open;
+       own checks 8 of 8 pass; power at SS, TT and FF below r58's (record
+       r60_signoff)
+   * - r60_release
+     - 6fa6c0b
+     - release run on the build of r60_signoff
+     - +43.7 sign-off
+     - 0
+     - +5.7 (FF)
+     - 707
+     - 0
+     - as r60_signoff
+     - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants
+       fails; make handoff passes, pin table
+       unchanged (record r60_signoff)
