@@ -88,6 +88,10 @@ The SRAMs are not in these figures. Each is clocked ahead of the registers
 that write it, as far as its write side's setup allows, so that its inputs
 need few hold cells (:doc:`floorplan`, Clock). After routing their clock
 pins are reached at 254.3 to 353.2 ps at SS and 184.1 to 249.6 ps at FF.
+The routed block of r60 holds 8,646 hold cells in its 148,704 standard
+cells (release 1.1: 29,450 in 169,737): 1,776 delay scan inputs alone, 2,062
+SRAM inputs alone, 4,460 register data inputs alone, 206 output ports alone
+and 142 inputs of several kinds (``runs/r60_hold_at_causes.rst``).
 
 Balancing core_clk across the row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
