@@ -85,7 +85,8 @@ offset   name                access  reset        fields
 0x014    CAPABILITY          RO      LANES        [7:0] LANES; [11:8] 8, the largest ITER_LIMIT
 0x018    IRQ_STATUS          RW1C    0x0000_0000  [0] FLAGGED; [1] SLOT_OVERFLOW; [2] DEADLINE_STOP;
                                                   [3] CHAIN_COLLISION; [4] PARITY_ERROR
-0x01C    IRQ_ENABLE          RW      0x0000_0000  same bits; ahb_irq = OR of IRQ_STATUS and IRQ_ENABLE
+0x01C    IRQ_ENABLE          RW      0x0000_0000  same bits; ahb_irq is the OR of the bits set in both
+                                                  IRQ_STATUS and IRQ_ENABLE
 0x040    CAPTURED            RO      0            own codewords whose capture began
 0x044    PREDECODED          RO      0            codewords that the pre-decoder corrected
 0x048    SPILLED             RO      0            codewords that joined the engine queue

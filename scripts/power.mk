@@ -30,3 +30,24 @@ power:
 	        $(POWER_RUN) scripts/power.tcl >$(POWER_DIR)/power_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(activity window|annotated|power |FAIL)' $(POWER_DIR)/power_$$corner.log; \
 	done; exit $$status
+
+# Sign-off's power at corners other than its own: for each corner a configuration is written
+# into build/ that includes the project's and sets [power] corner, and sign-off's power check
+# runs on it alone, each corner with its own output folder.
+SIGNOFF_POWER_CORNERS ?= SS FF
+SIGNOFF_POWER_DIR ?= $(BUILD)/signoff_power
+SIGNOFF_POWER_CORES ?= 4
+
+.PHONY: signoff-power
+
+signoff-power:
+	@test -f $(FLOW_RESULTS)/6_final.def || { echo "no routed layout in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(SIGNOFF_POWER_DIR)
+	status=0; for corner in $(SIGNOFF_POWER_CORNERS); do \
+	    config=$(SIGNOFF_POWER_DIR)/$(TOP)_power_$$corner.toml; \
+	    printf '# written by make signoff-power (scripts/power.mk)\ninclude = "%s"\nname = "%s"\n\n[power]\ncorner = "%s"\n' \
+	        $(SIGNOFF_CONFIG) $(TOP) $$corner >$$config; \
+	    signoff run $$config --only power -j $(SIGNOFF_POWER_CORES) --out $(SIGNOFF_POWER_DIR)/$$corner \
+	        >$(SIGNOFF_POWER_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -E 'power|SIGNOFF' $(SIGNOFF_POWER_DIR)/$$corner.log | tail -5; \
+	done; exit $$status
