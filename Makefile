@@ -56,7 +56,7 @@ FLOW_KEEP = $$(test -f $(FLOW_RESULTS)/1_2_yosys.v && echo $(addprefix -o ,$(FLO
 
 # A change in the content of the flow's inputs starts the flow again from the first stage that
 # reads them. A flow script not named here counts for the floorplan.
-PLACE_INPUTS := flow/edge_registers.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/edge_registers.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/sram_clock.tcl tools/tools.mk
 ROUTE_INPUTS := tools/eco_hold.tcl
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk \

@@ -56,6 +56,14 @@ export PRE_GLOBAL_PLACE_TCL  = $(BAGUIO_FLOW)/edge_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(BAGUIO_FLOW)/global_place_post.tcl
 export BAGUIO_SCAN_CHAINS   = 16
 
+# spare cells for metal-only changes: clusters on a grid of at most this pitch (um), none farther
+# than the reach from any row point, and each holding these cells (LVT, kind and count)
+export BAGUIO_SPARE_PITCH      = 40
+export BAGUIO_SPARE_REACH      = 31
+export BAGUIO_SPARE_SUFFIX     = ASAP7_75t_L
+export BAGUIO_SPARE_CELLS      = INVx2 3 BUFx2 3 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 XOR2x1 1 XNOR2x1 1 DFFHQNx1 2
+export BAGUIO_SPARE_TIE_FANOUT = 12
+
 # clock tree
 export PRE_CTS_TCL            = $(BAGUIO_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(BAGUIO_FLOW)/post_cts.tcl

@@ -4,3 +4,4 @@ foreach inst $::edge_registers {
 }
 
 source [file join $::env(BAGUIO_FLOW) scan_stitch.tcl]
+source [file join $::env(BAGUIO_FLOW) spare_cells.tcl]
