@@ -352,6 +352,92 @@ foreach inst $cells {
 result scan_chains [expr {[llength $chain_errors] == 0}] "lengths $lengths [lrange $chain_errors 0 3]"
 result scan_coverage [expr {$unstitched == 0 && [dict size $stitched] > 0}] "[dict size $stitched] scan flops stitched, $unstitched left over"
 
+# spare cells: every cluster whole and tied, no spare on a chain, every row point within reach
+set spare_kinds {}
+foreach {kind count} [dict get $settings BAGUIO_SPARE_CELLS] {
+  dict set spare_kinds [string tolower $kind] $count
+}
+set reach [dict get $settings BAGUIO_SPARE_REACH]
+set spare_clusters {}
+set spare_errors {}
+set spare_count 0
+foreach inst $cells {
+  if {![regexp {^spare_(c\d+_r\d+)_(\w+?)_\d+$} [$inst getName] -> cluster kind]} {
+    continue
+  }
+  incr spare_count
+  dict lappend spare_clusters $cluster $inst
+  if {[dict exists $stitched [$inst getName]]} {
+    lappend spare_errors "[$inst getName] is on a scan chain"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      if {[$iterm isInputSignal]} {
+        lappend spare_errors "[$inst getName]/[[$iterm getMTerm] getName] is open"
+      }
+      continue
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set tied [expr {[string match spare_* [$net getName]] && [llength [$net getBTerms]] == 0}]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![regexp {^spare_.*_tie(low|high)_\d+$} [[$other getInst] getName]]} {
+          set tied 0
+        }
+      }
+      if {!$tied} {
+        lappend spare_errors "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      }
+    } elseif {![string match tie* $kind] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend spare_errors "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+}
+set centres {}
+dict for {cluster members} $spare_clusters {
+  set found {}
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    regexp {^spare_c\d+_r\d+_(\w+?)_\d+$} [$inst getName] -> kind
+    dict incr found $kind
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  dict for {kind count} $spare_kinds {
+    if {![dict exists $found $kind] || [dict get $found $kind] != $count} {
+      lappend spare_errors "cluster $cluster holds [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}] $kind of $count"
+    }
+  }
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+result spare_cells [expr {[dict size $spare_clusters] > 0 && [llength $spare_errors] == 0}] \
+  "$spare_count in [dict size $spare_clusters] clusters [lrange $spare_errors 0 3]"
+
+# row points 2 um apart, as the flow samples them
+set step [expr {round(2.0 * $dbu)}]
+set farthest 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] - [$core yMin]) % $step >= [$box dy]} {
+    continue
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set nearest 1e18
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+}
+result spare_reach [expr {[llength $centres] > 0 && [um $farthest] <= $reach}] \
+  [format "every row point within %.1f um of a spare cluster (%s allowed)" [um $farthest] $reach]
+
 if {$failures} {
   puts "floorplan check: $failures failures"
   exit 1
