@@ -35,6 +35,7 @@ UNITS = [
 ]
 PORTS = "ports"
 CLOCK_TREE = "clock tree"
+SPARES = "spare cells"
 
 # cells that layout adds, by name or master type; names of the synthesized netlist are never taken
 KINDS = [
@@ -46,6 +47,7 @@ KINDS = [
     ("clock-gate loads", r"clkload"),
     ("port buffers", r"(input|output)\d"),
     ("scan port buffers", r"scan_(in|out)_buffer_"),
+    (SPARES, r"spare_"),
 ]
 TIE_TYPES = {"CORE_TIEHIGH", "CORE_TIELOW"}
 
@@ -137,6 +139,8 @@ def attribute(design):
     for name in design.cells:
         if not design.standard(name) and design.cells[name][1] != "BLOCK":
             continue
+        if name.startswith("spare_"):
+            continue
         unit = anchor(design, name)
         if unit is None:
             free.append(name)
@@ -219,6 +223,8 @@ def kind_of(design, name, synthesized):
         return "end caps" if name.startswith("PHY_") else "taps"
     if name in synthesized:
         return None
+    if name.startswith("spare_"):
+        return SPARES
     if kind in TIE_TYPES:
         return "tie cells"
     for label, pattern in KINDS:
@@ -306,7 +312,8 @@ def main():
             if kind == "BLOCK":
                 kinds["macros"] += 1
             elif design.standard(name):
-                counts[CLOCK_TREE if added == "clock tree buffers" else units[name]] += 1
+                row = {"clock tree buffers": CLOCK_TREE, SPARES: SPARES}.get(added)
+                counts[row or units[name]] += 1
         kinds["synthesized cells removed"] = -sum(1 for name in synthesized
                                                   if synth.standard(name) and name not in design.cells)
         unit_counts.append(counts)
@@ -318,7 +325,7 @@ def main():
     order = []
     for unit, groups in UNITS:
         order += [f"{unit}: {group}" for group, _ in groups] + ([f"{unit}: others"] if groups else [unit])
-    order += [PORTS, CLOCK_TREE]
+    order += [PORTS, CLOCK_TREE, SPARES]
     unknown = set().union(*unit_counts) - set(order)
     if unknown:
         sys.exit(f"FAIL units outside the table: {sorted(unknown)}")

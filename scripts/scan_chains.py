@@ -10,6 +10,8 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"(BUF|HB\d)")
 INVERTER = re.compile(r"INV")
+FLOP = re.compile(r"(SDF|DFF)")
+SPARE = re.compile(r"spare_")
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 INSTANCE = re.compile(r"^\s*(" + IDENTIFIER + r")\s+(" + IDENTIFIER + r")\s*\((.*?)\);", re.S | re.M)
@@ -61,7 +63,9 @@ def next_stages(net, cells, loads, aliases):
             found.append(("port", net, inversions))
         for name, pin in loads.get(net, []):
             cell, pins = cells[name]
-            if SCAN_FLOP.match(cell) and pin == "SI":
+            if SPARE.match(name):
+                found.append(("spare", name, inversions))
+            elif SCAN_FLOP.match(cell) and pin == "SI":
                 found.append(("flop", name, inversions))
             elif BUFFER.match(cell) and pin == "A" and "Y" in pins:
                 pending.append((pins["Y"], inversions))
@@ -82,6 +86,8 @@ def trace(chain, cells, loads, aliases, taken):
             raise ValueError(f"chain {chain}: after {after} ({len(flops)} flops) the shift path reaches {names}")
         kind, name, stage_inversions = stages[0]
         inversions += stage_inversions
+        if kind == "spare":
+            raise ValueError(f"chain {chain}: the shift path reaches the spare cell {name}")
         if kind == "port":
             if name != f"scan_out[{chain}]":
                 raise ValueError(f"chain {chain}: ends at {name}")
@@ -104,6 +110,7 @@ def main():
 
     cells, loads, aliases = read_netlist(options.netlist)
     scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
+    spare_flops = {name for name, (cell, _) in cells.items() if FLOP.match(cell) and SPARE.match(name)}
 
     taken = {}
     failures = []
@@ -123,6 +130,10 @@ def main():
     if not failures and left_out:
         failures.append(f"{len(left_out)} scan flops are on no chain, e.g. {sorted(left_out)[0]}")
     print(f"{len(scan_flops)} scan flops, {sum(lengths)} on chains")
+    print(f"{len(spare_flops)} spare flops, kept off the chains")
+    swapped = sorted(spare_flops & scan_flops)
+    if swapped:
+        failures.append(f"{len(swapped)} spare flops were swapped for scan flops, e.g. {swapped[0]}")
 
     if failures:
         for failure in failures:
