@@ -387,6 +387,78 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, from QN to SI. SDFH has
 only QN, so each flop inverts the shifted data. ``scan_en`` gets its own
 buffer tree from the placement repair.
 
+Spare cells
+-----------
+
+For metal-only changes after release, ``flow/spare_cells.tcl`` adds clusters
+of spare cells right after the scan chains are stitched, in the global
+placement stage. The clusters stand on a regular grid over the core, with
+the fewest columns and rows whose pitch stays within ``BAGUIO_SPARE_PITCH``
+(40 um). On the 352.026 x 269.730 um core that is 9 x 7 points, 39.1 um
+apart in x and 38.5 um in y. A point on a macro or its halo moves to the
+nearest row segment of 3 um or more. A moved cluster is then dropped where
+the others still bring every row point within ``BAGUIO_SPARE_REACH`` (31 um)
+of a cluster, the rows being sampled every 2 um.
+
+Each cluster holds the cells of ``BAGUIO_SPARE_CELLS``, all LVT:
+
+==============  ===========  ==================
+cell            per cluster  block, 59 clusters
+==============  ===========  ==================
+``INVx2``       3            177
+``BUFx2``       3            177
+``NAND2x1``     3            177
+``NOR2x1``      3            177
+``AOI21x1``     2            118
+``OAI21x1``     2            118
+``XOR2x1``      1            59
+``XNOR2x1``     1            59
+``DFFHQNx1``    2            118
+``TIELOx1``     3            177
+``TIEHIx1``     1            59
+all             24           1,416
+==============  ===========  ==================
+
+The NAND2 inputs are tied high and every other input low, the flops' D and
+CLK included, so that each cluster offers a tie of either value to the change
+that uses it. A tie cell drives at most 12 pins
+(``BAGUIO_SPARE_TIE_FANOUT``). Outputs are left open. All cells join the
+supply rails through ``global_connect``.
+
+Each cell takes the free site nearest to its cluster's point, within 4 um in
+x and 3 um in y, and is set ``FIRM``. Detailed placement then legalizes the
+logic around the clusters, and no later stage moves them. Gates and tie cells
+carry ``dont_touch`` against removal and sizing. The flops do not, because
+the clock tree builder stops at a ``dont_touch`` flop. With the clock tied
+low they belong to no clock tree, and as they are made after the scan swap
+they stay ``DFFHQNx1`` and are never stitched.
+
+All names start with ``spare_``. Instances are
+``spare_c<column>_r<row>_<cell>_<index>`` (``spare_c4_r2_nand2x1_0``), tie
+cells ``spare_c4_r2_tielow_0`` and ``spare_c4_r2_tiehigh_0``, and tie nets
+``spare_c4_r2_low_0`` and ``spare_c4_r2_high_0``.
+
+==============================================  ==============================
+spare-cell trial, flow from commit ``d697bce``  value
+==============================================  ==============================
+grid points                                     63 (9 x 7)
+clusters moved off macros, then dropped         26, 4
+clusters                                        59
+spare cells                                     1,416
+farthest row point from a cluster               30.6 um
+spare cells in place and size, placed to GDS    1,416 of 1,416
+routed standard cells, spare cells among them   151,615, 0.93%
+==============================================  ==============================
+
+A metal-only change connects the inputs of the spares it takes to its new
+logic in place of their tie nets, and their outputs to the loads, on the
+routed database. Cells, places and fill stay as they are. That stage is not
+part of this flow. Sign-off judges such a change against the base layout
+with ``[frozen]`` (``signoff help logic``), keeping ``base_layers``, which
+holds the same cells in the same places, fill included. Since the ONU takes
+the block as a hardened macro, the changed block must also pass a whole run
+at its own level on the new GDS (``signoff help levels``).
+
 Floorplan check
 ---------------
 
@@ -411,6 +483,11 @@ m7_straps               no M7 supply shape in a blockage
 routing_layers          the settings route from M1 or above to M7
 scan_chains             16 chains from scan_in[i] to scan_out[i], no synchronizer
 scan_coverage           every scan flop on one chain
+spare_cells             every cluster holds the cells of the settings, each
+                        input on a spare tie net, no output loaded and no
+                        spare on a chain
+spare_reach             every row point within ``BAGUIO_SPARE_REACH`` of a
+                        cluster's centre
 ======================  =====================================================
 
 The logic side of a macro is the mean x of the cells on its own data nets,
