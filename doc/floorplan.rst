@@ -65,7 +65,7 @@ macros                             x (um)  orient  y (um)
 ``u_bf_decoder/u_hd_store``        32.16   R0      2.16
 ``u_bf_decoder/u_weak_store``      76.85   R0      2.16
 ``u_ms_engine/.../u_post0..2``     135.46  MY      2.16, 94.99, 187.87
-``u_ms_engine/.../u_post3..5``     214.56  R0      2.16, 94.99, 187.87
+``u_ms_engine/.../u_post3..5``     214.56  R0      2.16, 90.14, 187.87
 ``u_ms_engine/.../u_msg0..1``      235.30  MY      2.16, 90.14
 ``u_ms_engine/.../u_msg2..3``      276.00  R0      2.16, 90.14
 ``u_rob/u_bank0..1``               296.74  MY      187.87, 99.89
@@ -83,7 +83,12 @@ east of its pins, and holding them at the pins left the loader's parity
 check 134 ps short (runs r50 to r52). The hard-decision and weak-flag stores
 both face west, where the pre-decoder's read registers and capture's column
 words lie. The posterior columns face the lane array, which takes the
-channel between them. The message and reorder-buffer macros form facing
+channel between them. The west column has three even gaps of 8.8 um. The east
+column keeps ``u_post3`` and ``u_post4`` back to back and leaves one 13.7 um
+gap under ``u_post5``, level with the top of the message store's west column.
+Many lanes lie east of this column, beside the message store and up to the
+reorder buffer, and their nets cross it there and on M6 over the macros,
+which block M1 to M4. The message and reorder-buffer macros form facing
 pairs with 24 um channels, laid out from the east edge, and the lane channel
 takes what remains. The script stops if the lane channel falls below 30 um.
 
@@ -225,12 +230,15 @@ layer       strap                            pitch
 ==========  ===============================  ==========================
 M1, M2      0.018 um rails on every row      0.54 um
 M5          0.12 um, 0.072 um apart          5.4 um
-M6          0.288 um, 0.096 um apart         5.4 um
+M6          0.288 um, 0.096 um apart         16.2 um
 M7          0.544 um, 1.5 um apart           12.288 um, block pins
 ==========  ===============================  ==========================
 
 The M7 pair sits 5.0 um to 7.6 um from the start of each period, clear of the
-reserved stripe and of the east-edge stripe. The M6 to M7 vias use a cut pitch
+reserved stripe and of the east-edge stripe. M6 is the only layer that runs
+east to west over a macro, so its straps stand three times as far apart as
+those of M5. At the M5 pitch they took about 14% of its tracks, where the
+lanes' nets cross the east posterior column. The M6 to M7 vias use a cut pitch
 of 0.34 x 0.08 um, because the default arrays break the V6 spacing rule. The
 SRAMs join the grid through M5 vias onto their M4 supply pins. Static IR drop
 must stay within 3% of the supply on each rail, with 2.5 mW for each
@@ -333,6 +341,11 @@ latest register at 387.4 ps (``runs/r54_r57_orientation_clock.rst``).
 
 After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port budgets count from the mean arrival, and timing is repaired.
+Hold repair at this stage may use the kit's hold delay cells (``HB1xp67`` to
+``HB4xp67``), which the platform bars with the other weak cells. Most hold
+misses here are direct paths of one flip-flop and one gate between lane
+registers behind different clock gates, and one delay cell then replaces two
+or three buffers. Hold repair after global routing keeps the platform's cells.
 
 Insertion delay at the registers must stay within 380 ps and skew within 60 ps
 at the SS and FF corners. After detailed routing, the routing ECO puts a

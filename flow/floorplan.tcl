@@ -131,10 +131,15 @@ if {$lane_channel < 30.0} {
   utl::error FLW 2 [format "lane channel of %.1f um is too narrow" $lane_channel]
 }
 
+# The east column keeps its lower pair together, so that its whole free height makes one gap,
+# level with the top of the message store's west column. Lanes placed beside the message store
+# cross to the lane channel there. With three even gaps, 663 of the first global route's 707
+# overflowing tracks (r60) lay at this column's pin edge.
+set east_stack [list $bottom [expr {$bottom + $sram_height + $back_gap}] [expr {$top - $sram_height}]]
 foreach index {0 1 2} {
   set y [expr {$bottom + $index * $stack_pitch}]
   place_sram "u_ms_engine\[./\].*u_post$index" $post_west $y MY
-  place_sram "u_ms_engine\[./\].*u_post[expr {$index + 3}]" $post_east $y R0
+  place_sram "u_ms_engine\[./\].*u_post[expr {$index + 3}]" $post_east [lindex $east_stack $index] R0
 }
 
 set upper [expr {$bottom + $sram_height + $back_gap}]

@@ -9,7 +9,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 is the only layer that runs east to west over the macros, so its straps stand 16.2 um
+# apart and leave the tracks to the nets that cross the posterior columns.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 16.2 -offset 0.513
 
 # The M7 pair sits in the free part of each 12.288 um period, between 5.0 and 7.6 um from the
 # die edge, because the reserved stripes cover the first 4.096 um and the last one at the east edge.

@@ -122,5 +122,10 @@ estimate_parasitics -placement
 # follows once the SRAM clocks are set.
 repair_timing_helper -setup
 source [file join $::env(BAGUIO_FLOW) sram_clock.tcl]
+
+# Hold repair here may use the kit's hold delay cells, which the platform bars with the other
+# weak cells. One of them gives a short path the delay of about three buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
