@@ -9,7 +9,7 @@ from collections import defaultdict
 CHAINS = 16
 SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"(BUF|HB\d)")
-INVERTER = re.compile(r"INV")
+INVERTER = re.compile(r"(CK)?INV")
 FLOP = re.compile(r"(SDF|DFF)")
 SPARE = re.compile(r"spare_")
 
