@@ -284,40 +284,39 @@ the LLR banks (trial t75). The eight taps whose estimate (the tap's arrival,
 25 ps and 32 ps a buffer at SS) lies nearest the target are measured one at a
 time, and the one nearest the target is kept, an arrival before the target
 counting three times its distance. The remaining hold misses then get cells
-from the flow's hold repair. In r60 (ps at SS with the placement's
+from the flow's hold repair. In r61 (ps at SS with the placement's
 parasitics; before and after are the arrivals with the first feed and with
 the one kept):
 
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
 SRAM                                hold adv.  setup adv.  target  before  after  fed from                 buffers
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
-u_bf_decoder.u_hd_store                  55.7        90.5   285.5   341.2  286.5  clknet_5_1__f_core_clk         1
-u_bf_decoder.u_weak_store                13.8       268.5   320.4   334.2  320.5  clknet_leaf_9_core_clk         1
-u_llr_store.u_bank0                     227.1       204.8   241.9   446.8  336.9  clknet_4_2_0_core_clk          3
-u_llr_store.u_bank1                     154.9       171.4   245.3   400.2  334.0  clknet_5_2__f_core_clk         2
-u_llr_store.u_bank2                     115.7       160.5   256.3   372.1  277.0  clknet_1_0_0_core_clk          4
-u_llr_store.u_bank3                      99.5       152.5   254.1   353.6  271.2  clknet_1_0_0_core_clk          4
-u_ms_engine.u_message_store.u_msg0       54.7        56.2   285.3   340.0  285.4  clknet_5_17__f_core_clk        1
-u_ms_engine.u_message_store.u_msg1       54.2        81.9   286.7   340.9  288.1  clknet_4_3_0_core_clk          2
-u_ms_engine.u_message_store.u_msg2       14.7       116.9   311.5   326.2  310.1  clknet_leaf_78_core_clk        1
-u_ms_engine.u_message_store.u_msg3       58.3        73.8   286.2   344.5  288.7  clknet_3_4_0_core_clk          3
-u_ms_engine.u_post0                      58.2        66.9   276.2   334.3  276.6  clknet_4_4__f_core_clk         2
-u_ms_engine.u_post1                      55.8        70.3   271.1   326.9  274.4  clknet_4_5_0_core_clk          2
-u_ms_engine.u_post2                       9.9       100.5   317.5   327.4  317.1  clknet_4_5_0_core_clk          3
-u_ms_engine.u_post3                      54.8        70.8   284.6   339.4  284.0  clknet_leaf_3_core_clk         1
-u_ms_engine.u_post4                      65.0        83.0   275.2   340.2  281.4  clknet_5_12__f_core_clk        1
-u_ms_engine.u_post5                      13.6        63.7   328.8   342.4  328.3  clknet_5_13__f_core_clk        3
-u_rob.u_bank0                            97.1       121.9   283.2   380.3  335.8  clknet_leaf_1_core_clk         3
-u_rob.u_bank1                            50.5        62.7   290.1   340.6  292.9  clknet_5_9__f_core_clk         1
-u_rob.u_bank2                           131.8        44.3   359.5   403.9  359.0  clknet_5_9__f_core_clk         3
-u_rob.u_bank3                            61.6       110.8   287.4   349.0  286.7  clknet_leaf_1_core_clk         1
+u_bf_decoder.u_hd_store                  47.4        99.5   275.6   322.9  274.7  clknet_leaf_5_core_clk         1
+u_bf_decoder.u_weak_store                31.7       216.5   296.3   328.1  299.0  clknet_leaf_2_core_clk         2
+u_llr_store.u_bank0                     264.8       132.8   328.0   460.9  335.3  clknet_3_0__f_core_clk         4
+u_llr_store.u_bank1                     190.7       107.2   305.3   412.5  314.7  clknet_4_0__f_core_clk         2
+u_llr_store.u_bank2                     148.7       137.7   245.3   383.0  271.5  clknet_1_0_0_core_clk          4
+u_llr_store.u_bank3                     140.8        41.4   327.0   368.5  328.4  clknet_3_2__f_core_clk         3
+u_ms_engine.u_message_store.u_msg0       49.0       119.0   280.3   329.3  280.5  clknet_leaf_17_core_clk        1
+u_ms_engine.u_message_store.u_msg1       63.8        84.3   272.8   336.6  280.8  clknet_leaf_15_core_clk        1
+u_ms_engine.u_message_store.u_msg2       30.1       121.5   292.6   322.7  294.7  clknet_leaf_16_core_clk        1
+u_ms_engine.u_message_store.u_msg3       56.8        72.5   270.7   327.6  271.0  clknet_leaf_15_core_clk        1
+u_ms_engine.u_post0                      48.2        94.7   281.8   329.9  281.9  clknet_4_1__f_core_clk         1
+u_ms_engine.u_post1                      96.9        75.9   260.8   336.7  269.2  clknet_2_0_0_core_clk          2
+u_ms_engine.u_post2                      44.8        45.8   293.7   338.5  306.9  clknet_2_1__f_core_clk         4
+u_ms_engine.u_post3                      47.9        74.1   278.0   325.9  278.7  clknet_3_3__f_core_clk         2
+u_ms_engine.u_post4                      71.1        81.4   266.5   337.6  269.0  clknet_3_4__f_core_clk         1
+u_ms_engine.u_post5                      55.1        36.1   321.0   357.2  320.6  clknet_leaf_12_core_clk        2
+u_rob.u_bank0                           109.7        72.6   296.7   369.3  295.3  clknet_3_4__f_core_clk         2
+u_rob.u_bank1                            60.9       107.0   261.2   322.1  270.2  clknet_4_3__f_core_clk         1
+u_rob.u_bank2                           137.0       153.7   254.5   391.5  312.3  clknet_2_1__f_core_clk         4
+u_rob.u_bank3                            64.7       103.9   261.7   326.4  272.1  clknet_4_3__f_core_clk         1
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
 
-The LLR banks and ``u_rob.u_bank0`` have their clock pins at the north edge,
-far from the upper tree, and stay after their targets; ``u_rob.u_bank2`` is
-held by the setup of its write data from the pre-decoder's FIFO count, and
-``u_bf_decoder.u_weak_store``, ``u_msg2``, ``u_post2`` and ``u_post5`` needed
-little. The arrivals after routing are in ``runs/r60_hold_at_causes.rst``.
+LLR banks 0 to 2, whose clock pins lie at the north edge far from the upper
+tree, ``u_rob.u_bank2`` and ``u_post2`` stay 7 to 58 ps after their targets,
+and every other SRAM comes within 11 ps of its target. The arrivals after
+routing of r60 are in ``runs/r60_hold_at_causes.rst``.
 
 Synthesis splits the registers of one enable among clock gates of about 15
 registers each, without regard to place, so that one gate clocked registers
@@ -356,9 +355,9 @@ towards them (trial t72, SS insertion 376.7 ps against 351.3 ps without it in
 t73). The tree is built from SLVT buffers (``BUFx16f``,
 ``BUFx12`` and ``BUFx8``) and clock wires are estimated on M5 (19 ohm/um
 against the platform's 51). The inferred clock gates (``ICGx2``, about 1,800
-of them) stay LVT, and each adds one level. The 3,463 clock buffers of r60
-(22 of them in the SRAM clock chains) are more than half of its 6,305 SLVT
-cells, and 2.3% of all cells. The rest of the
+of them) stay LVT, and each adds one level. The 3,295 clock buffers of r61
+(40 of them in the SRAM clock chains) are about half of its 6,680 SLVT
+cells, and 2.2% of all cells. The rest of the
 SLVT share comes from the timing repair after the tree.
 
 Scan
@@ -452,16 +451,19 @@ cells ``spare_c4_r2_tielow_0`` and ``spare_c4_r2_tiehigh_0``, and tie nets
 ``spare_c4_r2_low_0`` and ``spare_c4_r2_high_0``.
 
 ==============================================  ==============================
-spare-cell trial, flow from commit ``d697bce``  value
+run r61                                         value
 ==============================================  ==============================
 grid points                                     63 (9 x 7)
-clusters moved off macros, then dropped         26, 4
 clusters                                        59
 spare cells                                     1,416
 farthest row point from a cluster               30.6 um
-spare cells in place and size, placed to GDS    1,416 of 1,416
-routed standard cells, spare cells among them   151,615, 0.93%
+routed standard cells, spare cells among them   148,892, 0.95%
 ==============================================  ==============================
+
+Sign-off's structure check passes the spare cells with no entry of their
+own. An ``[[allow]]`` entry naming them (``constant_output``, ``spare_*``)
+fails that check as matching no finding (trial t93,
+``runs/r61_room_hold_spares.rst``), so the configuration lists none.
 
 A metal-only change connects the inputs of the spares it takes to its new
 logic in place of their tie nets, and their outputs to the loads, on the

@@ -4,8 +4,8 @@ Integration
 Baguio-LDPC is delivered as one hard macro, ``baguio_ldpc``, that the ONU
 places four times in a row, west to east, with abutting edges. Every instance
 is the same GDS, and each one is told its place in the row only by
-CTRL.PHASE. The layout of record is run r60 (commit ``18e3ebb``), and every
-figure in this document is of r60 unless another run is named.
+CTRL.PHASE. The layout of record is run r61 (commit ``92a1b20``), and every
+figure in this document is of r61 unless another run is named.
 
 Block and abutment
 ------------------
@@ -70,28 +70,28 @@ limits are 380 ps of insertion and 60 ps of skew at every corner.
 ======  ==========  =========  =========  ========  ========  =========  ======
 corner  clock       registers  mean (ps)  min (ps)  max (ps)  skew (ps)  result
 ======  ==========  =========  =========  ========  ========  =========  ======
-SS      core_clk    32,796     319.8      295.9     348.6     52.7       pass
-TT      core_clk    32,796     255.7      234.0     275.8     41.8       pass
-FF      core_clk    32,796     222.6      201.6     241.2     39.7       pass
-SS      fabric_clk  385        64.9       62.7      76.1      13.4       pass
-TT      fabric_clk  385        49.9       48.2      58.3      10.1       pass
-FF      fabric_clk  385        41.8       40.0      48.4      8.4        pass
+SS      core_clk    32,796     288.3      263.1     320.4     57.3       pass
+TT      core_clk    32,796     229.1      208.2     256.0     47.9       pass
+FF      core_clk    32,796     198.3      178.6     222.1     43.5       pass
+SS      fabric_clk  385        68.1       61.0      74.3      13.3       pass
+TT      fabric_clk  385        51.9       46.4      56.2      9.8        pass
+FF      fabric_clk  385        43.1       38.4      46.1      7.7        pass
 ======  ==========  =========  =========  ========  ========  =========  ======
 
-At SS the latest register is reached 31.4 ps inside the 380 ps limit, since
+At SS the latest register is reached 59.6 ps inside the 380 ps limit, since
 the registers of interchangeable clock gates are shared out by place before
 the tree is built (run r56 reached 379.5 ps, :doc:`floorplan`). Skew is
-within its limit at every corner, by 7.3 ps at SS (3.7 ps in r58, whose
-routing ECO still evened out the routed tree).
+within its limit at every corner, by 2.7 ps at SS (7.3 ps in r60, 3.7 ps in
+r58).
 
 The SRAMs are not in these figures. Each is clocked ahead of the registers
 that write it, as far as its write side's setup allows, so that its inputs
 need few hold cells (:doc:`floorplan`, Clock). After routing their clock
-pins are reached at 254.3 to 353.2 ps at SS and 184.1 to 249.6 ps at FF.
-The routed block of r60 holds 8,646 hold cells in its 148,704 standard
-cells (release 1.1: 29,450 in 169,737): 1,776 delay scan inputs alone, 2,062
-SRAM inputs alone, 4,460 register data inputs alone, 206 output ports alone
-and 142 inputs of several kinds (``runs/r60_hold_at_causes.rst``).
+pins are reached at 239.2 to 301.7 ps at SS and 169.2 to 214.2 ps at FF.
+The routed block of r61 holds 6,948 hold cells in its 148,892 standard
+cells, 1,416 of them spare cells (release 1.2: 8,646 in 148,704): 1,664
+delay scan inputs alone, 1,373 SRAM inputs alone, 3,821 register data inputs
+alone and 90 inputs of several kinds (``runs/r61_room_hold_spares.rst``).
 
 Balancing core_clk across the row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,9 +104,9 @@ for the ONU's clock tree builder and are not an extra latency.
 ======  ==============================  ==============================
 corner  min_clock_tree_path, rise (ps)  max_clock_tree_path, rise (ps)
 ======  ==============================  ==============================
-SS      228.3 to 251.4                  342.6 to 365.5
-TT      188.1 to 204.2                  269.2 to 285.0
-FF      166.8 to 178.6                  233.8 to 245.4
+SS      213.4 to 237.8                  313.0 to 337.3
+TT      172.4 to 189.4                  248.7 to 265.6
+FF      151.5 to 164.5                  214.6 to 227.4
 ======  ==============================  ==============================
 
 The ranges run from an ideal transition to 319 ps at the pin. The ONU builds
@@ -115,8 +115,8 @@ and drives each pin with the same transition, so that the registers of all
 four instances see the same mean arrival. The skew between neighbouring
 ``core_clk`` pins must stay within the hold uncertainty of the constraints
 (8 ps), so that the port budgets, which each instance meets on its own, also
-hold between instances. The abutted pair leaves 70.1 ps of hold slack at FF
-and 314.5 ps of setup slack at SS at zero skew between the pins. The
+hold between instances. The abutted pair leaves 56.3 ps of hold slack at FF
+and 333.9 ps of setup slack at SS at zero skew between the pins. The
 earliest insertion is that of the earliest SRAM clock pin (in r58, before
 the SRAMs were clocked early, 274.7 ps at SS).
 
@@ -139,19 +139,19 @@ The ONU's grid must therefore deliver the supply at the straps, and the drop
 of its own grid comes on top of the block's.
 
 =====  =====================  ============================================
-rail   sign-off run on r60    worst place
+rail   sign-off run on r61    worst place
 =====  =====================  ============================================
-VDD    0.99% (6.93 mV)        ``clkbuf_sram_9_r1`` at (254.6, 61.8) um
-VSS    0.83% (5.82 mV)        ``clkbuf_sram_15`` at (212.0, 238.1) um
+VDD    1.05% (7.34 mV)        ``clkbuf_0__036978_`` at (211.8, 206.0) um
+VSS    1.19% (8.31 mV)        ``clkbuf_0__036645_`` at (211.8, 206.3) um
 =====  =====================  ============================================
 
-The block thus takes 33% of the 3% that the limit allows inside it (36% on
-r58, 61% on r56, before the clock gates were shared out).
+The block thus takes 40% of the 3% that the limit allows inside it (33% on
+r60, whose M6 straps stood three times as close, 36% on r58).
 
 Power at each corner
 ~~~~~~~~~~~~~~~~~~~~
 
-``make power`` reads the routed database of r60 with its SPEF and the
+``make power`` reads the routed database of r61 with its SPEF and the
 functional constraints, one corner in each session, and annotates the
 switching activity of an RTL simulation of the bench case ``workload`` (full
 line rate, 30 own codewords of 120, one in ten spilled to the engine). Each
@@ -170,9 +170,9 @@ because the simulation has no cell delays.
 ======  =========  ========  =========  =======  ===============  ==============
 corner  total      internal  switching  leakage  SRAM macros      standard cells
 ======  =========  ========  =========  =======  ===============  ==============
-SS      127.5 (e)  103.7     17.9       5.90     77.5 (e), 60.7%  50.0
-TT      133.5 (e)  107.7     22.8       2.99     77.5 (e), 58.0%  56.0
-FF      150.9 (e)  119.2     28.9       2.81     77.5 (e), 51.3%  73.4
+SS      125.1 (e)  101.9     17.4       5.84     77.4 (e), 61.9%  47.7
+TT      130.8 (e)  105.8     22.1       2.98     77.4 (e), 59.2%  53.4
+FF      147.4 (e)  116.6     28.0       2.81     77.4 (e), 52.5%  70.0
 ======  =========  ========  =========  =======  ===============  ==============
 
 The figures are in mW, and those marked (e) are estimates. The fakeram views
@@ -194,22 +194,22 @@ whole case (core cycles 0 to 73,200) on r55, ``make power`` came within
 
 ================  ==============  ==============  ====================
 TT (mW)           steady window   whole case      sign-off run
-                  (r60)           (r55)           (r60)
+                  (r61)           (r55)           (r61)
 ================  ==============  ==============  ====================
-standard cells    56.0            50.6            47.9
-SRAM macros       77.5 (e)        77.4 (e)        106.6 (e)
-total             133.5 (e)       128.0 (e)       154.5 (e)
+standard cells    53.4            50.6            45.4
+SRAM macros       77.4 (e)        77.4 (e)        106.5 (e)
+total             130.8 (e)       128.0 (e)       152.0 (e)
 ================  ==============  ==============  ====================
 
 The first two columns are ``make power``. With the 29.2 mW of the drop
 analysis added, the whole case of r55 gives 157.2 mW. The whole case was not
-run on r60. On r58 the three columns read 58.5, 50.6 and 50.0 mW for the
+run on r61. On r58 the three columns read 58.5, 50.6 and 50.0 mW for the
 standard cells and 136.0, 128.0 and 156.5 mW in all.
 
-Sign-off's power check was also run at SS and FF on r60, with only its
-corner changed (``runs/r60_signoff.rst``). It gives 149.9 mW at SS,
-154.5 mW at TT and 169.4 mW at FF, against 151.7, 156.5 and 172.1 mW on
-release 1.1 (r58) run in the same way.
+Sign-off's power check was also run at SS and FF on r61 by ``make
+signoff-power``, which changes only its corner (``runs/r61_signoff.rst``).
+It gives 147.6 mW at SS, 152.0 mW at TT and 166.1 mW at FF, against 149.9,
+154.5 and 169.4 mW on release 1.2 (r60).
 
 Reset and bring-up
 ------------------
@@ -261,7 +261,7 @@ functional mode with both held at 0.
 Every flop but the reset synchronizer and the first stage of each two-flop
 synchronizer is a scan flop (``SDFH``). The chains are stitched after
 placement and ordered again once the clock tree is built (:doc:`floorplan`,
-Scan). The chains below are those of the scan shift simulation of r60's
+Scan). The chains below are those of the scan shift simulation of r61's
 routed layout, which passes. ``SDFH`` has only an inverting output, so a chain with an odd
 count of inversions (parity 1) returns its input inverted.
 
@@ -353,14 +353,14 @@ the tree, which would show that the latency is missing. The SRAM views are
 typical only, so every figure that passes through an SRAM is an estimate.
 
 The kit's extraction rules hold a single RC model, so the three SPEF files
-are extracted with the same model, and on r60 they are identical. The resolved SDC files
+are extracted with the same model, and on r61 they are identical. The resolved SDC files
 are read at SS against the routed design with its SS parasitics. Their port
 delays count from the clock pin of the one register whose arrival is nearest
 the mean arrival of the tree (``-reference_pin``), so they follow the tree at
 every corner and need no helper script. Each is loaded once more on the
 routed netlist, and any warning fails the hand-off.
 
-``make handoff`` on r60 passes every one of these checks. No M7 shape of
+``make handoff`` on r61 passes every one of these checks. No M7 shape of
 the abstract lies in one of the 30 stripes, both SDC files load on the
 netlist without a warning (2 clocks, 255 inputs, 232 outputs), and the
 manifest finds the latency in every model:
@@ -368,9 +368,9 @@ manifest finds the latency in every model:
 ======  ===============================  ===========================
 model   clock tree arcs of core_clk      shortest clock-to-output
 ======  ===============================  ===========================
-SS      228.3 to 406.2 ps                375.4 ps
-TT      188.1 to 326.7 ps                297.8 ps
-FF      166.8 to 284.3 ps                254.4 ps
+SS      213.3 to 376.4 ps                327.0 ps
+TT      172.4 to 304.7 ps                253.9 ps
+FF      151.5 to 263.6 ps                215.6 ps
 ======  ===============================  ===========================
 
 The tree ranges take in both edges and every transition of the tables.
@@ -388,14 +388,14 @@ Models against flat
 ``line_in_*`` and ``chain_in_*`` with no wire between them, and times every
 boundary pin once flat (routed netlists with each instance's parasitics) and
 once with the models, at SS, TT and FF. The two must agree within 10 ps on
-every pin. On r60 they agree on all 181 pins at every corner.
+every pin. On r61 they agree on all 181 pins at every corner.
 
 ======  ===========  ==========  ===========  ==========  ==================  ======
 corner  flat setup   flat hold   model setup  model hold  largest difference  result
 ======  ===========  ==========  ===========  ==========  ==================  ======
-SS      314.5 ps     155.5 ps    313.7 ps     155.4 ps    1.1 ps              pass
-TT      432.9 ps     103.3 ps    431.9 ps     103.3 ps    1.1 ps              pass
-FF      495.4 ps     70.1 ps     494.6 ps     70.1 ps     1.0 ps              pass
+SS      333.9 ps     130.8 ps    333.2 ps     130.9 ps    0.7 ps              pass
+TT      449.1 ps     85.6 ps     448.3 ps     85.4 ps     0.8 ps              pass
+FF      510.3 ps     56.3 ps     509.7 ps     56.2 ps     0.7 ps              pass
 ======  ===========  ==========  ===========  ==========  ==================  ======
 
 The slacks are the worst boundary slack of the pair. The largest differences

@@ -459,22 +459,20 @@ are of standard cells. The macros are counted apart, and taps, end caps and
 fill are not counted. The synthesizer's own total for run r60, 124,906,
 includes the 20 macros.
 
-==============  ==============  ==============  =======  =======
-standard cells  first estimate  corrected plan  run r58  run r60
-==============  ==============  ==============  =======  =======
-synthesized     not estimated   about 125,000   124,886  124,886
-placed          about 85,000    about 137,000   136,852  136,852
-routed          not estimated   about 175,000   169,737  148,704
-spare cells     not planned     about 1,400     none     none
-==============  ==============  ==============  =======  =======
+==============  ==============  ==============  =======  =======  =======
+standard cells  first estimate  corrected plan  run r58  run r60  run r61
+==============  ==============  ==============  =======  =======  =======
+synthesized     not estimated   about 125,000   124,886  124,886  124,886
+placed          about 85,000    about 137,000   136,852  136,852  137,304
+routed          not estimated   about 175,000   169,737  148,704  147,476
+spare cells     not planned     about 1,400     none     none     1,416
+==============  ==============  ==============  =======  =======  =======
 
 Spare cells are counted apart from the logic and are not part of the placed
-and routed figures above. The spare-cell trial, a flow from the floorplan at
-commit ``d697bce``, adds 1,416 of them in 59 clusters from placement on
-(:doc:`floorplan`, Spare cells). It routes 151,615 standard cells, of which
-1,416 are spares and 150,199 are logic, against r60's 148,704. Its logic
-places 136,852 cells, as r60 does, and its hold repair takes 10,493 cells
-against r60's 8,646.
+and routed figures above. Run r61 places 1,416 of them in 59 clusters from
+placement on (:doc:`floorplan`, Spare cells), so that it routes 148,892
+standard cells in all, against the limit of 155,000. Its hold repair takes
+6,948 cells against r60's 8,646 (``runs/r61_room_hold_spares.rst``).
 
 The first estimate, about 85,000 standard cells as placed, was made for the
 block as a whole and not unit by unit, and it left out most of what layout

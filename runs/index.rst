@@ -399,3 +399,51 @@ mode held at 0; r07 reads the same there.
      - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants
        fails; make handoff passes, pin table
        unchanged (record r60_signoff)
+   * - r60_baseline_room_hold
+     - 6fa6c0b (r60 rebuilt)
+     - GDS
+     - -42.5 placed, +35.7 flow
+     - -0.093 placed
+     - +5.7 (FF, sign-off parasitics)
+     - 707
+     - 0
+     - as r60
+     - overflow by layer and region, 1,838 nets across the east posterior
+       column, register-data hold cells by cause, hold endpoints by bound
+   * - r61_room_hold_spares
+     - e7baf6b (trials t80 to t93)
+     - GDS, from the floorplan
+     - -163.8 placed, +65.2 flow
+     - -0.653 placed
+     - +7.5 (FF, flow)
+     - 289
+     - 0
+     - 148,893 standard cells, 1,416 of them spares and 6,948 hold cells
+     - one gap in the east posterior column, M6 straps 16.2 um apart, hold
+       delay cells after the tree, spare cells; lane regions and narrower
+       LLR channels failed in placement
+   * - r61_signoff
+     - 92a1b20 (release 1.3 at 93bf4dc)
+     - make signoff from a clean checkout
+     - +73.7 sign-off
+     - 0
+     - +7.3 (FF)
+     - 289
+     - 0
+     - 124,886 standard cells synthesized, 148,892 after layout (1,416
+       spare), 97,658 um2
+     - make signoff: SIGNOFF OPEN, 26 checks pass, mutants 25 of 30 open;
+       own checks 7 of 8, scan shift passes after the chain search fix;
+       power at SS, TT and FF below r60's (record r61_signoff)
+   * - r61_release
+     - 92a1b20 (release 1.3 at 93bf4dc)
+     - release run on the build of r61_signoff
+     - +73.7 sign-off
+     - 0
+     - +7.3 (FF)
+     - 289
+     - 0
+     - as r61_signoff
+     - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants
+       fails; make handoff passes, pin table
+       unchanged but for its run (record r61_signoff)
