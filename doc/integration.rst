@@ -221,7 +221,10 @@ two-stage synchronizer, so ``core_clk`` must run at its release.
 through, and neither reset clears the codeword counter, which only CTRL.SYNC
 does.
 
-1. Start both clocks and release ``fabric_rst_n`` and ``core_rst_n``.
+1. Start both clocks and release ``fabric_rst_n`` and ``core_rst_n``. The
+   core's registers take the reset at ``core_clk`` edges, so ``core_clk``
+   must run while ``core_rst_n`` is asserted, and STATUS shows the reset
+   value only after that.
 2. With the line idle, write BF_THRESHOLD, BF_LIMIT and ITER_LIMIT if the
    reset values do not suit.
 3. Write CTRL in instance i with ENABLE = 1, PHASE = i and SYNC = 1, in all

@@ -88,15 +88,20 @@ offset   name                access  reset        fields
 0x01C    IRQ_ENABLE          RW      0x0000_0000  same bits; ahb_irq is the OR of the bits set in both
                                                   IRQ_STATUS and IRQ_ENABLE
 0x040    CAPTURED            RO      0            own codewords whose capture began
-0x044    PREDECODED          RO      0            codewords that the pre-decoder corrected
+0x044    PREDECODED          RO      0            codewords that the pre-decoder passed, with or without flips
 0x048    SPILLED             RO      0            codewords that joined the engine queue
 0x04C    CORRECTED           RO      0            codewords that the engine stopped on a clean iteration
-0x050    FLAGGED             RO      0            windows that carried a flagged codeword
+0x050    FLAGGED             RO      0            windows that carried a flagged codeword, counted at
+                                                  L + 15,355 as the readout starts (a core reset after
+                                                  that may leave it counted for a window that stays idle)
 0x054    SLOT_OVERFLOWS      RO      0            failures retired for want of a slot
 0x058    DEADLINE_STOPS      RO      0            engine codewords stopped or refused at the deadline
 0x05C    CHAIN_COLLISIONS    RO      0            own windows in which chain_in carried a valid word
 0x060    PARITY_ERRORS       RO      0            loads that found an LLR parity error
 =======  ==================  ======  ===========  ===============================================
+
+Bits outside the fields read 0 and ignore writes. A write to an RO register
+is ignored, with an OKAY response.
 
 Counters wrap at 2^32. CTRL.CLEAR and a fabric reset set them to zero. A
 counter reaches the fabric domain within 30 fabric cycles of its event.

@@ -70,7 +70,8 @@ A codeword is 480 valid beats of 36 LLRs. The beat with ``line_in_start`` is
 beat 0. LLR k of beat t sits on ``line_in_data[4k+3:4k]`` and is codeword bit
 36t + k. Idle cycles (valid low) may fall between beats. A start that arrives
 before beat 479 abandons the codeword in capture, whose slot is freed and
-whose window stays idle.
+whose window stays idle. No window is inserted, and ``chain_out`` repeats
+``chain_in``.
 
 Every start on the line advances a two-bit codeword counter, which
 CTRL.SYNC clears, so the first start after SYNC is codeword 0. A codeword is
@@ -321,8 +322,9 @@ transfer allows is taken at L + 1,326 at the latest, so iteration 6 starts at
 L + 1,326 + 1,000 + 5 x 1,912 = L + 11,886 and ends at L + 13,901, while
 iteration 7 would end at L + 15,813, after DL. A seventh iteration needs a
 take by L + 553, which no failing codeword reaches, because four pre-decoder
-iterations alone take 1,116 cycles. With one codeword ahead of it in the
-queue a codeword gets four iterations. ITER_LIMIT values of 7 and 8 therefore
+iterations alone take 1,116 cycles. A spill that comes k own codewords after
+one that runs six iterations gets k - 1 iterations, so none when it comes
+next and four when it comes fifth. ITER_LIMIT values of 7 and 8 therefore
 act as 6 at 32 lanes, and a codeword that is not clean after six iterations
 counts in DEADLINE_STOPS. At 64 lanes eight iterations fit for any take up
 to L + 6,305. The engine sustains one spilled codeword in ten at 32 lanes:
@@ -335,11 +337,12 @@ Timing constants of the pre-decoder and queue, as the RTL implements them:
 event                          cycle
 =============================  ============================================
 pre-decoder decision           L + BF_T0 + n x BF_ITER, n iterations run
+BF_T0                          9
+BF_ITER                        279
 engine queue entry             the decision cycle; taken from the next cycle
 =============================  ============================================
 
-BF_T0 and BF_ITER are given in ``rtl/baguio_pkg.sv`` and ``model/timing.py``,
-which must agree. With BF_ITER at most 300, the decision and the 114-word
+With BF_ITER at most 300, the decision and the 114-word
 transfer end within 1,440 cycles of L.
 
 Reorder buffer and retirement
@@ -384,17 +387,24 @@ of a capture in progress, until the second cycle after its last beat, and
 applies at once while the line is idle. PHASE is
 taken only when the ENABLE in force is 0. A received set is taken only
 after two handshakes in a row have brought the same value, so a set torn by a
-fabric reset is never used. STATUS.CAPTURE_ENABLED shows the ENABLE in force. To change PHASE, software writes ENABLE = 0, waits for
+fabric reset is never used. Outside an own capture, a written set is in force
+in the core within 10 fabric cycles and 6 core cycles of the end of the
+write's data phase, which is 46 core cycles at 346 MHz.
+STATUS.CAPTURE_ENABLED shows the ENABLE in force. To change PHASE, software writes ENABLE = 0, waits for
 STATUS.CAPTURE_ENABLED = 0, then writes the new PHASE with ENABLE = 1.
 ITER_LIMIT is taken by the engine when it takes a codeword.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
-reset synchronizer. A core reset alone drops every codeword in flight, whose
-windows stay idle, empties the slots, the queue and the reorder buffer, and
+reset synchronizer. The core's registers take the reset at ``core_clk``
+edges, so ``core_clk`` must run while ``core_rst_n`` is asserted, and STATUS
+shows the reset value only after that. A core reset alone drops every
+codeword in flight, whose windows stay idle, empties the slots, the queue and the reorder buffer, and
 restarts the sequence number q at 0. The configuration in force returns to
 its reset value (capture disabled) until the next handshake, which comes
 within 40 core cycles of the release, so capture resumes at the next own
-codeword. The line and chain pass through unchanged during the reset.
+codeword. The line and chain pass through unchanged during the reset. A core
+reset asserted inside a window ends it. From the first ``core_clk`` edge after
+the assertion, ``chain_out`` repeats ``chain_in``, also after the release.
 
 ``fabric_rst_n`` is the AHB-Lite HRESETn and acts as the fabric domain's
 synchronous reset, so the transfer in the first cycle after its release is
@@ -410,8 +420,11 @@ Status counters and interrupts
 
 The core reports events to the fabric domain, each counted by a 32-bit
 counter and latched in IRQ_STATUS. An event is reported once per codeword or
-window. The core holds up to 15 unreported events of each kind and reports
-one every 16 core cycles, so none is lost at the rates the line allows. Each
+window. Besides the one being reported, the core holds up to 15 unreported
+events of each kind, and it reports one every 16 core cycles. None is lost
+while events of a kind come no more often than once in 16 cycles on average.
+A faster run of abandoned own captures loses the CAPTURED counts beyond
+that. Each
 report is a pulse, high for eight core cycles and low for at least eight, and
 the fabric side counts its rising edges. Each level lasts 5.79 ns, so that
 two fabric clock edges fall within it and a pulse is seen even after a
