@@ -581,9 +581,21 @@ module ms_engine
   assign unused_turned = ^{check_word[767:LANES*6], old_sign_word[127:LANES]};
 
   // lanes
+  // The lanes' flags have no reset of their own, so the lane clock also runs in reset and in the
+  // cycle after a take, with the flags cleared.
+  logic lane_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_clear <= 1'b1;
+    end else begin
+      lane_clear <= job_start && (state == IDLE);
+    end
+  end
+
   clock_gate u_lane_gate (
     .clk        (clk),
-    .enable     (state == ITERATE),
+    .enable     ((state == ITERATE) || lane_clear),
     .test_enable(scan_en),
     .gclk       (lane_clk)
   );
@@ -658,6 +670,7 @@ module ms_engine
       .REREAD    (REREAD)
     ) u_lane (
       .clk              (lane_clk),
+      .clear            (lane_clear),
       .next_valid       (next_valid),
       .next_first_iter  (next_first_iter),
       .next_pos         (lane_next_pos[lane / 4]),
@@ -752,7 +765,7 @@ module ms_engine
       select_parity  <= 1'b0;
       odd_parity_tag <= 1'b0;
     end else begin
-      odd_seen       <= |lane_odd;
+      odd_seen       <= !lane_clear && (|lane_odd);
       select_parity  <= select_iter_parity;
       odd_parity_tag <= select_parity;
       if (|changed_seen) begin

@@ -5,6 +5,7 @@ module ms_lane #(
   parameter bit REREAD     = 1'b0
 ) (
   input  logic               clk,
+  input  logic               clear,
 
   // old magnitude of the next part, a cycle ahead of its posterior
   input  logic               next_valid,
@@ -221,7 +222,7 @@ module ms_lane #(
       final_idx[select_bank][select_part]  <= next_idx;
       final_sign[select_bank][select_part] <= next_sign;
     end
-    odd_parity <= select_valid && select_last && next_par;
+    odd_parity <= !clear && select_valid && select_last && next_par;
   end
 
   if (REREAD) begin : g_recompute
@@ -376,7 +377,7 @@ module ms_lane #(
       end
       plane_bits <= update_plane[update_bank];
     end
-    sign_changed <= update_valid && (|changed);
+    sign_changed <= !clear && update_valid && (|changed);
   end
 
 endmodule
