@@ -159,9 +159,10 @@ as the iteration limit and DEADLINE_STOPS does not count it.
 Engine schedule
 ~~~~~~~~~~~~~~~
 
-All engine timing is data-independent except the number of iterations. At
-LANES = 64 each posterior word feeds two lane cycles and CPC (cycles per
-circulant) is 2; at 32 lanes CPC is 4. Reads of the posterior store issue
+Engine timing depends on the data only through the number of iterations,
+and on the line only through the load (below). At LANES = 64 each posterior
+word feeds two lane cycles and CPC (cycles per circulant) is 2; at 32 lanes
+CPC is 4. Reads of the posterior store issue
 only in read slots, the cycles that are 0 modulo CPC counted from the first
 read of iteration 1. One circulant is read in each slot, in layer order and
 in-layer order, with no gap between layers or iterations except stalls.
@@ -190,9 +191,9 @@ iteration from its first read to its last write. The span is taken over eight
 iterations run back to back, the first starting with an empty mask, and the
 values for 64 and 32 lanes are ``ITER_SPAN_64`` and ``ITER_SPAN_32`` in
 ``rtl/ldpc_matrix_pkg.sv``. The schedule is the same for every codeword:
-iteration i issues its first read at t + 1,000 + S(i) for a take in cycle t,
-where S(i) is the routine's offset of iteration i, and ends with its last
-write at t + 1,000 + E(i). Reads of the next iteration that issue before the
+iteration i issues its first read at F + S(i), F being the first read of
+iteration 1 and S(i) the routine's offset of iteration i, and ends with its
+last write at F + E(i). Reads of the next iteration that issue before the
 engine decides to stop are discarded.
 
 The stop is decided in the cycle E of the iteration's last write. From that
@@ -275,17 +276,25 @@ elaborated.
 ===============================  ======  ====================================
 step                             cycles  rule
 ===============================  ======  ====================================
-load                             1,000   fixed; the LLR slot is freed at its end
+load                             1,000   at least; the LLR slot is freed at its end
 iteration                        ~1,900  476 read slots plus stalls, at 32 lanes
 unload reservation               320     the engine is busy this long after the last write
 ===============================  ======  ====================================
 
-The load reads one LLR word in each cycle in which capture does not write,
-so it ends within 960 cycles. The first read of iteration 1 issues exactly
-1,000 cycles after the engine took the codeword. The unload begins after the
-last write and ends within 280 cycles, however the reorder-buffer port is
-shared. The engine is idle again in cycle E + 320, E being the cycle of the
-last write, and can take its next codeword in that cycle.
+The loader reads one LLR word in each cycle from t + 1 on, for a take in
+cycle t, in which capture does not write, and writes the last column to the
+posterior store three cycles after the read of word 479. Iteration 1 issues
+its first read in cycle F = max(t + 1,000, g + 6), g being the cycle of that
+last read, and the load ends in cycle F - 1, which frees the LLR slot. The
+engine never reads the posterior store before the load has ended. While no
+codeword on the line is abandoned, own codewords start at least 1,920
+cycles apart and capture writes in at most 480 of any 1,000 cycles, so g is
+at most t + 960 and F is t + 1,000. Abandoned codewords can hold the load
+off for any time, and the deadline rule below then applies to F. The unload
+begins after the last write and ends within 280 cycles, however the
+reorder-buffer port is shared. The engine is idle again in cycle E + 320,
+E being the cycle of the last write, and can take its next codeword in that
+cycle.
 
 Slots and deadlines
 -------------------
@@ -302,8 +311,8 @@ pre-decoder's result, flagged, and SLOT_OVERFLOWS counts it.
 
 For the queue-entry test of a failed codeword in cycle d, a codeword counts
 as waiting from the cycle after its own entry, as loading from its take t
-to t + 999, and a refused codeword counts up to and including the cycle of
-its refusal.
+to the last cycle of its load (F - 1, or the cycle of its abandonment), and
+a refused codeword counts up to and including the cycle of its refusal.
 
 The deadline of a codeword is DL = L + 15,360 - 320 = L + 15,040. The engine,
 when idle, takes the oldest waiting codeword in cycle t only if
@@ -312,7 +321,11 @@ pre-decoder's result, flagged, its slot is freed, DEADLINE_STOPS counts it,
 and the next waiting codeword is considered in the next cycle. The engine
 starts iteration i + 1 (its first read) in cycle s only if
 s + ITER_SPAN <= DL, and otherwise stops after iteration i; DEADLINE_STOPS
-counts such a stop when iteration i was not clean.
+counts such a stop when iteration i was not clean. The same test applies to
+iteration 1 at F. If F + ITER_SPAN > DL, the engine abandons the load in
+cycle DL - ITER_SPAN, with no iteration and no unload: the LLR slot is freed
+in that cycle, the codeword keeps the pre-decoder's result, flagged,
+DEADLINE_STOPS counts it, and the engine is idle again 320 cycles later.
 
 At 32 lanes the deadline caps the engine at six iterations. Iterations start
 every 1,912 cycles (476 read slots of four cycles and 8 stall cycles) and

@@ -81,6 +81,11 @@ command                                meaning
 ``end T``                              end of the run
 =====================================  ===============================================================
 
+A start that a later ``line`` command places inside a codeword of an earlier
+one abandons that codeword, as on the line. A start inside a codeword of a
+later command is refused by the model, because the testbench would not drive
+it.
+
 The kinds of own codeword are ``c`` (clean), ``b`` (the pre-decoder corrects
 it with flips), ``e`` (the pre-decoder fails and the engine corrects it) and
 ``h`` (the pre-decoder fails and the engine does not converge in eight
@@ -91,8 +96,9 @@ file                contents
 ==================  =========================================================================
 ``stim.hex``        beats of the own codewords in line order, 480 lines a codeword, each
                     ``line_in_data[143:0]`` as 36 hex digits, most significant first
-``expect.txt``      per own codeword: own index, line index, first and last beat cycle,
-                    window cycle (L + 15,360, or -1 for an idle window) and flag
+``expect.txt``      per own codeword: own index, line index, first and last beat cycle
+                    (-1 when abandoned), window cycle (L + 15,360, or -1 for an idle
+                    window or none) and flag
 ``payload.hex``     per codeword with a window, in ``expect.txt`` order, 456 lines of
                     ``chain_out_data`` as 8 hex digits
 ``counters.txt``    the nine counters at the end, then ``spill_pct`` and ``codeword_cycles``
@@ -164,6 +170,15 @@ quarter (simulator, scenarios outside the cases). The case also has a chain coll
 ``ahb_irq`` enabled for it and for the deadline stop before it. IRQ_STATUS is
 read and cleared after the deadline stop and after that window, and
 CHAIN_COLLISIONS is read after the window.
+
+The cases ``load_starved`` and ``load_abandoned`` hold an engine load that
+capture delays with abandoned own codewords. In ``load_starved`` capture
+writes in 680 cycles of the first 1,000 of the load, so iteration 1 starts
+266 cycles late, and the codeword is corrected in its window. In
+``load_abandoned`` capture leaves the loader three cycles of every 480, the
+engine abandons the load at the deadline, and the window carries the
+pre-decoder's result, flagged. Both fail on the RTL of release 1.3, where
+iteration 1 started after 1,000 cycles whatever the loader had written.
 
 The case ``collision`` has a chain collision in each of its four own
 windows, one after another, with ``ahb_irq`` enabled for CHAIN_COLLISION.

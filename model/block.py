@@ -105,6 +105,7 @@ class Codeword:
     result: np.ndarray = None
     flag: int = 0
     dropped: bool = False
+    abandoned: bool = False
     path: str = ""
     take: int = -1
     iterations: int = 0
@@ -158,22 +159,31 @@ class Block:
         self.events = []
         self.resets = []
         self.clears = []
+        self.capture_writes = set()
 
     def event(self, cycle, name, codeword=None):
         self.events.append((cycle, name, codeword))
 
     # line, configuration and capture
+    # A start inside a codeword abandons it. The bench lets a later line of the scenario cut an
+    # earlier one, never the reverse.
     def starts(self):
         starts = []
-        for first, count, gap in self.scenario.lines:
+        for order, (first, count, gap) in enumerate(self.scenario.lines):
             for c in range(count):
                 start = first + c * (tm.BEATS + gap)
-                starts.append((start, start + tm.BEATS - 1))
+                starts.append((start, start + tm.BEATS - 1, order))
         starts.sort()
-        for (a, a_last), (b, _) in zip(starts, starts[1:]):
-            if b <= a_last:
-                raise ScenarioError(f"line codewords overlap at cycle {b}")
-        return starts
+        cut = []
+        for index, (start, last, order) in enumerate(starts):
+            following = starts[index + 1] if index + 1 < len(starts) else None
+            if following and following[0] <= last:
+                if following[2] < order or following[0] == start:
+                    raise ScenarioError(f"line start at {following[0]} is hidden by the codeword at {start}")
+                cut.append((start, following[0] - 1, False))
+            else:
+                cut.append((start, last, True))
+        return cut
 
     def capture(self):
         fabric = dict(RESET_CONFIG)
@@ -182,7 +192,7 @@ class Block:
         counter = None
         syncs = []
         own_capture = None
-        items = [(s, 1, ("start", s, last)) for s, last in self.starts()]
+        items = [(s, 1, ("start", s, last, complete)) for s, last, complete in self.starts()]
         items += [(e[0], 0, e) for e in self.scenario.events if e[1] in ("write", "core_reset", "fabric_reset")]
         items.sort(key=lambda item: (item[0], item[1]))
         line_index = None
@@ -203,7 +213,7 @@ class Block:
 
         for time, _, item in items:
             if item[0] == "start":
-                _, start, last = item
+                _, start, last, complete = item
                 for when in syncs:
                     if when <= start <= when + tm.CONFIG_SETTLE:
                         raise ScenarioError(f"line start at {start} is too close to SYNC at {when}")
@@ -217,9 +227,15 @@ class Block:
                     continue
                 if line_index is None:
                     raise ScenarioError(f"capture enabled at {start} before any SYNC")
-                codeword = Codeword(own_index, line_index, start, last, dict(state))
+                codeword = Codeword(own_index, line_index, start, last if complete else -1, dict(state))
                 codeword.kind = self.scenario.kind(own_index)
+                if not complete:
+                    codeword.abandoned = True
+                    codeword.dropped = True
+                    codeword.path = "abandoned in capture"
                 self.codewords.append(codeword)
+                # capture writes beat b into the LLR store in cycle b + 2
+                self.capture_writes.update(range(start + 2, last + 3))
                 own_capture = (start, last)
                 own_index += 1
                 continue
@@ -278,6 +294,8 @@ class Block:
             codeword.llr, codeword.bits = ldpc.make_codeword(
                 self.scenario.seed, codeword.own_index, codeword.kind,
                 config["threshold"], config["limit"], clamp_iterations(limit), self.matrix)
+            if codeword.abandoned:
+                continue
             bf = ldpc.predecode(codeword.llr, config["threshold"], config["limit"], self.matrix)
             codeword.bf_success = bf.success
             codeword.bf_iterations = bf.iterations
@@ -302,6 +320,8 @@ class Block:
                 self.drop(time)
 
         for codeword in self.codewords:
+            if codeword.abandoned:
+                continue
             apply_resets(codeword.decision)
             if codeword.dropped:
                 continue
@@ -328,10 +348,28 @@ class Block:
             codeword.path = "dropped by core reset"
             self.events = [e for e in self.events if not (e[2] is codeword and e[0] >= time)]
 
+    def load_end(self, take):
+        # the loader reads in every cycle from the take on in which capture does not write
+        grant = take
+        for _ in range(tm.BEATS):
+            grant += 1
+            while grant in self.capture_writes:
+                grant += 1
+        return grant
+
     def engine_take(self, codeword, cycle):
         limit = self.core.value(cycle, ("iter_limit",), "ITER_LIMIT at the engine take")["iter_limit"]
         limit = clamp_iterations(limit)
-        first_read = cycle + tm.LOAD_CYCLES
+        first_read = max(cycle + tm.LOAD_CYCLES, self.load_end(cycle) + 6)
+        codeword.take = cycle
+        if first_read + self.iter_span > codeword.deadline:
+            stop = codeword.deadline - self.iter_span
+            codeword.spell[1] = stop
+            codeword.last_write = stop
+            codeword.path = "load abandoned at the deadline"
+            self.event(stop, "DEADLINE_STOPS", codeword)
+            return stop + tm.UNLOAD_RESERVE
+        codeword.spell[1] = first_read - 1
         allowed = 1
         while allowed < tm.MAX_ITER and first_read + self.schedule.starts[allowed] + self.iter_span <= codeword.deadline:
             allowed += 1
@@ -361,7 +399,7 @@ class Block:
     # windows and counters
     def retire(self):
         windows = [c for c in self.codewords if not c.dropped]
-        for q, codeword in enumerate(self.codewords):
+        for q, codeword in enumerate(c for c in self.codewords if not c.abandoned):
             codeword.q = q
         for codeword in windows:
             if codeword.flag:

@@ -106,23 +106,35 @@ module ms_engine
   logic [15:0] deadline;
   logic [3:0]  iter_limit;
   logic        deadline_ok;
+  logic        first_ok;
+  logic        load_elapsed;
+  logic        loaded;
+  logic        abandon;
+  logic        abandoned;
   logic        run;
   logic        stop;
   logic        lane_clk;
 
+  // Iteration 1 starts two cycles after the decision, once the loader has written every column,
+  // and never earlier than LOAD_CYCLES after the take. A load that capture has held off past the
+  // last start the deadline allows is abandoned, and the engine stops without an iteration.
+  assign abandon = (state == LOAD) && load_elapsed && !run && !stop && !first_ok;
+
   // job control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      phase_count <= '0;
-      load_done   <= 1'b0;
-      run         <= 1'b0;
+      state        <= IDLE;
+      phase_count  <= '0;
+      load_elapsed <= 1'b0;
+      load_done    <= 1'b0;
+      run          <= 1'b0;
     end else begin
       load_done <= 1'b0;
       run       <= 1'b0;
       phase_count <= phase_count + 10'd1;
       case (state)
         IDLE: begin
+          load_elapsed <= 1'b0;
           if (job_start) begin
             state       <= LOAD;
             phase_count <= 10'd1;
@@ -130,11 +142,21 @@ module ms_engine
         end
         LOAD: begin
           if (phase_count == 10'(LOAD_CYCLES - 2)) begin
+            load_elapsed <= 1'b1;
+          end
+          if ((load_elapsed || (phase_count == 10'(LOAD_CYCLES - 2))) && loaded && first_ok && !run) begin
             load_done <= 1'b1;
             run       <= 1'b1;
           end
-          if (phase_count == 10'(LOAD_CYCLES - 1)) begin
+          if (abandon) begin
+            load_done <= 1'b1;
+          end
+          if (run) begin
             state <= ITERATE;
+          end
+          if (stop) begin
+            state       <= DRAIN;
+            phase_count <= 10'd1;
           end
         end
         ITERATE: begin
@@ -167,9 +189,10 @@ module ms_engine
     end
   end
 
-  // evaluated one cycle ahead against now + 1
+  // evaluated one cycle ahead against now + 1, and for iteration 1 against its start two cycles on
   always_ff @(posedge clk) begin
     deadline_ok <= ($signed(deadline - (now + 16'd1 + ITER_SPAN)) >= 0);
+    first_ok    <= ($signed(deadline - (now + 16'd3 + ITER_SPAN)) >= 0);
   end
 
   // schedule
@@ -384,6 +407,7 @@ module ms_engine
     .rst_n       (rst_n),
     .job_start   (job_start && (state == IDLE)),
     .job_llr_slot(job_llr_slot),
+    .abandon     (abandon),
     .llr_rd_en   (llr_rd_en),
     .llr_rd_addr (llr_rd_addr),
     .llr_rd_grant(llr_rd_grant),
@@ -391,6 +415,7 @@ module ms_engine
     .post_write  (loader_write),
     .post_column (loader_column),
     .post_data   (loader_data),
+    .loaded      (loaded),
     .parity_error(parity_error)
   );
 
@@ -793,12 +818,19 @@ module ms_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stop                 <= 1'b0;
+      abandoned            <= 1'b0;
       engine_clean         <= 1'b0;
       engine_deadline_stop <= 1'b0;
       engine_iterations    <= '0;
     end else begin
-      stop <= stop_next && !stop;
-      if (stop_next && !stop) begin
+      stop <= (stop_next || abandon) && !stop;
+      if (abandon) begin
+        abandoned            <= 1'b1;
+        engine_clean         <= 1'b0;
+        engine_deadline_stop <= 1'b1;
+        engine_iterations    <= '0;
+      end else if (stop_next && !stop) begin
+        abandoned            <= 1'b0;
         engine_clean         <= clean;
         engine_deadline_stop <= !clean && !at_limit && read_halt_deadline;
         engine_iterations    <= write_tag[3].iteration;
@@ -808,11 +840,24 @@ module ms_engine
 
   assign engine_done = stop;
 
-  // unload
+  // unload, none for an abandoned load, whose reorder slot keeps the pre-decoder's result
+  logic unload_finish;
+  logic abandon_finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abandon_finish <= 1'b0;
+    end else begin
+      abandon_finish <= stop && abandoned;
+    end
+  end
+
+  assign unload_done = unload_finish || abandon_finish;
+
   ms_unload u_unload (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (stop),
+    .start       (stop && !abandoned),
     .read        (unload_read),
     .read_column (unload_column),
     .read_data   (post_rdata),
@@ -820,7 +865,7 @@ module ms_engine
     .unload_word (unload_word),
     .unload_data (unload_data),
     .unload_grant(unload_grant),
-    .unload_done (unload_done)
+    .unload_done (unload_finish)
   );
 
   // checks
@@ -836,6 +881,9 @@ module ms_engine
 
   pending_read: assert property (@(posedge clk) disable iff (!rst_n)
     read_issue |-> !read_pending);
+
+  read_after_load: assert property (@(posedge clk) disable iff (!rst_n)
+    read_issue |-> loaded);
 
   port_conflict: assert property (@(posedge clk) disable iff (!rst_n)
     !(read_issue && write_issue) && !(read_issue && loader_write) && !(write_issue && loader_write));

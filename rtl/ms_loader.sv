@@ -1,9 +1,12 @@
-module ms_loader (
+module ms_loader
+  import baguio_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         job_start,
   input  logic [1:0]   job_llr_slot,
+  input  logic         abandon,
 
   output logic         llr_rd_en,
   output logic [10:0]  llr_rd_addr,
@@ -13,6 +16,7 @@ module ms_loader (
   output logic         post_write,
   output logic [7:0]   post_column,
   output logic [767:0] post_data,
+  output logic         loaded,
   output logic         parity_error
 );
 
@@ -38,6 +42,8 @@ module ms_loader (
         active    <= 1'b1;
         requested <= '0;
         slot      <= job_llr_slot;
+      end else if (abandon) begin
+        active <= 1'b0;
       end else if (llr_rd_en && llr_rd_grant) begin
         requested <= requested + 9'd1;
       end else if (requested == 9'd480) begin
@@ -129,5 +135,13 @@ module ms_loader (
   end
 
   assign post_write = complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      loaded <= 1'b0;
+    end else if (complete && (post_column == 8'(COLS - 1))) begin
+      loaded <= 1'b1;
+    end
+  end
 
 endmodule
