@@ -85,9 +85,9 @@ rule that it affects:
   q + 8 starts before the window of q ends and no later one does;
 * the engine unloads a codeword only after its pre-decoder transfer, because
   a load and one iteration take 1,960 cycles;
-* the iteration limit of a codeword never passes while the engine is still
-  loading it, because the engine takes a codeword only if its load and one
-  iteration fit;
+* a load that has not ended when the iteration limit of its codeword passes
+  is abandoned, because capture can hold the loader off for any time: the
+  LLR slot is freed and the engine is idle with no unload;
 * a window waits until the engine has finished with its codeword and the
   codeword has left the queue, because the engine stops at the deadline and
   unloads within the 320 cycles reserved before the window.
@@ -114,7 +114,7 @@ Results
 size (LLR, queue, reorder)   states       rules fired   run time
 ===========================  ===========  ============  ==========
 3, 2, 2                      102,584      365,292       1 s
-3, 2, 3 (run by make)        1,406,346    5,564,501     20 s
+3, 2, 3 (run by make)        1,406,346    5,642,559     20 s
 3, 2, 4                      16,694,406   71,182,763    297 s
 ===========================  ===========  ============  ==========
 

@@ -282,15 +282,20 @@ ruleset q: id_t do
     cw[q].time := 1;
   end;
 
-  -- a codeword is taken only if its load and one iteration fit
+  -- a load that has not ended by then is abandoned, with no unload
   rule "iteration limit passes"
     cw[q].live & cw[q].time = 1 & older_time(q) >= 2
-    & !(engine = EngineLoad & engine_cw = q)
   ==>
   begin
     cw[q].time := 2;
     if engine = EngineIterate & engine_cw = q then
       engine := EngineUnload;
+    end;
+    if engine = EngineLoad & engine_cw = q then
+      free_slot(engine_slot);
+      undefine engine_slot;
+      undefine engine_cw;
+      engine := EngineIdle;
     end;
   end;
 end;
