@@ -164,15 +164,28 @@ class Block:
 
     # line, configuration and capture
     def starts(self):
+        # a later line command drives the cycles that it covers, so its start cuts short a
+        # codeword of an earlier one
+        spans = [first + c * (tm.BEATS + gap) for first, count, gap in self.scenario.lines for c in range(count)]
+        size = max((start + tm.BEATS for start in spans), default=0)
+        owner = np.full(size, -1)
+        beat = np.full(size, -1)
+        for index, start in enumerate(spans):
+            owner[start:start + tm.BEATS] = index
+            beat[start:start + tm.BEATS] = np.arange(tm.BEATS)
+
+        valid = np.nonzero(beat >= 0)[0]
+        firsts = [int(t) for t in valid if beat[t] == 0]
         starts = []
-        for first, count, gap in self.scenario.lines:
-            for c in range(count):
-                start = first + c * (tm.BEATS + gap)
-                starts.append((start, start + tm.BEATS - 1))
-        starts.sort()
-        for (a, a_last), (b, _) in zip(starts, starts[1:]):
-            if b <= a_last:
-                raise ScenarioError(f"line codewords overlap at cycle {b}")
+        for first, following in zip(firsts, firsts[1:] + [size]):
+            cycles = valid[(valid > first) & (valid < following)][:tm.BEATS - 1]
+            expected = np.arange(1, len(cycles) + 1)
+            if np.any(owner[cycles] != owner[first]) or np.any(beat[cycles] != expected):
+                raise ScenarioError(f"beats of another codeword fall inside the codeword at cycle {first}")
+            if len(cycles) == tm.BEATS - 1:
+                starts.append((first, int(cycles[-1]), int(cycles[-1])))
+            else:
+                starts.append((first, None, following - 1))
         return starts
 
     def capture(self):
@@ -182,7 +195,7 @@ class Block:
         counter = None
         syncs = []
         own_capture = None
-        items = [(s, 1, ("start", s, last)) for s, last in self.starts()]
+        items = [(s, 1, ("start", s, last, end)) for s, last, end in self.starts()]
         items += [(e[0], 0, e) for e in self.scenario.events if e[1] in ("write", "core_reset", "fabric_reset")]
         items.sort(key=lambda item: (item[0], item[1]))
         line_index = None
@@ -203,7 +216,7 @@ class Block:
 
         for time, _, item in items:
             if item[0] == "start":
-                _, start, last = item
+                _, start, last, end = item
                 for when in syncs:
                     if when <= start <= when + tm.CONFIG_SETTLE:
                         raise ScenarioError(f"line start at {start} is too close to SYNC at {when}")
@@ -217,10 +230,13 @@ class Block:
                     continue
                 if line_index is None:
                     raise ScenarioError(f"capture enabled at {start} before any SYNC")
-                codeword = Codeword(own_index, line_index, start, last, dict(state))
+                codeword = Codeword(own_index, line_index, start, -1 if last is None else last, dict(state))
                 codeword.kind = self.scenario.kind(own_index)
+                if last is None:
+                    codeword.dropped = True
+                    codeword.path = "abandoned"
                 self.codewords.append(codeword)
-                own_capture = (start, last)
+                own_capture = (start, end)
                 own_index += 1
                 continue
 
@@ -278,6 +294,9 @@ class Block:
             codeword.llr, codeword.bits = ldpc.make_codeword(
                 self.scenario.seed, codeword.own_index, codeword.kind,
                 config["threshold"], config["limit"], clamp_iterations(limit), self.matrix)
+            if codeword.dropped:
+                codeword.result = np.zeros(ldpc.N, dtype=np.uint8)
+                continue
             bf = ldpc.predecode(codeword.llr, config["threshold"], config["limit"], self.matrix)
             codeword.bf_success = bf.success
             codeword.bf_iterations = bf.iterations
@@ -302,6 +321,8 @@ class Block:
                 self.drop(time)
 
         for codeword in self.codewords:
+            if codeword.last < 0:
+                continue
             apply_resets(codeword.decision)
             if codeword.dropped:
                 continue

@@ -116,3 +116,12 @@ def test_generated_files_match_fresh_generation(tmp_path):
     make_matrix.main(tmp_path, quiet=True)
     for name in ("model/matrix.json", "rtl/ldpc_matrix_pkg.sv", "doc/matrix.rst"):
         assert (tmp_path / name).read_text() == (ROOT / name).read_text(), name
+
+
+def test_later_line_cuts_codeword_short():
+    import block
+    scenario = block.Scenario()
+    scenario.lines = [(400, 2, 0), (930, 3, 0)]
+    assert block.Block(scenario).starts() == [
+        (400, 879, 879), (880, None, 929), (930, 1409, 1409), (1410, 1889, 1889), (1890, 2369, 2369)]
+
