@@ -105,6 +105,7 @@ class Codeword:
     result: np.ndarray = None
     flag: int = 0
     dropped: bool = False
+    blank: bool = False
     path: str = ""
     take: int = -1
     iterations: int = 0
@@ -200,6 +201,7 @@ class Block:
         items.sort(key=lambda item: (item[0], item[1]))
         line_index = None
         own_index = 0
+        hold = None
 
         def take(cycle, cause):
             nonlocal in_force
@@ -235,6 +237,11 @@ class Block:
                 if last is None:
                     codeword.dropped = True
                     codeword.path = "abandoned"
+                elif hold is not None and start <= hold:
+                    codeword.blank = True
+                    codeword.path = "blank, pre-decoder held"
+                else:
+                    hold = last + tm.PREDECODE_HOLD
                 self.codewords.append(codeword)
                 own_capture = (start, end)
                 own_index += 1
@@ -266,6 +273,7 @@ class Block:
                 in_force = dict(RESET_CONFIG)
                 core.push(time, in_force, "core reset", exact=True)
                 own_capture = None
+                hold = None
                 take(time + length, "release of core reset")
             elif action == "fabric_reset":
                 length = item[2]
@@ -294,8 +302,9 @@ class Block:
             codeword.llr, codeword.bits = ldpc.make_codeword(
                 self.scenario.seed, codeword.own_index, codeword.kind,
                 config["threshold"], config["limit"], clamp_iterations(limit), self.matrix)
-            if codeword.dropped:
+            if codeword.dropped or codeword.blank:
                 codeword.result = np.zeros(ldpc.N, dtype=np.uint8)
+                codeword.flag = 1 if codeword.blank else 0
                 continue
             bf = ldpc.predecode(codeword.llr, config["threshold"], config["limit"], self.matrix)
             codeword.bf_success = bf.success
@@ -321,7 +330,7 @@ class Block:
                 self.drop(time)
 
         for codeword in self.codewords:
-            if codeword.last < 0:
+            if codeword.blank or codeword.last < 0:
                 continue
             apply_resets(codeword.decision)
             if codeword.dropped:

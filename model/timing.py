@@ -6,7 +6,7 @@ PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "baguio_pkg.sv"
 SHARED = [
     "Z", "ROWS", "COLS", "PAYLOAD_COLS", "BEATS", "LLRS_PER_BEAT",
     "RETIRE_DELAY", "UNLOAD_RESERVE", "DEADLINE_OFFSET", "WINDOW_CYCLES", "PAYLOAD_WORDS",
-    "CAP_LAST_DELAY", "BF_LAG", "BF_MAX_ITER", "BF_T0", "BF_ITER",
+    "CAP_LAST_DELAY", "BF_LAG", "BF_MAX_ITER", "BF_T0", "BF_ITER", "PREDECODE_HOLD",
     "LOAD_CYCLES", "MAX_ITER", "LLR_SLOTS", "ROB_SLOTS",
 ]
 
@@ -38,8 +38,8 @@ def load(path=PACKAGE):
              for name in FIXED if name in values and values[name] != FIXED[name]]
     if missing or wrong:
         raise SystemExit(f"{path}: " + "; ".join([f"{name} missing" for name in missing] + wrong))
-    if values["BF_T0"] + values["BF_MAX_ITER"] * values["BF_ITER"] + values["PAYLOAD_COLS"] > 1440:
-        raise SystemExit(f"{path}: BF_T0 and BF_ITER leave no time for the transfer")
+    if values["BF_T0"] + values["BF_MAX_ITER"] * values["BF_ITER"] + values["PAYLOAD_COLS"] > values["PREDECODE_HOLD"]:
+        raise SystemExit(f"{path}: BF_T0 and BF_ITER leave no time for the transfer within PREDECODE_HOLD")
     return {name: values[name] for name in SHARED}
 
 

@@ -67,11 +67,13 @@ module baguio_ldpc
 
   logic [2:0]         free_slot_valid;
   logic [1:0]         free_slot;
+  logic               cap_own;
   logic               cap_begin;
   logic               line_start;
   logic               start_would_abort;
   logic               start_would_begin;
   logic               cap_last;
+  logic               cap_blank;
   logic               cap_abort;
   logic               predecode_begin;
   logic               predecode_abort;
@@ -124,6 +126,7 @@ module baguio_ldpc
   logic               window_uncorr;
   logic               window_take;
   logic               readout_done;
+  logic               readout_blank;
   logic               flagged_event;
   logic               collision_event;
   logic               read_req;
@@ -186,11 +189,13 @@ module baguio_ldpc
     .capture_busy   (capture_busy),
     .free_slot_valid(free_slot_valid),
     .free_slot      (free_slot),
+    .cap_own        (cap_own),
     .cap_begin      (cap_begin),
     .line_start     (line_start),
     .start_would_abort(start_would_abort),
     .start_would_begin(start_would_begin),
     .cap_last       (cap_last),
+    .cap_blank      (cap_blank),
     .cap_abort      (cap_abort),
     .predecode_begin(predecode_begin),
     .predecode_abort(predecode_abort),
@@ -277,11 +282,13 @@ module baguio_ldpc
     .now                 (now),
     .free_slot_valid     (free_slot_valid),
     .free_slot           (free_slot),
+    .cap_own             (cap_own),
     .cap_begin           (cap_begin),
     .line_start          (line_start),
     .start_would_abort   (start_would_abort),
     .start_would_begin   (start_would_begin),
     .cap_last            (cap_last),
+    .cap_blank           (cap_blank),
     .cap_abort           (cap_abort),
     .bf_done             (bf_done),
     .bf_success          (bf_success),
@@ -305,6 +312,7 @@ module baguio_ldpc
     .window_uncorr       (window_uncorr),
     .window_take         (window_take),
     .readout_done        (readout_done),
+    .readout_blank       (readout_blank),
     .flagged_event       (flagged_event),
     .collision_event     (collision_event),
     .events              (core_events)
@@ -314,6 +322,7 @@ module baguio_ldpc
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .read_req    (read_req),
+    .read_blank  (readout_blank),
     .read_slot   (read_slot),
     .read_word   (read_word),
     .read_data   (read_data),

@@ -24,6 +24,9 @@ package baguio_pkg;
   localparam int BF_T0       = 9;
   localparam int BF_ITER     = 279;
 
+  // an own start within this many cycles of the last beat of the last decoded codeword is blank
+  localparam int PREDECODE_HOLD = 1440;
+
   // engine
   localparam int LOAD_CYCLES = 1000;
   localparam int MAX_ITER    = 8;
@@ -31,6 +34,9 @@ package baguio_pkg;
   // own codewords in flight, reorder-buffer slots
   localparam int LLR_SLOTS = 4;
   localparam int ROB_SLOTS = 8;
+
+  // windows scheduled at once: own last beats are 483 cycles apart at the least
+  localparam int WINDOW_SLOTS = 32;
 
   // core events reported to the fabric domain
   localparam int EV_CAPTURED   = 0;

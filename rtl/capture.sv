@@ -23,12 +23,15 @@ module capture
   input  logic [1:0]   free_slot,
 
   // codeword framing: begin at beat 0, last CAP_LAST_DELAY cycles after L, abort; the slot
-  // manager and the pre-decoder each take the start from a copy of the decision of their own
+  // manager and the pre-decoder each take the start from a copy of the decision of their own.
+  // Begin and abort concern decoded codewords only, while own and last also mark blank ones.
+  output logic         cap_own,
   output logic         cap_begin,
   output logic         line_start,
   output logic         start_would_abort,
   output logic         start_would_begin,
   output logic         cap_last,
+  output logic         cap_blank,
   output logic         cap_abort,
   output logic         predecode_begin,
   output logic         predecode_abort,
@@ -57,6 +60,11 @@ module capture
   logic [2:0]   side_line_start;
   logic [2:0]   side_begin;
   logic [2:0]   side_would_begin;
+  logic [2:0]   side_would_take;
+  logic [2:0]   side_take;
+  logic [2:0]   hold;
+  logic [10:0]  hold_left;
+  logic         blank;
   logic [2:0]   side_last_beat;
   logic [8:0]   beat;
   logic         beat_accept;
@@ -125,9 +133,10 @@ module capture
       side_phase             = side_capturing ? phase_copy[side] : cfg_phase_side[side*2 +: 2];
       side_line_start[side]  = frame_valid[side] & frame_start[side];
       side_would_begin[side] = (side_capturing | cfg_enable_side[side])
-                             & (count_copy[side] == side_phase)
-                             & free_slot_valid[side];
+                             & (count_copy[side] == side_phase);
+      side_would_take[side]  = side_would_begin[side] & free_slot_valid[side] & ~hold[side];
       side_begin[side]       = side_line_start[side] & side_would_begin[side];
+      side_take[side]        = side_line_start[side] & side_would_take[side];
       side_last_beat[side]   = frame_valid[side] & ~frame_start[side] & beat_at_last;
     end
   end
@@ -142,7 +151,8 @@ module capture
   end
 
   a_decision_copies : assert property (@(posedge clk) disable iff (!rst_n)
-    (side_would_begin == {3{side_would_begin[0]}}) && (side_line_start == {3{side_line_start[0]}}));
+    (side_would_begin == {3{side_would_begin[0]}}) && (side_would_take == {3{side_would_take[0]}})
+    && (side_line_start == {3{side_line_start[0]}}));
 
   a_phase_copies : assert property (@(posedge clk) disable iff (!rst_n)
     capturing |-> (phase_copy[1] == phase_copy[0]) && (phase_copy[2] == phase_copy[0]));
@@ -160,12 +170,13 @@ module capture
   assign own_line_start    = side_line_start[0];
   assign own_start         = side_begin[0];
   assign own_abort         = own_line_start & capturing_copy[0];
-  assign start_would_abort = capturing_copy[1];
-  assign start_would_begin = side_would_begin[1];
-  assign cap_begin         = side_begin[1];
-  assign cap_abort         = side_line_start[1] & capturing_copy[1];
-  assign predecode_begin   = side_begin[2];
-  assign predecode_abort   = side_line_start[2] & capturing_copy[3];
+  assign start_would_abort = capturing_copy[1] & ~blank;
+  assign start_would_begin = side_would_take[1];
+  assign cap_own           = side_begin[1];
+  assign cap_begin         = side_take[1];
+  assign cap_abort         = side_line_start[1] & capturing_copy[1] & ~blank;
+  assign predecode_begin   = side_take[2];
+  assign predecode_abort   = side_line_start[2] & capturing_copy[3] & ~blank;
   assign beat_accept = own_start | beat_continue;
   assign beat_number = own_start ? 9'd0 : beat;
 
@@ -224,6 +235,34 @@ module capture
     end
   end
 
+  // blank codewords
+  // An own start within PREDECODE_HOLD cycles of the last beat of the last decoded codeword is
+  // blank: it gets a window but no LLR slot, store write or column, so the pre-decoder keeps its
+  // codeword to the end of the transfer. Decoded last beats then lie at least 1,920 cycles
+  // apart, as the reorder buffer and the LLR slots need.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blank <= 1'b0;
+    end else if (own_start) begin
+      blank <= ~side_would_take[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold      <= '0;
+      hold_left <= '0;
+    end else if (last_accept & ~blank) begin
+      hold      <= '1;
+      hold_left <= 11'(PREDECODE_HOLD - 1);
+    end else if (hold[0]) begin
+      hold      <= {3{hold_left != 11'd0}};
+      hold_left <= hold_left - 11'd1;
+    end
+  end
+
+  a_hold_copies : assert property (@(posedge clk) disable iff (!rst_n) hold == {3{hold[0]}});
+
   assign phase = phase_copy[0];
 
   // A start beat that is not the instance's own is never accepted, so its weak flags may use
@@ -234,9 +273,11 @@ module capture
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cap_last <= 1'b0;
+      cap_last  <= 1'b0;
+      cap_blank <= 1'b0;
     end else begin
-      cap_last <= last_accept;
+      cap_last  <= last_accept;
+      cap_blank <= last_accept & blank;
     end
   end
 
@@ -268,7 +309,7 @@ module capture
     if (!rst_n) begin
       llr_we <= 1'b0;
     end else begin
-      llr_we <= beat_accept;
+      llr_we <= side_take[0] | (beat_continue & ~blank);
     end
   end
 
@@ -412,8 +453,8 @@ module capture
       col_valid <= 1'b0;
       col_store <= 1'b0;
     end else begin
-      col_valid <= beat_valid & column_done & ~own_abort & (capturing | beat_last);
-      col_store <= beat_valid & column_done & ~own_abort & (capturing | beat_last);
+      col_valid <= beat_valid & column_done & ~own_abort & (capturing | beat_last) & ~blank;
+      col_store <= beat_valid & column_done & ~own_abort & (capturing | beat_last) & ~blank;
     end
   end
 

@@ -4,6 +4,7 @@ module rob (
 
   // readout has the first claim on a macro, then transfer, then unload
   input  logic         read_req,
+  input  logic         read_blank,
   input  logic [2:0]   read_slot,
   input  logic [6:0]   read_word,
   output logic [127:0] read_data,
@@ -36,7 +37,7 @@ module rob (
   // macro selects
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      read_hit[m]   = read_req   && (read_slot[2:1]   == 2'(m));
+      read_hit[m]   = read_req   && !read_blank && (read_slot[2:1] == 2'(m));
       xfer_bank[m]  = (xfer_slot[2:1] == 2'(m));
       xfer_hit[m]   = xfer_req && xfer_bank[m];
       unload_hit[m] = unload_req && (unload_slot[2:1] == 2'(m));
@@ -114,6 +115,6 @@ module rob (
     end
   end
 
-  assign read_data = bank_rdata[read_bank_d2];
+  assign read_data = read_blank ? '0 : bank_rdata[read_bank_d2];
 
 endmodule

@@ -11,11 +11,13 @@ module slot_manager
   // capture
   output logic [2:0]        free_slot_valid,
   output logic [1:0]        free_slot,
+  input  logic              cap_own,
   input  logic              cap_begin,
   input  logic              line_start,
   input  logic              start_would_abort,
   input  logic              start_would_begin,
   input  logic              cap_last,
+  input  logic              cap_blank,
   input  logic              cap_abort,
 
   // pre-decoder
@@ -45,6 +47,7 @@ module slot_manager
   output logic              window_uncorr,
   input  logic              window_take,
   input  logic              readout_done,
+  output logic              readout_blank,
   input  logic              flagged_event,
   input  logic              collision_event,
 
@@ -79,6 +82,8 @@ module slot_manager
   logic [LLR_SLOTS-1:0] slot_fits;
 
   logic        last_seen;
+  logic        blank_seen;
+  logic        last_taken;
   logic [1:0]  capture_slot;
   logic [LLR_SLOTS-1:0] capture_at;
   logic [1:0]  predecode_slot;
@@ -94,11 +99,13 @@ module slot_manager
   logic [2:0]  engine_rob_slot;
   logic        engine_owns_rob;
 
-  logic [15:0] window_fifo_cycle [8];
-  logic [2:0]  window_fifo_slot  [8];
-  logic [2:0]  window_read_pointer;
-  logic [2:0]  window_write_pointer;
-  logic [3:0]  window_count;
+  logic [15:0] window_fifo_cycle [WINDOW_SLOTS];
+  logic [2:0]  window_fifo_slot  [WINDOW_SLOTS];
+  logic        window_fifo_blank [WINDOW_SLOTS];
+  logic [4:0]  window_read_pointer;
+  logic [4:0]  window_write_pointer;
+  logic [5:0]  window_count;
+  logic        window_blank;
 
   logic [ROB_SLOTS-1:0] rob_uncorr;
 
@@ -120,11 +127,16 @@ module slot_manager
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_seen <= 1'b0;
+      last_seen  <= 1'b0;
+      blank_seen <= 1'b0;
     end else begin
-      last_seen <= cap_last;
+      last_seen  <= cap_last;
+      blank_seen <= cap_blank;
     end
   end
+
+  // a blank codeword takes a window but no slot, number or reorder-buffer slot
+  assign last_taken = last_seen & ~blank_seen;
 
 
   // a failed codeword waits only while fewer than three slots wait or load
@@ -164,7 +176,7 @@ module slot_manager
 
   // per-slot codeword data
   always_ff @(posedge clk) begin
-    if (last_seen) begin
+    if (last_taken) begin
       slot_deadline[capture_slot]   <= now + DEADLINE_FROM_LAST;
       slot_take_limit[capture_slot] <= now + TAKE_FROM_LAST;
       slot_rob[capture_slot]        <= sequence_next[2:0];
@@ -182,7 +194,7 @@ module slot_manager
         if ((option == 1) && start_would_abort && capture_at[s]) begin
           state_option[option][s] = SLOT_FREE;
         end
-        if (last_seen && capture_at[s]) begin
+        if (last_taken && capture_at[s]) begin
           state_option[option][s] = SLOT_PREDECODING;
         end
       end
@@ -220,7 +232,7 @@ module slot_manager
       predecode_slot <= '0;
     end else begin
       slot_state <= state_next;
-      if (last_seen) begin
+      if (last_taken) begin
         predecode_slot <= capture_slot;
       end
       if (cap_begin) begin
@@ -318,14 +330,14 @@ module slot_manager
       xfer_pending       <= 1'b0;
       xfer_allowed       <= 1'b0;
     end else begin
-      if (last_seen) begin
+      if (last_taken) begin
         sequence_next      <= sequence_next + 4'd1;
         predecode_sequence <= sequence_next;
         xfer_pending       <= 1'b1;
       end else if (xfer_done) begin
         xfer_pending <= 1'b0;
       end
-      if (readout_done) begin
+      if (readout_done && !readout_blank) begin
         readout_count <= readout_count + 4'd1;
       end
       xfer_allowed <= 4'(predecode_sequence - readout_count) < 4'd8;
@@ -353,6 +365,7 @@ module slot_manager
     if (last_seen) begin
       window_fifo_cycle[window_write_pointer] <= now + WINDOW_FROM_LAST;
       window_fifo_slot[window_write_pointer]  <= sequence_next[2:0];
+      window_fifo_blank[window_write_pointer] <= blank_seen;
     end
   end
 
@@ -363,23 +376,33 @@ module slot_manager
       window_count         <= '0;
     end else begin
       if (last_seen) begin
-        window_write_pointer <= window_write_pointer + 3'd1;
+        window_write_pointer <= window_write_pointer + 5'd1;
       end
       if (window_take) begin
-        window_read_pointer <= window_read_pointer + 3'd1;
+        window_read_pointer <= window_read_pointer + 5'd1;
       end
       if (last_seen && !window_take) begin
-        window_count <= window_count + 4'd1;
+        window_count <= window_count + 6'd1;
       end else if (window_take && !last_seen) begin
-        window_count <= window_count - 4'd1;
+        window_count <= window_count - 6'd1;
       end
     end
   end
 
-  assign window_valid  = window_count != 4'd0;
+  assign window_valid  = window_count != 6'd0;
   assign window_cycle  = window_fifo_cycle[window_read_pointer];
   assign window_slot   = window_fifo_slot[window_read_pointer];
-  assign window_uncorr = rob_uncorr[window_fifo_slot[window_read_pointer]];
+  assign window_blank  = window_fifo_blank[window_read_pointer];
+  assign window_uncorr = window_blank | rob_uncorr[window_fifo_slot[window_read_pointer]];
+
+  // a blank window reads zero words and leaves the reorder buffer alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout_blank <= 1'b0;
+    end else if (window_take) begin
+      readout_blank <= window_blank;
+    end
+  end
 
   // event pulses
   always_ff @(posedge clk) begin
@@ -387,7 +410,7 @@ module slot_manager
       events <= '0;
     end else begin
       events <= '0;
-      events[EV_CAPTURED]   <= cap_begin;
+      events[EV_CAPTURED]   <= cap_own;
       events[EV_PREDECODED] <= bf_done && bf_success;
       events[EV_SPILLED]    <= spill;
       events[EV_CORRECTED]  <= engine_done && engine_clean;
@@ -404,13 +427,17 @@ module slot_manager
     job_start |=> !engine_idle);
 
   a_window_fifo_room : assert property (@(posedge clk) disable iff (!rst_n)
-    last_seen |-> window_count != 4'd8 || window_take);
+    last_seen |-> window_count != 6'(WINDOW_SLOTS) || window_take);
 
   a_unload_before_readout : assert property (@(posedge clk) disable iff (!rst_n)
-    window_take |-> !(engine_owns_rob && engine_rob_slot == window_slot));
+    window_take && !window_blank |-> !(engine_owns_rob && engine_rob_slot == window_slot));
 
   a_xfer_before_readout : assert property (@(posedge clk) disable iff (!rst_n)
-    window_take |-> !(xfer_pending && predecode_sequence[2:0] == window_slot));
+    window_take && !window_blank |-> !(xfer_pending && predecode_sequence[2:0] == window_slot));
+
+  // decoded last beats lie 1,920 cycles apart, so only codeword q - 8 may still be read out
+  a_rob_slot_read : assert property (@(posedge clk) disable iff (!rst_n)
+    last_taken |-> 4'(sequence_next - readout_count) <= 4'd8);
 
   a_queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
     spill |-> queue_count != 2'd3 || queue_pop);

@@ -125,3 +125,13 @@ def test_later_line_cuts_codeword_short():
     assert block.Block(scenario).starts() == [
         (400, 879, 879), (880, None, 929), (930, 1409, 1409), (1410, 1889, 1889), (1890, 2369, 2369)]
 
+
+def test_own_start_at_end_of_hold_is_blank():
+    import block
+    scenario = block.Scenario(phase=0, noise=("pattern", "cbc"), end=20600)
+    scenario.events = [(100, "write", 0x000, "0x101")]
+    # line codeword 2 loses its last beat, so own codeword 1 starts 1,440 cycles after L = 879
+    scenario.lines = [(400, 1, 0), (880, 2, 0), (1839, 6, 0)]
+    codewords = block.Block(scenario).run().codewords
+    assert [(c.start, c.blank) for c in codewords] == [(400, False), (2319, True), (4239, False)]
+    assert [c.window for c in codewords] == [16239, 18158, 20078]
