@@ -14,7 +14,9 @@ Model
 Each step of the protocol is one rule. A rule fires only in the state that
 the specification allows for it, and every rule that takes something over
 asserts that the thing is free or is its own. An event that arrives in a
-state that does not expect it is therefore an error.
+state that does not expect it is therefore an error. A blank codeword owns
+nothing but its window, which reads no reorder slot, so the model leaves it
+out.
 
 ================================  ============================================
 rule                              effect
@@ -80,9 +82,10 @@ rule that it affects:
 
 * a capture starts only when the pre-decoder has finished the previous
   codeword, because the decision and transfer end within 1,440 cycles of L
-  and the next own start comes 1,441 cycles after L at the earliest;
-* at most ROB_SLOTS + 1 codewords are numbered at once, because codeword
-  q + 8 starts before the window of q ends and no later one does;
+  and an own start within those cycles is blank;
+* at most ROB_SLOTS + 1 codewords are numbered at once, because decoded last
+  beats are at least 1,920 cycles apart, so codeword q + 9 starts after the
+  window of q has ended;
 * the engine unloads a codeword only after its pre-decoder transfer, because
   a load and one iteration take 1,960 cycles;
 * the iteration limit of a codeword never passes while the engine is still

@@ -70,7 +70,7 @@ A codeword is 480 valid beats of 36 LLRs. The beat with ``line_in_start`` is
 beat 0. LLR k of beat t sits on ``line_in_data[4k+3:4k]`` and is codeword bit
 36t + k. Idle cycles (valid low) may fall between beats. A start that arrives
 before beat 479 abandons the codeword in capture, whose slot is freed and
-whose window stays idle.
+which gets no window.
 
 Every start on the line advances a two-bit codeword counter, which
 CTRL.SYNC clears, so the first start after SYNC is codeword 0. A codeword is
@@ -82,7 +82,19 @@ The cycle of a beat is the cycle in which it is on ``line_in_data``. L is the
 cycle of an own codeword's last beat, and every later time of that codeword
 is counted from L.
 
-Capture writes beat t into LLR slot s at address 512 s + t, one word across
+An own codeword whose start beat falls in cycles L + 1 to L + 1,440
+(PREDECODE_HOLD) of the last decoded own codeword since the core reset, or
+finds no free LLR slot, is blank. Capture takes no slot for a blank codeword
+and writes neither the LLR store nor the pre-decoder, so the pre-decoder
+keeps the codeword before it through its decision and transfer. A blank
+codeword that is complete retires in its own window, flagged, with every
+payload word zero. CAPTURED and FLAGGED count it, and no other counter does.
+Every other own codeword is decoded. Blank and abandoned codewords do not
+start a hold, so decoded last beats are at least 1,920 cycles apart, as at
+full rate. A start after the hold always finds a free slot, because at most
+three slots wait or load and the pre-decoder's slot is free by then.
+
+Capture writes beat t of a decoded codeword into LLR slot s at address 512 s + t, one word across
 the four LLR macros. Macro m holds LLRs 9m to 9m + 8 in bits 0 to 35 and three
 even-parity bits in bits 36 to 38, each over three LLRs in order. Capture
 also assembles the 128-bit column words. When column j is complete it writes
@@ -117,7 +129,9 @@ store into the codeword's reorder-buffer slot, with the flag set on a
 failure. The transfer starts once the slot manager allows it, moves one word
 in each cycle in which the reorder buffer grants it, and its end is signalled
 one cycle after the last grant. An abandoned capture ends the pre-decoder's
-work on that codeword with no decision.
+work on that codeword with no decision. Once the last beat has been captured
+no start changes the pre-decoder's state, and the decision and the transfer
+end within PREDECODE_HOLD cycles of L.
 
 Min-sum engine
 --------------
@@ -291,7 +305,7 @@ Slots and deadlines
 -------------------
 
 An LLR slot is free, capturing, pre-decoding, waiting or loading. Capture
-takes the lowest free slot at an own codeword's start beat. A slot is freed
+takes the lowest free slot at a decoded codeword's start beat. A slot is freed
 when pre-decoding succeeds, when the load ends, in the same cycle as any
 decision to retire its codeword without the engine, and when its capture is
 abandoned.
@@ -340,19 +354,21 @@ engine queue entry             the decision cycle; taken from the next cycle
 
 BF_T0 and BF_ITER are given in ``rtl/baguio_pkg.sv`` and ``model/timing.py``,
 which must agree. With BF_ITER at most 300, the decision and the 114-word
-transfer end within 1,440 cycles of L.
+transfer end within 1,440 cycles of L. The transfer also waits for codeword
+q - 8 to be read out, whose window begins by L because decoded last beats
+are 1,920 cycles apart, so the wait ends within 460 cycles of L.
 
 Reorder buffer and retirement
 -----------------------------
 
-Own codewords are numbered q = 0, 1, 2 and so on from the core reset, and
-reorder-buffer slot r = q mod 8 holds codeword q. Slot r is in macro r / 2 at
+Decoded codewords are numbered q = 0, 1, 2 and so on from the core reset at
+their last beats, and reorder-buffer slot r = q mod 8 holds codeword q. Slot r is in macro r / 2 at
 address 128 (r mod 2) + w, for payload column w. A result is written into
 its slot only after codeword q - 8 has been read out. The pre-decoder's
 result is written first and the engine's replaces it. The port order of a
 macro is readout, then the pre-decoder's transfer, then the engine's unload.
 
-The window of codeword q is the 480 cycles from L + 15,360. In cycle
+The window of an own codeword is the 480 cycles from L + 15,360. In cycle
 L + 15,360 + w, for w = 0 to 455, ``chain_out_data`` carries payload bits
 32 w to 32 w + 31 (bit k on line k), with ``chain_out_valid`` set,
 ``chain_out_start`` set for w = 0, and ``chain_out_uncorr`` set on every word
@@ -361,6 +377,10 @@ outputs low). In every other cycle ``chain_out_*`` equals ``chain_in_*`` of
 three cycles earlier. A valid word that arrives on ``chain_in`` for a cycle
 of the instance's own window is dropped, and CHAIN_COLLISIONS counts each
 window in which that happens.
+
+The payload bits of a blank codeword are zero, and its window leaves the
+reorder buffer alone. Up to 32 windows wait at once, the most that the line
+allows, since own last beats lie at least 483 cycles apart.
 
 Pass-through
 ------------
@@ -645,6 +665,8 @@ d6dae7b    routing of run r28 (scatter shift copies taken out)
            ENABLE and PHASE; transfer grant; clean flags; unload flag)
 2b4f594    sign-off rtl check of run r53 (the pre-decoder's flip thresholds
            declared from bit 0)
+96f6dab    bench case ``shortened`` (an own start while the pre-decoder still
+           works on the codeword before)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
@@ -652,6 +674,9 @@ handshake, as Configuration and resets requires; before it, a set agreed
 before the reset, or at random after power-up, could be taken at the
 release. Commit eaa7607 registers the event reports where they reach the
 event synchronizer, which delays each count by one core cycle, well within
-the 30 fabric cycles that the interface allows. The others change no output in any cycle. Every bench run compares
+the 30 fabric cycles that the interface allows. Commit 96f6dab makes an own
+codeword that starts within 1,440 cycles of the last decoded one blank (Line
+capture), which changes the outputs only on a line with codewords cut short.
+The others change no output in any cycle. Every bench run compares
 the chain output word for word and cycle for cycle with the model, before
 and after each.

@@ -70,7 +70,9 @@ command                                meaning
 ``seed N``                             seed of the line filler and the noise
 ``lanes N``                            LANES of the build under test, read back from CAPABILITY
 ``phase P``                            PHASE of the instance
-``line START COUNT GAP``               COUNT codewords of 480 beats from START, GAP idle cycles between
+``line START COUNT GAP``               COUNT codewords of 480 beats from START, GAP idle cycles between;
+                                       a later command drives the cycles it covers, so its start
+                                       cuts short a codeword of an earlier one
 ``noise spill_every N``                every N-th own codeword is kind ``e``, the others kind ``b``
 ``noise pattern S``                    one kind letter per own codeword, repeated
 ``at T write ADDR DATA``               AHB write at the first fabric edge at or after T
@@ -91,8 +93,9 @@ file                contents
 ==================  =========================================================================
 ``stim.hex``        beats of the own codewords in line order, 480 lines a codeword, each
                     ``line_in_data[143:0]`` as 36 hex digits, most significant first
-``expect.txt``      per own codeword: own index, line index, first and last beat cycle,
-                    window cycle (L + 15,360, or -1 for an idle window) and flag
+``expect.txt``      per own codeword: own index, line index, first and last beat cycle
+                    (-1 when abandoned), window cycle (L + 15,360, or -1 for an idle or
+                    no window) and flag
 ``payload.hex``     per codeword with a window, in ``expect.txt`` order, 456 lines of
                     ``chain_out_data`` as 8 hex digits
 ``counters.txt``    the nine counters at the end, then ``spill_pct`` and ``codeword_cycles``
@@ -164,6 +167,19 @@ quarter (simulator, scenarios outside the cases). The case also has a chain coll
 ``ahb_irq`` enabled for it and for the deadline stop before it. IRQ_STATUS is
 read and cleared after the deadline stop and after that window, and
 CHAIN_COLLISIONS is read after the window.
+
+The case ``shortened`` cuts line codewords short. Own codeword 0 fails the
+pre-decoder, and own codeword 1 starts 1,011 cycles after its last beat,
+after a codeword cut short at 50 beats, so it is blank. A clean own codeword
+is followed by three one-beat codewords and an own start that the next start
+abandons after one beat. Then own codewords come every 483 cycles, each after
+three one-beat codewords, so that one in four is decoded and sixteen windows
+wait at once. Last, an own start falls in the last cycle of a hold and is
+blank. On the RTL of commit ``06bab16`` the case fails: the pre-decoder's
+start assertion fires at five own starts, the window schedule overflows, and
+the window of own codeword 0 carries no word. With a hold of 1,439 cycles it
+fails in the window of the last blank codeword, and with 1,441 cycles the
+case ``workload`` fails.
 
 The case ``collision`` has a chain collision in each of its four own
 windows, one after another, with ``ahb_irq`` enabled for CHAIN_COLLISION.

@@ -120,10 +120,13 @@ ruleset resets: 0..1 do
 end;
 
 -- capture
--- The pre-decoder finishes its decision and transfer within 1,440 cycles
--- of L, before the next own start at L + 1,441, so a start waits for it.
--- Codeword q + ROB_SLOTS starts before the window of q has ended, and no
--- later one does, so at most ROB_SLOTS + 1 codewords are numbered at once.
+-- An own start within 1,440 cycles of the last beat of the last decoded
+-- codeword is captured blank and owns nothing but its window, so it is left
+-- out here. The pre-decoder finishes its decision and transfer within those
+-- 1,440 cycles, so a start that takes a slot waits for it. Decoded last
+-- beats are at least 1,920 cycles apart, so codeword q + ROB_SLOTS + 1
+-- starts after the window of q has ended, and at most ROB_SLOTS + 1
+-- codewords are numbered at once.
 rule "capture start"
   !capturing() & !pre_busy & age(next_q) <= ROB_SLOTS
 ==>
