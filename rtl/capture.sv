@@ -263,6 +263,10 @@ module capture
 
   a_hold_copies : assert property (@(posedge clk) disable iff (!rst_n) hold == {3{hold[0]}});
 
+  // at most three slots wait or load once the pre-decoder has let its slot go
+  a_slot_after_hold : assert property (@(posedge clk) disable iff (!rst_n)
+    own_start && !hold[0] |-> free_slot_valid[0]);
+
   assign phase = phase_copy[0];
 
   // A start beat that is not the instance's own is never accepted, so its weak flags may use
