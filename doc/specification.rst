@@ -666,7 +666,7 @@ d6dae7b    routing of run r28 (scatter shift copies taken out)
 2b4f594    sign-off rtl check of run r53 (the pre-decoder's flip thresholds
            declared from bit 0)
 96f6dab    bench case ``shortened`` (an own start while the pre-decoder still
-           works on the codeword before)
+           works on the codeword before); 9b768d2 adds an assertion
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
