@@ -106,6 +106,7 @@ class Codeword:
     flag: int = 0
     dropped: bool = False
     abandoned: bool = False
+    blank: bool = False
     path: str = ""
     take: int = -1
     iterations: int = 0
@@ -165,25 +166,30 @@ class Block:
         self.events.append((cycle, name, codeword))
 
     # line, configuration and capture
-    # A start inside a codeword abandons it. The bench lets a later line of the scenario cut an
-    # earlier one, never the reverse.
     def starts(self):
+        # a later line command drives the cycles that it covers, so its start cuts short a
+        # codeword of an earlier one
+        spans = [first + c * (tm.BEATS + gap) for first, count, gap in self.scenario.lines for c in range(count)]
+        size = max((start + tm.BEATS for start in spans), default=0)
+        owner = np.full(size, -1)
+        beat = np.full(size, -1)
+        for index, start in enumerate(spans):
+            owner[start:start + tm.BEATS] = index
+            beat[start:start + tm.BEATS] = np.arange(tm.BEATS)
+
+        valid = np.nonzero(beat >= 0)[0]
+        firsts = [int(t) for t in valid if beat[t] == 0]
         starts = []
-        for order, (first, count, gap) in enumerate(self.scenario.lines):
-            for c in range(count):
-                start = first + c * (tm.BEATS + gap)
-                starts.append((start, start + tm.BEATS - 1, order))
-        starts.sort()
-        cut = []
-        for index, (start, last, order) in enumerate(starts):
-            following = starts[index + 1] if index + 1 < len(starts) else None
-            if following and following[0] <= last:
-                if following[2] < order or following[0] == start:
-                    raise ScenarioError(f"line start at {following[0]} is hidden by the codeword at {start}")
-                cut.append((start, following[0] - 1, False))
+        for first, following in zip(firsts, firsts[1:] + [size]):
+            cycles = valid[(valid > first) & (valid < following)][:tm.BEATS - 1]
+            expected = np.arange(1, len(cycles) + 1)
+            if np.any(owner[cycles] != owner[first]) or np.any(beat[cycles] != expected):
+                raise ScenarioError(f"beats of another codeword fall inside the codeword at cycle {first}")
+            if len(cycles) == tm.BEATS - 1:
+                starts.append((first, int(cycles[-1]), int(cycles[-1]), tm.BEATS))
             else:
-                cut.append((start, last, True))
-        return cut
+                starts.append((first, None, following - 1, len(cycles) + 1))
+        return starts
 
     def capture(self):
         fabric = dict(RESET_CONFIG)
@@ -192,11 +198,12 @@ class Block:
         counter = None
         syncs = []
         own_capture = None
-        items = [(s, 1, ("start", s, last, complete)) for s, last, complete in self.starts()]
+        items = [(s, 1, ("start", s, last, end, beats)) for s, last, end, beats in self.starts()]
         items += [(e[0], 0, e) for e in self.scenario.events if e[1] in ("write", "core_reset", "fabric_reset")]
         items.sort(key=lambda item: (item[0], item[1]))
         line_index = None
         own_index = 0
+        hold = None
 
         def take(cycle, cause):
             nonlocal in_force
@@ -213,7 +220,7 @@ class Block:
 
         for time, _, item in items:
             if item[0] == "start":
-                _, start, last, complete = item
+                _, start, last, end, beats = item
                 for when in syncs:
                     if when <= start <= when + tm.CONFIG_SETTLE:
                         raise ScenarioError(f"line start at {start} is too close to SYNC at {when}")
@@ -227,16 +234,23 @@ class Block:
                     continue
                 if line_index is None:
                     raise ScenarioError(f"capture enabled at {start} before any SYNC")
-                codeword = Codeword(own_index, line_index, start, last if complete else -1, dict(state))
+                codeword = Codeword(own_index, line_index, start, -1 if last is None else last, dict(state))
                 codeword.kind = self.scenario.kind(own_index)
-                if not complete:
+                held = hold is not None and start <= hold
+                if last is None:
                     codeword.abandoned = True
                     codeword.dropped = True
-                    codeword.path = "abandoned in capture"
+                    codeword.path = "abandoned"
+                elif held:
+                    codeword.blank = True
+                    codeword.path = "blank, pre-decoder held"
+                else:
+                    hold = last + tm.PREDECODE_HOLD
+                # capture writes beat b of a codeword that is not blank into the LLR store in cycle b + 2
+                if not held:
+                    self.capture_writes.update(range(start + 2, start + beats + 2))
                 self.codewords.append(codeword)
-                # capture writes beat b into the LLR store in cycle b + 2
-                self.capture_writes.update(range(start + 2, last + 3))
-                own_capture = (start, last)
+                own_capture = (start, end)
                 own_index += 1
                 continue
 
@@ -266,6 +280,7 @@ class Block:
                 in_force = dict(RESET_CONFIG)
                 core.push(time, in_force, "core reset", exact=True)
                 own_capture = None
+                hold = None
                 take(time + length, "release of core reset")
             elif action == "fabric_reset":
                 length = item[2]
@@ -294,7 +309,9 @@ class Block:
             codeword.llr, codeword.bits = ldpc.make_codeword(
                 self.scenario.seed, codeword.own_index, codeword.kind,
                 config["threshold"], config["limit"], clamp_iterations(limit), self.matrix)
-            if codeword.abandoned:
+            if codeword.dropped or codeword.blank:
+                codeword.result = np.zeros(ldpc.N, dtype=np.uint8)
+                codeword.flag = 1 if codeword.blank else 0
                 continue
             bf = ldpc.predecode(codeword.llr, config["threshold"], config["limit"], self.matrix)
             codeword.bf_success = bf.success
@@ -320,7 +337,7 @@ class Block:
                 self.drop(time)
 
         for codeword in self.codewords:
-            if codeword.abandoned:
+            if codeword.blank or codeword.last < 0:
                 continue
             apply_resets(codeword.decision)
             if codeword.dropped:
@@ -399,7 +416,7 @@ class Block:
     # windows and counters
     def retire(self):
         windows = [c for c in self.codewords if not c.dropped]
-        for q, codeword in enumerate(c for c in self.codewords if not c.abandoned):
+        for q, codeword in enumerate(c for c in self.codewords if not c.abandoned and not c.blank):
             codeword.q = q
         for codeword in windows:
             if codeword.flag:
