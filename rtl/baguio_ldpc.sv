@@ -143,6 +143,7 @@ module baguio_ldpc
 
   line_pipe u_line_pipe (
     .clk             (core_clk),
+    .rst_n           (core_reset_n),
     .line_in_data    (line_in_data),
     .line_in_valid   (line_in_valid),
     .line_in_start   (line_in_start),

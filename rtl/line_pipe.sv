@@ -1,5 +1,6 @@
 module line_pipe (
   input  logic         clk,
+  input  logic         rst_n,
 
   input  logic [143:0] line_in_data,
   input  logic         line_in_valid,
@@ -82,7 +83,10 @@ module line_pipe (
     line_out_data  <= line_mid_data;
     line_out_valid <= line_mid_valid;
     line_out_start <= line_mid_start;
-    if (insert_active) begin
+
+    // The select also takes the core reset, which is asserted between edges. insert_active
+    // clears only at the first edge under reset and would let one own word out at that edge.
+    if (insert_active && rst_n) begin
       chain_out_data   <= insert_data;
       chain_out_valid  <= insert_valid;
       chain_out_start  <= insert_start;
