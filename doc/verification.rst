@@ -165,6 +165,13 @@ quarter (simulator, scenarios outside the cases). The case also has a chain coll
 read and cleared after the deadline stop and after that window, and
 CHAIN_COLLISIONS is read after the window.
 
+The case ``reset_window`` asserts a core reset in the cycle before the window
+of an own codeword that is not flagged, so that the whole window repeats the
+idle ``chain_in``, and another with the last payload word of a flagged window,
+which comes out whole and keeps its FLAGGED count and interrupt. The first
+reset was seen to fail the RTL of release 1.3, which put word 0 of the dropped
+window on ``chain_out``.
+
 The case ``collision`` has a chain collision in each of its four own
 windows, one after another, with ``ahb_irq`` enabled for CHAIN_COLLISION.
 IRQ_STATUS is read and cleared after each of the first three reports, so
@@ -201,15 +208,20 @@ error when a scenario depends on them:
   any SYNC;
 * after a core reset, a start that would be own less than 200 cycles after
   the release;
-* a core reset in the middle of a window;
+* a core reset asserted from the first cycle of a window to the cycle before
+  its last payload word, since the testbench compares only whole or idle
+  windows, or in the cycle before the window of a flagged codeword, which
+  cuts its FLAGGED report short;
+* a ``collide`` later in a window than a core reset inside it;
 * an event less than 110 cycles from a CTRL.CLEAR, from a fabric reset or
   from the end of the run, and a window that runs past the end.
 
 A core reset drops every own codeword that has started and whose window has
-not, and the events those codewords would have made after the reset. A
-``collide`` hits the first own window that is not idle and starts at or after
-T, and an offset of 480 or more hits nothing. PARITY_ERRORS is always zero,
-because the model drives no corrupted LLR word. The reorder-buffer port
+not, and the events those codewords would have made after the reset. A reset
+asserted with the last payload word of a window or later leaves the window and
+its FLAGGED count as they are. A ``collide`` hits the first own window that is
+not idle and starts at or after T, and an offset of 480 or more hits nothing.
+PARITY_ERRORS is always zero, because the model drives no corrupted LLR word. The reorder-buffer port
 order is not modeled, since it changes no output that the testbench sees.
 
 A known miss of the model: with a core reset four cycles after an own

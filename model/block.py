@@ -18,6 +18,11 @@ COUNTERS = [
 RESET_CONFIG = {"enable": 0, "phase": 0, "threshold": 3, "limit": 2, "iter_limit": 8}
 QUEUE_LIMIT = 3
 
+# FLAGGED is raised as the readout starts, FLAG_LEAD cycles before the window, and its report
+# to the fabric side rises FLAG_REPORT_DELAY cycles later
+FLAG_LEAD = 5
+FLAG_REPORT_DELAY = 4
+
 
 class ScenarioError(Exception):
     pass
@@ -110,6 +115,7 @@ class Codeword:
     iterations: int = 0
     last_write: int = -1
     spell: list = None
+    reset_in_tail: int = -1
 
     @property
     def deadline(self):
@@ -317,13 +323,21 @@ class Block:
         apply_resets(10**12)
         queue.advance(10**12, self)
 
+    # From the cycle after the assertion the chain repeats chain_in, so a reset before the
+    # window drops it whole and one after the last payload word leaves it as it is.
     def drop(self, time):
         for codeword in self.codewords:
             window = codeword.last + tm.RETIRE_DELAY
             if codeword.start > time or codeword.dropped or window + tm.WINDOW_CYCLES <= time:
                 continue
-            if window < time:
-                raise ScenarioError(f"core reset at {time} cuts the window at {window}")
+            if window + tm.PAYLOAD_WORDS - 1 <= time:
+                codeword.reset_in_tail = time
+                continue
+            if window <= time:
+                raise ScenarioError(f"core reset at {time} cuts the payload of the window at {window}")
+            if codeword.flag and window - FLAG_LEAD + FLAG_REPORT_DELAY <= time:
+                raise ScenarioError(f"core reset at {time} ends the FLAGGED report of the window at {window}, "
+                                    "so the count depends on the fabric clock")
             codeword.dropped = True
             codeword.path = "dropped by core reset"
             self.events = [e for e in self.events if not (e[2] is codeword and e[0] >= time)]
@@ -378,6 +392,8 @@ class Block:
             target = following[0]
             if not 0 <= offset < tm.WINDOW_CYCLES:
                 continue
+            if target.reset_in_tail >= 0 and target.window + offset > target.reset_in_tail:
+                raise ScenarioError(f"collide at {time} falls after the core reset at {target.reset_in_tail}")
             if target.own_index not in hit:
                 hit.add(target.own_index)
                 self.event(target.window + offset, "CHAIN_COLLISIONS", target)
