@@ -10,9 +10,13 @@ scan-shift: $(SCAN_DEF)
 	SIMULATE="$(call simulate,scan_shift_tb,-f $(CHECKS_DIR)/scan_shift/files.f,$(CHECK_SEED),)" \
 	    scripts/scan_shift.sh $(SCAN_DEF) $(CHECKS_DIR)/scan_shift
 
-reset-check:
+# The RTL simulator takes an unknown if-condition as false and can hide what the netlist shows,
+# so the check runs on both.
+reset-check: $(NETLIST)
 	SIMULATE="$(call simulate,reset_check_tb,-f $(CHECKS_DIR)/reset_check/files.f,$(CHECK_SEED),)" \
 	    scripts/reset_check.sh $(CHECKS_DIR)/reset_check
+	SIMULATE="$(call simulate,reset_check_tb,-f $(CHECKS_DIR)/reset_check_netlist/files.f,$(CHECK_SEED),)" \
+	    scripts/reset_check.sh $(CHECKS_DIR)/reset_check_netlist $(NETLIST)
 
 # Placed timing in the functional view, with scan and test mode held at 0 as in sign-off. The
 # layout flow itself leaves them free, which also times the reset bypass of test mode.

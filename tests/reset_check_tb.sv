@@ -4,10 +4,12 @@ module reset_check_tb;
 
   localparam int RESET_CYCLES = 16;
   localparam int IDLE_CYCLES = 3000;
-  localparam int TAIL_CYCLES = 3000;
   localparam int BEATS = 480;
   localparam int SHORT_BEATS = 12;
   localparam int TIMEOUT = 16;
+  localparam int RETIRE_DELAY = 15360;
+  localparam int WINDOW_CYCLES = 480;
+  localparam int TAIL_CYCLES = 200;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -59,34 +61,51 @@ module reset_check_tb;
     forever #1.25 fabric_clk = ~fabric_clk;
   end
 
-  // unknown control outputs
+  // unknown outputs, the core's first
+  localparam int OUTPUTS = 11;
+  localparam int CORE_OUTPUTS = 7;
+  localparam string OUTPUT_NAME [OUTPUTS] = '{
+    "chain_out_valid", "chain_out_start", "chain_out_uncorr", "line_out_valid", "line_out_start",
+    "chain_out_data", "line_out_data", "ahb_hreadyout", "ahb_hresp", "ahb_irq", "ahb_hrdata"
+  };
+
   bit checking = 1'b0;
   int core_cycle = 0;
   int fabric_cycle = 0;
-  int unknowns = 0;
+  int last_beat = -1;
+  int first_unknown [OUTPUTS];
+  int unknowns [OUTPUTS];
 
-  task automatic report_unknown(string domain, int cycle, logic [7:0] values);
-    if (unknowns < 10) begin
-      $display("%s cycle %0d: unknown control output, chain_out valid/start/uncorr %b%b%b, line_out valid/start %b%b, hreadyout/hresp/irq %b%b%b",
-               domain, cycle, values[7], values[6], values[5], values[4], values[3], values[2], values[1], values[0]);
+  wire [OUTPUTS-1:0] unknown = {
+    $isunknown(ahb_hrdata), $isunknown(ahb_irq), $isunknown(ahb_hresp), $isunknown(ahb_hreadyout),
+    $isunknown(line_out_data), $isunknown(chain_out_data), $isunknown(line_out_start),
+    $isunknown(line_out_valid), $isunknown(chain_out_uncorr), $isunknown(chain_out_start),
+    $isunknown(chain_out_valid)
+  };
+
+  function automatic void note_unknowns(int first, int last);
+    for (int i = first; i <= last; i++) begin
+      if (unknown[i]) begin
+        if (unknowns[i] == 0) begin
+          first_unknown[i] = core_cycle;
+        end
+        unknowns[i]++;
+      end
     end
-    unknowns++;
-  endtask
+  endfunction
 
-  wire [7:0] controls = {chain_out_valid, chain_out_start, chain_out_uncorr, line_out_valid, line_out_start,
-                         ahb_hreadyout, ahb_hresp, ahb_irq};
-
+  // both domains note the core cycle
   always @(negedge core_clk) begin
     core_cycle++;
-    if (checking && $isunknown(controls[7:3])) begin
-      report_unknown("core", core_cycle, controls);
+    if (checking) begin
+      note_unknowns(0, CORE_OUTPUTS - 1);
     end
   end
 
   always @(negedge fabric_clk) begin
     fabric_cycle++;
-    if (checking && $isunknown(controls[2:0])) begin
-      report_unknown("fabric", fabric_cycle, controls);
+    if (checking) begin
+      note_unknowns(CORE_OUTPUTS, OUTPUTS - 1);
     end
   end
 
@@ -174,25 +193,39 @@ module reset_check_tb;
     ahb_transfer(1'b1, 12'h008, 32'h2, 3'd1);
     ahb_transfer(1'b0, 12'h004, '0);
 
-    // a short burst, then one codeword for each phase
+    // A short burst, then one codeword for each phase. The LLRs are random, so the last own
+    // codeword fails the pre-decoder and the engine runs it up to the deadline.
     send_beats(SHORT_BEATS);
     repeat (100) @(posedge core_clk);
     repeat (4) send_beats(BEATS);
+    last_beat = core_cycle;
     send_chain_words(6);
 
-    repeat (TAIL_CYCLES) @(posedge core_clk);
+    // past its window
+    wait (core_cycle >= last_beat + RETIRE_DELAY + WINDOW_CYCLES + TAIL_CYCLES);
     for (int address = 'h040; address <= 'h060; address += 4) begin
       ahb_transfer(1'b0, 12'(address), '0);
       $display("counter 0x%03h: %0d", address, read_data);
     end
+    ahb_transfer(1'b0, 12'h018, '0);
+    $display("IRQ_STATUS: 0x%02h", read_data);
     ahb_transfer(1'b1, 12'h018, 32'h1F);
     repeat (20) @(posedge fabric_clk);
 
-    if (unknowns > 0) begin
-      $display("RESET CHECK FAIL: %0d samples with an unknown control output", unknowns);
-      $error("unknown control outputs after reset");
+    $display("last beat of the own codeword near core cycle %0d, its window from %0d", last_beat,
+             last_beat + RETIRE_DELAY);
+    for (int i = 0; i < OUTPUTS; i++) begin
+      if (unknowns[i] > 0) begin
+        $display("unknown %s from core cycle %0d, in %0d samples", OUTPUT_NAME[i], first_unknown[i],
+                 unknowns[i]);
+      end
+    end
+    if (unknowns.sum() > 0) begin
+      $display("RESET CHECK FAIL: unknown outputs after reset over %0d core and %0d fabric cycles",
+               core_cycle, fabric_cycle);
+      $error("unknown outputs after reset");
     end else begin
-      $display("RESET CHECK PASS: %0d core and %0d fabric cycles without an unknown control output",
+      $display("RESET CHECK PASS: %0d core and %0d fabric cycles without an unknown output",
                core_cycle, fabric_cycle);
     end
     $finish;
