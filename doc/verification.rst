@@ -165,19 +165,19 @@ quarter (simulator, scenarios outside the cases). The case also has a chain coll
 read and cleared after the deadline stop and after that window, and
 CHAIN_COLLISIONS is read after the window.
 
-The case ``reset_window`` asserts a core reset in the cycle before the window
-of an own codeword that is not flagged, so that the whole window repeats the
-idle ``chain_in``, and another with the last payload word of a flagged window,
-which comes out whole and keeps its FLAGGED count and interrupt. The first
-reset was seen to fail the RTL of release 1.3, which put word 0 of the dropped
-window on ``chain_out``.
-
 The case ``collision`` has a chain collision in each of its four own
 windows, one after another, with ``ahb_irq`` enabled for CHAIN_COLLISION.
 IRQ_STATUS is read and cleared after each of the first three reports, so
 ``ahb_irq`` rises and falls with each, and CHAIN_COLLISIONS is read after
 each. The case ``burst`` enables every interrupt, so that ``ahb_irq`` is
 compared low until its first event and high after it.
+
+The case ``reset_window`` asserts a core reset in the cycle before the window
+of an own codeword that is not flagged, so that the whole window repeats the
+idle ``chain_in``, and another with the last payload word of a flagged window,
+which comes out whole and keeps its FLAGGED count and interrupt. The first
+reset was seen to fail the RTL of release 1.3, which put word 0 of the dropped
+window on ``chain_out``.
 
 Making codewords
 ~~~~~~~~~~~~~~~~
