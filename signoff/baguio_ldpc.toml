@@ -23,6 +23,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered again after the clock tree, so the chains exist only in the layout"
 
+# cases beyond the twelve runs that one bench allows
+[[extra_bench]]
+top = "baguio_ldpc_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_2048x39.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/AO22x2_ASAP7_75t_L.sv", "tb/models/INVx2_ASAP7_75t_L.sv", "tb/baguio_ldpc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=shortened", "+case=load_starved", "+case=load_abandoned", "+case=reset_window"]
+
 [[macro]]
 name = "fakeram_256x128"
 
