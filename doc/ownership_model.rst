@@ -101,11 +101,14 @@ fault, and the bench should assert them.
 Decisions
 ---------
 
-A codeword takes its number q at its start beat. An abandoned capture keeps
-its number, its window stays idle and reorder slot q mod 8 keeps the result
-of q - 8, already read out. The next writer of that slot (q + 8) is therefore
-not held up. The RTL must mark a reorder slot as read out when its result has
-been read, not count windows.
+The RTL numbers a codeword q at its last beat, so an abandoned or blank
+codeword takes no number and no reorder slot. The model numbers a codeword
+at its capture start and lets an abandoned one keep its number, with an idle
+window and reorder slot q mod 8 still holding the result of q - 8, already
+read out. The model therefore covers a numbering that the RTL no longer
+uses, and the RTL's numbering at the last beat is not model-checked. The RTL
+marks a reorder slot as read out when its result has been read, not by
+counting windows.
 
 The engine chooses among waiting codewords by age, measured from the oldest
 codeword whose window has not yet come.

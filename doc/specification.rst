@@ -692,6 +692,11 @@ d6dae7b    routing of run r28 (scatter shift copies taken out)
            declared from bit 0)
 96f6dab    bench case ``shortened`` (an own start while the pre-decoder still
            works on the codeword before); 9b768d2 adds an assertion
+b26911e    four-state reset check through an engine codeword (the lanes'
+           parity and sign-change flags had no reset)
+dac5b32    bench cases ``load_starved`` and ``load_abandoned`` (an engine
+           load that capture holds off)
+32c1d1e    bench case ``reset_window`` (a core reset just before a window)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
@@ -702,6 +707,9 @@ event synchronizer, which delays each count by one core cycle, well within
 the 30 fabric cycles that the interface allows. Commit 96f6dab makes an own
 codeword that starts within 1,440 cycles of the last decoded one blank (Line
 capture), which changes the outputs only on a line with codewords cut short.
-The others change no output in any cycle. Every bench run compares
+Commit dac5b32 starts iteration 1 only once the load has ended, which
+changes the outputs only where abandoned codewords hold the load off, and
+commit 32c1d1e keeps the chain output passing through from the first edge of
+a core reset. The others change no output in any cycle. Every bench run compares
 the chain output word for word and cycle for cycle with the model, before
 and after each.
