@@ -67,6 +67,8 @@ module ms_lane #(
   logic              final_sign    [2][CPC];
 
   logic [3:0]        old_magnitude;
+  logic              old_sign_valid;
+  logic              old_sign;
   logic              q_sign_reg;
   logic [3:0]        magnitude_reg;
   logic              hd_reg;
@@ -124,6 +126,7 @@ module ms_lane #(
 
   always_ff @(posedge clk) begin
     if (next_valid) begin
+      old_sign_valid <= !next_first_iter;
       if (next_first_iter) begin
         old_magnitude <= '0;
       end else if (next_pos == old_message[0][12:8]) begin
@@ -145,6 +148,10 @@ module ms_lane #(
   logic [3:0]        magnitude_plus;
   logic [3:0]        magnitude_minus;
 
+  // In iteration 1 the old sign comes from an unwritten word of the message store. Its magnitude
+  // is 0, so both arms are equal, but the sign is masked so that no unknown reaches q.
+  assign old_sign = post_old_sign && old_sign_valid;
+
   always_comb begin
     p_wide          = $signed({post_value[5], post_value});
     m_wide          = $signed({3'b000, old_magnitude});
@@ -156,8 +163,8 @@ module ms_lane #(
 
   always_ff @(posedge clk) begin
     if (post_valid) begin
-      q_sign_reg    <= post_old_sign ? sum_plus[6] : sum_minus[6];
-      magnitude_reg <= post_old_sign ? magnitude_plus : magnitude_minus;
+      q_sign_reg    <= old_sign ? sum_plus[6] : sum_minus[6];
+      magnitude_reg <= old_sign ? magnitude_plus : magnitude_minus;
       hd_reg        <= post_value[5];
     end
   end
@@ -229,6 +236,7 @@ module ms_lane #(
     logic [12:0]       retired_message     [CPC];
     logic [12:0]       write_message       [CPC];
     logic [3:0]        recompute_magnitude [CPC];
+    logic              recompute_first_iter;
     logic signed [5:0] recompute_p         [CPC];
     logic signed [5:0] recompute_q         [CPC];
 
@@ -247,6 +255,7 @@ module ms_lane #(
 
     // launch_pos already holds the next launch in the cycle before it
     always_ff @(posedge clk) begin
+      recompute_first_iter <= launch_first_iter;
       for (int check = 0; check < CPC; check++) begin
         if (launch_first_iter) begin
           recompute_magnitude[check] <= '0;
@@ -259,10 +268,12 @@ module ms_lane #(
     end
 
     // q again from the re-read posterior, the same arithmetic as at the read
+    // The re-read sign is masked in iteration 1 for the same reason as the old sign.
     always_comb begin
       for (int check = 0; check < CPC; check++) begin
         recompute_p[check] = reread_value[check*6 +: 6];
-        recompute_q[check] = subtract_r(recompute_p[check], reread_old_sign[check],
+        recompute_q[check] = subtract_r(recompute_p[check],
+                                        reread_old_sign[check] && !recompute_first_iter,
                                         recompute_magnitude[check]);
       end
     end
@@ -284,7 +295,7 @@ module ms_lane #(
 
     always_ff @(posedge clk) begin
       if (post_valid) begin
-        q_low_reg <= 5'(sat31(post_old_sign ? sum_plus : sum_minus));
+        q_low_reg <= 5'(sat31(old_sign ? sum_plus : sum_minus));
       end
     end
 
