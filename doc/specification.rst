@@ -697,6 +697,8 @@ b26911e    four-state reset check through an engine codeword (the lanes'
 dac5b32    bench cases ``load_starved`` and ``load_abandoned`` (an engine
            load that capture holds off)
 32c1d1e    bench case ``reset_window`` (a core reset just before a window)
+9f91d90    four-state reset check on the synthesized netlist (the old sign of
+           an unwritten message-store word in iteration 1)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
