@@ -504,20 +504,22 @@ are of standard cells. The macros are counted apart, and taps, end caps and
 fill are not counted. The synthesizer's own total for run r60, 124,906,
 includes the 20 macros.
 
-==============  ==============  ==============  =======  =======  =======
-standard cells  first estimate  corrected plan  run r58  run r60  run r61
-==============  ==============  ==============  =======  =======  =======
-synthesized     not estimated   about 125,000   124,886  124,886  124,886
-placed          about 85,000    about 137,000   136,852  136,852  137,304
-routed          not estimated   about 175,000   169,737  148,704  147,476
-spare cells     not planned     about 1,400     none     none     1,416
-==============  ==============  ==============  =======  =======  =======
+==============  ==============  ==============  =======  =======  =======  =======
+standard cells  first estimate  corrected plan  run r58  run r60  run r61  run r63
+==============  ==============  ==============  =======  =======  =======  =======
+synthesized     not estimated   about 125,000   124,886  124,886  124,886  126,266
+placed          about 85,000    about 137,000   136,852  136,852  137,304  139,130
+routed          not estimated   about 175,000   169,737  148,704  147,476  147,737
+spare cells     not planned     about 1,400     none     none     1,416    1,416
+==============  ==============  ==============  =======  =======  =======  =======
 
 Spare cells are counted apart from the logic and are not part of the placed
 and routed figures above. Run r61 places 1,416 of them in 59 clusters from
 placement on (:doc:`floorplan`, Spare cells), so that it routes 148,892
 standard cells in all, against the limit of 155,000. Its hold repair takes
-6,948 cells against r60's 8,646 (``runs/r61_room_hold_spares.rst``).
+6,948 cells against r60's 8,646 (``runs/r61_room_hold_spares.rst``). Run
+r63, with the repairs after release 1.3, routes 149,153 standard cells with
+the spares and takes 6,664 hold cells (``runs/r63_repairs.rst``).
 
 The first estimate, about 85,000 standard cells as placed, was made for the
 block as a whole and not unit by unit, and it left out most of what layout

@@ -265,25 +265,13 @@ Mutants
 
 The sign-off command draws 30 mutants from all modules and 20 from control
 logic, and a mutant counts as caught when some output differs from the
-unchanged RTL in some cycle of the bench. On commit ``71b1d14`` (run r56) it
-catches 25 of 30 over all modules, one fewer than 85% needs, and 19 of 20 in
-control logic. Each of the five survivors (0, 7, 10, 24 and 29 of the draw)
-was applied to a copy of the RTL and simulated in all twelve cases, and no
-core or fabric output differed from the unchanged RTL in any cycle. The
-mutant row of ``signoff/pending`` gives for each why no case shows it, and
-which parts of that rest on the simulator and which on reading the RTL.
-
-Three attempts were made on this draw. The core reset case was given a
-codeword that does not converge after the reset (for survivors 10 and 29). The
-bench was made to compare every AHB output and the chain output in every
-cycle, with collisions in four consecutive windows and in the first window
-after a core reset (for survivor 0). Each survivor was then simulated in all
-twelve cases, and survivor 29 also with core resets 9, 15 and 442 cycles into
-an own capture. None was caught, so the mutant target stays missed at 25 of
-30. By those simulations and by reading the RTL, no survivor changes a port in
-a state that the block reaches with 32 lanes and a 400 MHz fabric clock.
-Version 1.6d of the sign-off command draws the same 30 mutants and catches the
-same 25.
+unchanged RTL in some cycle of the bench. On commit ``0a303df`` (run r63) it
+catches 26 of 30 over all modules (86.7%, by the first bench alone) and 18
+of 20 in control logic, so both bars are met. The survivors over all modules
+are 0, 7, 10 and 24, and in control logic 104 and 107. Survivors 0, 7, 10
+and 24 survived the earlier draws too; each was applied to a copy of the RTL
+of run r56 and simulated in the twelve cases of the first bench, and no core
+or fabric output differed from the unchanged RTL in any cycle.
 
 The bench does not model a metastable sample in a synchronizer, so the rule
 that each event report holds two fabric clock edges is not tested. Survivor

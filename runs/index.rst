@@ -447,3 +447,28 @@ mode held at 0; r07 reads the same there.
      - signoff --release: SIGNOFF FAIL, 27 checks pass, mutants
        fails; make handoff passes, pin table
        unchanged but for its run (record r61_signoff)
+   * - r62_repairs
+     - c380bb8
+     - make signoff from a clean checkout, stopped after 19 checks passed
+     - +43.9 flow
+     - .
+     - +6.5
+     - 473
+     - 0
+     - 150,406 standard cells after layout (1,416 spare)
+     - repairs of cases shortened, load_starved, load_abandoned and
+       reset_window; stopped when the old-sign mask came (record
+       r63_repairs)
+   * - r63_repairs
+     - 0a303df
+     - make signoff from a clean checkout
+     - +52.6 sign-off
+     - 0
+     - +7.0 (FF)
+     - 362
+     - 0
+     - 126,266 standard cells synthesized, 149,153 after layout (1,416
+       spare), 97,658 um2
+     - SIGNOFF FAIL on the stale mutant row alone (mutants 26 of 30 pass);
+       own checks 7 of 8, clock skew over every sink fails (record
+       r63_repairs)
