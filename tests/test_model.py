@@ -123,7 +123,8 @@ def test_later_line_cuts_codeword_short():
     scenario = block.Scenario()
     scenario.lines = [(400, 2, 0), (930, 3, 0)]
     assert block.Block(scenario).starts() == [
-        (400, 879, 879), (880, None, 929), (930, 1409, 1409), (1410, 1889, 1889), (1890, 2369, 2369)]
+        (400, 879, 879, 480), (880, None, 929, 50), (930, 1409, 1409, 480), (1410, 1889, 1889, 480),
+        (1890, 2369, 2369, 480)]
 
 
 def test_own_start_at_end_of_hold_is_blank():
