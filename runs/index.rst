@@ -472,3 +472,14 @@ mode held at 0; r07 reads the same there.
      - SIGNOFF FAIL on the stale mutant row alone (mutants 26 of 30 pass);
        own checks 7 of 8, clock skew over every sink fails (record
        r63_repairs)
+   * - r63b_signoff
+     - 6956658 (build of r63_repairs)
+     - signoff run on the build of r63 with the stale mutant row removed
+     - +52.6 sign-off
+     - 0
+     - +7.0 (FF)
+     - 362
+     - 0
+     - as r63_repairs
+     - SIGNOFF PASS, 27 checks; the own clock check (skew over every sink)
+       and the engine's stop rule stay open (record r63_repairs)

@@ -101,7 +101,17 @@ logic, so both bars pass; it failed only on its third item, "nothing fails
 under the pending row baguio_ldpc:mutants:all: remove the row". The own
 check that failed is the clock check, on the skew over every sink. Commit
 ``6956658`` removes the mutant row and lists the clock check and the stop
-rule.
+rule, and changes no build input. Run r63b is ``signoff run
+signoff/baguio_ldpc.toml -j 10 --record`` on the build of r63 with that
+commit's configuration (``runs/signoff.csv`` is its record)::
+
+  PASS  mutants      2 of 2 items passed, 4086 s
+  PASS  drc          3 of 3 items passed, 4041 s
+  SIGNOFF PASS baguio_ldpc: 27 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults, record
+
+The own checks were not run again for r63b; the clock check stays open as
+listed, so the block is not signed off.
 
 ==========================================  ==============  ==============
 figure                                      r61             r63
