@@ -19,6 +19,7 @@
     "rtl/ms_rotator.sv",
     "rtl/ms_schedule.sv",
     "rtl/ms_unload.sv",
+    "rtl/ms_syndrome.sv",
     "rtl/ms_lane.sv",
     "rtl/ms_message_store.sv",
     "rtl/ms_engine.sv",

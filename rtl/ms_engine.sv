@@ -51,6 +51,13 @@ module ms_engine
   // read the posterior again before the write instead of holding q in a FIFO.
   localparam bit REREAD = (CPC == 4);
 
+  // The syndrome takes the sign changes of a write into the layers of its column over
+  // SYNDROME_STEPS cycles, one layer a bus in each, and the stop decision waits for the last
+  // write's changes. The next iteration's first write is CPC cycles behind that write, so at
+  // 64 lanes two buses are needed (a_no_write_undecided).
+  localparam int SYNDROME_BUSES = (CPC >= 4) ? 1 : 2;
+  localparam int SYNDROME_STEPS = MAX_COL_WEIGHT / SYNDROME_BUSES;
+
   // Part p of a read in cycle R reaches the compare-select stage in R + 5 + p, and the
   // write-back takes the whole entry in R + DQ - 3, so the lane FIFO is a delay of
   // DQ - 8 cycles counted from part 0.
@@ -162,7 +169,7 @@ module ms_engine
         ITERATE: begin
           if (stop) begin
             state       <= DRAIN;
-            phase_count <= 10'd1;
+            phase_count <= 10'(1 + SYNDROME_STEPS);
           end
         end
         DRAIN: begin
@@ -488,6 +495,7 @@ module ms_engine
   logic [PART_BITS-1:0] next_part;
   logic                 next_first_iter;
   logic [4:0]           next_pos;
+  logic [4:0]           next_layer;
   logic                 next_first;
   logic                 next_last;
   logic                 next_bank;
@@ -495,6 +503,7 @@ module ms_engine
   logic                 post_valid;
   logic [PART_BITS-1:0] post_part;
   logic [4:0]           post_pos;
+  logic [4:0]           post_layer;
   logic                 post_first;
   logic                 post_last;
   logic                 post_bank;
@@ -504,6 +513,7 @@ module ms_engine
   logic                 select_first;
   logic                 select_last;
   logic [4:0]           select_pos;
+  logic [4:0]           select_layer;
   logic                 select_bank;
   logic                 select_iter_parity;
   logic                 fifo_shift;
@@ -521,6 +531,7 @@ module ms_engine
         next_part        <= '0;
         next_first_iter  <= read_tag[2].first_iter;
         next_pos         <= read_tag[2].pos;
+        next_layer       <= read_tag[2].layer;
         next_first       <= read_tag[2].first;
         next_last        <= read_tag[2].last;
         next_bank        <= read_tag[2].bank;
@@ -533,6 +544,7 @@ module ms_engine
       post_valid         <= next_valid;
       post_part          <= next_part;
       post_pos           <= next_pos;
+      post_layer         <= next_layer;
       post_first         <= next_first;
       post_last          <= next_last;
       post_bank          <= next_bank;
@@ -542,6 +554,7 @@ module ms_engine
       select_first       <= post_first;
       select_last        <= post_last;
       select_pos         <= post_pos;
+      select_layer       <= post_layer;
       select_bank        <= post_bank;
       select_iter_parity <= post_iter_parity;
     end
@@ -666,7 +679,8 @@ module ms_engine
   end
 
   logic [LANES-1:0] lane_odd;
-  logic [LANES-1:0] lane_changed;
+  logic [CPC-1:0]   lane_flips [LANES];
+  logic [127:0]     flip_word;
   logic [767:0]     update_word;
   logic [127:0]     update_sign;
   logic [127:0]     update_plane;
@@ -686,6 +700,7 @@ module ms_engine
       assign update_word[(lane + LANES*part)*6 +: 6] = lane_value[part*6 +: 6];
       assign update_sign[lane + LANES*part]          = lane_sign[part];
       assign update_plane[lane + LANES*part]         = lane_plane[part];
+      assign flip_word[lane + LANES*part]            = lane_flips[lane][part];
     end
 
     ms_lane #(
@@ -724,7 +739,7 @@ module ms_engine
       .new_value        (lane_value),
       .new_sign         (lane_sign),
       .plane_bits       (lane_plane),
-      .sign_changed     (lane_changed[lane])
+      .sign_flips       (lane_flips[lane])
     );
   end
 
@@ -759,61 +774,73 @@ module ms_engine
   assign message_layer_next = write_tag[2].layer;
   assign message_pos_next   = write_tag[2].pos;
 
-  assign write_issue  = write_tag[4].valid;
+  // the next iteration's first write can reach this stage in the cycle of the stop
+  assign write_issue  = write_tag[4].valid && !stop;
   assign write_column = write_tag[4].column;
 
-  // clean tracking per iteration parity
-  // The lanes' sign changes of the write in stage 2 are gathered for each group of four lanes
-  // into changed_seen, beside the lanes, and count as dirty for the write's parity from stage 3 on:
-  // the clean decision reads them with the dirty flags, which they set a cycle later. A clear in
-  // that cycle wins, as it would have over the flag set a cycle earlier. The lanes lie across the
-  // whole lane array.
-  logic [1:0]         read_dirty;
-  logic [1:0]         write_dirty;
-  logic [LANES/4-1:0] changed_seen;
-  logic               dirty_clear;
-  logic               odd_seen;
-  logic               select_parity;
-  logic               odd_parity_tag;
-  logic               clean;
-  logic               at_limit;
-  logic               stop_next;
-
-  assign dirty_clear = read_issue && read_first && (read_layer == '0);
+  // syndrome of the posterior's hard decisions
+  // Each layer takes the read parity of its checks and then the sign changes of every write to
+  // its columns, so after the last write of an iteration it is the syndrome of the result.
+  logic       parity_valid;
+  logic [1:0] parity_part;
+  logic [4:0] parity_layer;
+  logic       syndrome_zero;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (job_start && (state == IDLE))) begin
-      read_dirty     <= '0;
-      write_dirty    <= '0;
-      changed_seen   <= '0;
-      odd_seen       <= 1'b0;
-      select_parity  <= 1'b0;
-      odd_parity_tag <= 1'b0;
+    if (!rst_n) begin
+      parity_valid <= 1'b0;
     end else begin
-      odd_seen       <= !lane_clear && (|lane_odd);
-      select_parity  <= select_iter_parity;
-      odd_parity_tag <= select_parity;
-      if (|changed_seen) begin
-        write_dirty[write_tag[3].iter_parity] <= 1'b1;
+      parity_valid <= select_valid && select_last;
+    end
+    parity_part  <= 2'(select_part);
+    parity_layer <= select_layer;
+  end
+
+  ms_syndrome #(
+    .LANES(LANES),
+    .BUSES(SYNDROME_BUSES)
+  ) u_syndrome (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .parity_valid (parity_valid),
+    .parity_layer (parity_layer),
+    .parity_part  (parity_part),
+    .parity_bits  (lane_odd),
+    .flip_valid   (write_tag[2].valid),
+    .flip_layer   (write_tag[2].layer),
+    .flip_column  (write_tag[2].column),
+    .flip_shift   (write_tag[2].shift),
+    .flip_bits    (flip_word),
+    .syndrome_zero(syndrome_zero)
+  );
+
+  // The last write of an iteration is followed until its sign changes are in the syndrome.
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] iteration;
+  } decide_tag_t;
+
+  decide_tag_t decide_tag [SYNDROME_STEPS];
+  logic        at_limit;
+  logic        stop_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < SYNDROME_STEPS; stage++) begin
+        decide_tag[stage].valid <= 1'b0;
       end
-      if (dirty_clear) begin
-        read_dirty[read_iteration[0]]  <= 1'b0;
-        write_dirty[read_iteration[0]] <= 1'b0;
-      end
-      if (odd_seen) begin
-        read_dirty[odd_parity_tag] <= 1'b1;
-      end
-      for (int group = 0; group < LANES / 4; group++) begin
-        changed_seen[group] <= write_tag[2].valid && (|lane_changed[group*4 +: 4]);
+    end else begin
+      decide_tag[0] <= '{valid: write_tag[3].valid && write_tag[3].iter_last && !stop,
+                         iteration: write_tag[3].iteration};
+      for (int stage = 1; stage < SYNDROME_STEPS; stage++) begin
+        decide_tag[stage] <= decide_tag[stage - 1];
       end
     end
   end
 
-  // stop decision, made with the last write of an iteration in stage 3 and taken at the write
-  assign clean    = !read_dirty[write_tag[3].iter_parity] && !write_dirty[write_tag[3].iter_parity]
-                 && !(|changed_seen);
-  assign at_limit = (write_tag[3].iteration >= iter_limit);
-  assign stop_next = write_tag[3].valid && write_tag[3].iter_last && (clean || at_limit || read_halt_deadline);
+  // stop decision, SYNDROME_STEPS cycles after the last write of an iteration
+  assign at_limit  = (decide_tag[SYNDROME_STEPS-1].iteration >= iter_limit);
+  assign stop_next = decide_tag[SYNDROME_STEPS-1].valid && (syndrome_zero || at_limit || read_halt_deadline);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -831,9 +858,9 @@ module ms_engine
         engine_iterations    <= '0;
       end else if (stop_next && !stop) begin
         abandoned            <= 1'b0;
-        engine_clean         <= clean;
-        engine_deadline_stop <= !clean && !at_limit && read_halt_deadline;
-        engine_iterations    <= write_tag[3].iteration;
+        engine_clean         <= syndrome_zero;
+        engine_deadline_stop <= !syndrome_zero && !at_limit && read_halt_deadline;
+        engine_iterations    <= decide_tag[SYNDROME_STEPS-1].iteration;
       end
     end
   end
@@ -895,8 +922,24 @@ module ms_engine
     (state == DRAIN) && (phase_count == 10'(UNLOAD_RESERVE - 1)) |-> unload_finished || unload_done);
 
   next_iteration_decided: assert property (@(posedge clk) disable iff (!rst_n)
-    stop_next || !(write_tag[3].valid && write_tag[3].iter_last)
-      || (read_iteration > write_tag[3].iteration + 4'd1) || (read_pos != '0) || (read_layer != '0));
+    stop_next || !decide_tag[SYNDROME_STEPS-1].valid
+      || (read_iteration > decide_tag[SYNDROME_STEPS-1].iteration + 4'd1) || (read_pos != '0) || (read_layer != '0));
+
+  // No posterior write falls between the last write of an iteration and its stop decision.
+  logic decision_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_pending <= 1'b0;
+    end else if (write_issue && write_tag[4].iter_last) begin
+      decision_pending <= 1'b1;
+    end else if (decide_tag[SYNDROME_STEPS-1].valid) begin
+      decision_pending <= 1'b0;
+    end
+  end
+
+  a_no_write_undecided: assert property (@(posedge clk) disable iff (!rst_n)
+    write_issue |-> !decision_pending);
 
   // Slots since the layer's first read. A layer of w circulants may skip at most
   // MAX_ROW_WEIGHT - w of them, or its first write comes before its minima are final.

@@ -48,7 +48,7 @@ module ms_lane #(
   output logic [CPC*6-1:0]   new_value,
   output logic [CPC-1:0]     new_sign,
   output logic [CPC-1:0]     plane_bits,
-  output logic               sign_changed
+  output logic [CPC-1:0]     sign_flips
 );
 
   // message of a check: min1 in bits 3:0, min2 in 7:4, idx in 12:8
@@ -388,7 +388,15 @@ module ms_lane #(
       end
       plane_bits <= update_plane[update_bank];
     end
-    sign_changed <= !clear && update_valid && (|changed);
+  end
+
+  // held until the next write-back, while the syndrome takes it in turns
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sign_flips <= '0;
+    end else if (update_valid) begin
+      sign_flips <= changed;
+    end
   end
 
 endmodule
