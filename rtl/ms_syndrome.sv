@@ -44,19 +44,10 @@ module ms_syndrome
   logic [2:0] entry_count;
 
   always_comb begin
-    entry_count = 3'(COL_WEIGHT[0]);
+    entry_count = 3'(COL_WEIGHT[flip_column]);
     for (int entry = 0; entry < MAX_COL_WEIGHT; entry++) begin
-      entry_layer[entry] = 5'(COL_ROW[0][entry]);
-      entry_shift[entry] = 7'(COL_SHIFT[0][entry]);
-    end
-    for (int column = 1; column < COLS; column++) begin
-      if (flip_column == 8'(column)) begin
-        entry_count = 3'(COL_WEIGHT[column]);
-        for (int entry = 0; entry < MAX_COL_WEIGHT; entry++) begin
-          entry_layer[entry] = 5'(COL_ROW[column][entry]);
-          entry_shift[entry] = 7'(COL_SHIFT[column][entry]);
-        end
-      end
+      entry_layer[entry] = 5'(COL_ROW[flip_column][entry]);
+      entry_shift[entry] = 7'(COL_SHIFT[flip_column][entry]);
     end
   end
 
@@ -117,20 +108,35 @@ module ms_syndrome
   logic [Z-1:0] syndrome [ROWS];
   logic         layer_nonzero [ROWS];
 
-  always_ff @(posedge clk) begin
-    for (int layer = 0; layer < ROWS; layer++) begin
-      for (int part = 0; part < CPC; part++) begin
-        if (parity_valid && (parity_layer == 5'(layer)) && (parity_part == 2'(part))) begin
-          syndrome[layer][part*LANES +: LANES] <= parity_bits;
-        end else begin
-          for (int bus = 0; bus < BUSES; bus++) begin
-            if (bus_valid[bus] && (bus_layer[bus] == 5'(layer))) begin
-              syndrome[layer][part*LANES +: LANES] <= syndrome[layer][part*LANES +: LANES]
-                                                      ^ bus_bits[bus][part*LANES +: LANES];
-            end
-          end
+  for (genvar layer = 0; layer < ROWS; layer++) begin : g_layer
+    logic         update;
+    logic [Z-1:0] update_bits;
+
+    always_comb begin
+      update      = 1'b0;
+      update_bits = bus_bits[0];
+      for (int bus = 0; bus < BUSES; bus++) begin
+        if (bus_valid[bus] && (bus_layer[bus] == 5'(layer))) begin
+          update      = 1'b1;
+          update_bits = bus_bits[bus];
         end
       end
+    end
+
+    // one enable for each part, so that each becomes a clock gate
+    for (genvar part = 0; part < CPC; part++) begin : g_part
+      logic             load;
+      logic [LANES-1:0] bits;
+
+      assign load = parity_valid && (parity_layer == 5'(layer)) && (parity_part == 2'(part));
+
+      always_ff @(posedge clk) begin
+        if (load || update) begin
+          bits <= load ? parity_bits : bits ^ update_bits[part*LANES +: LANES];
+        end
+      end
+
+      assign syndrome[layer][part*LANES +: LANES] = bits;
     end
   end
 
