@@ -15,7 +15,7 @@ CASES := $(sort $(wildcard tests/cases/*/scenario.txt))
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/base
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 
-.PHONY: all synth lint sim model vectors flow place early signoff check-floorplan ci equivalence FORCE
+.PHONY: all synth lint sim model vectors model-cases flow place early signoff check-floorplan ci equivalence FORCE
 
 all: synth
 
@@ -48,6 +48,32 @@ model:
 
 vectors:
 	python3 model/make_vectors.py
+
+# The expected files of the current model for every scenario, written into a copy, against
+# the RTL. The testbench opens tests/cases/NAME, so it runs in a folder whose tests/cases
+# links to the copies.
+MODEL_CASES := $(BUILD)/model_cases
+MODEL_BENCH := $(BUILD)/model_bench
+
+model-cases:
+	@test -n "$(CASES)" || { echo "no cases in tests/cases"; exit 1; }
+	@rm -rf $(MODEL_CASES) $(MODEL_BENCH)
+	@mkdir -p $(MODEL_CASES) $(MODEL_BENCH)/tests
+	@ln -s $(abspath $(MODEL_CASES)) $(MODEL_BENCH)/tests/cases
+	@failed=0; for scenario in $(CASES); do \
+	    case_dir=$$(basename $$(dirname $$scenario)); \
+	    folder=$(MODEL_CASES)/$$case_dir; \
+	    mkdir -p $$folder && cp $$scenario $$folder/; \
+	    if ! python3 model/make_vectors.py $$folder >$$folder/model.log 2>&1; then \
+	        echo "FAIL $$case_dir: model: $$(tail -1 $$folder/model.log)"; failed=1; continue; \
+	    fi; \
+	    if (cd $(MODEL_BENCH) && $(call simulate,$(TOP)_tb,$(abspath $(RTL) $(MACRO_MODELS) $(BENCH)),1,+case=$$case_dir +period_ns=0.723)) \
+	        >$$folder/sim.log 2>&1; then \
+	        echo "PASS $$case_dir"; \
+	    else \
+	        echo "FAIL $$case_dir: $$(grep -m1 -E '^(ERROR|BENCH FAIL)' $$folder/sim.log || tail -1 $$folder/sim.log)"; failed=1; \
+	    fi; \
+	done; exit $$failed
 
 # The flow copies the netlist into its results and would redo every stage on each call,
 # so its copy is kept once it exists. A changed netlist removes it with the other results.

@@ -120,10 +120,12 @@ that the sign-off's gate-level simulation from random start states found.
        a later layer can change a sign after its check read even parity, so
        the engine stops on a wrong word and leaves it unflagged.
      - high
-     - The engine stops only after a clean iteration, in which every check
-       read even parity and no write-back changed a sign. A word that becomes
-       correct in the last allowed iteration is flagged.
-     - Model and RTL share the rule; bench runs ``workload`` and ``hazard``.
+     - The engine keeps the syndrome of its hard decisions: each layer's
+       parity as read, with the sign changes of every later write to its
+       columns. It stops when that syndrome is zero after an iteration's last
+       write, and flags a result exactly when it is not zero.
+     - Model and RTL share the rule; bench runs ``workload``, ``hazard`` and
+       ``last_iteration``.
    * - S3
      - Software stops the line, disables an instance and writes a new phase.
        No codeword start occurs while the line is idle, so the disable never
@@ -168,8 +170,10 @@ that the sign-off's gate-level simulation from random start states found.
        iteration, issued after the stop, would change a column before the
        unload.
      - low
-     - The stop is decided in the cycle of the last write, and from that
-       cycle on no read, second read or write of the codeword issues.
+     - The stop takes effect four cycles after the last write (two at 64
+       lanes), once the syndrome has that write's sign changes. The next
+       iteration's first write, due in that cycle, is held back, and from
+       then on no read, second read or write of the codeword issues.
      - Unit bench of the engine; bench run ``hazard``.
    * - G1
      - The agreement flag of the configuration handshake had no reset. From

@@ -90,7 +90,7 @@ offset   name                access  reset        fields
 0x040    CAPTURED            RO      0            own codewords whose capture began
 0x044    PREDECODED          RO      0            codewords that the pre-decoder passed, with or without flips
 0x048    SPILLED             RO      0            codewords that joined the engine queue
-0x04C    CORRECTED           RO      0            codewords that the engine stopped on a clean iteration
+0x04C    CORRECTED           RO      0            codewords that the engine stopped with a zero syndrome
 0x050    FLAGGED             RO      0            windows that carried a flagged codeword, counted at
                                                   L + 15,355 as the readout starts (a core reset after
                                                   that may leave it counted for a window that stays idle)

@@ -33,7 +33,7 @@ engine takes the oldest           oldest waiting codeword, before its take
                                   limit
 engine refuses the oldest         same, after the take limit: slot freed
 load ends                         slot freed
-engine stops                      clean, limit or deadline stop
+engine stops                      zero syndrome, limit or deadline stop
 engine unload                     the engine result replaces the pre-decoder
                                   result of the same codeword
 take limit passes, iteration      the two deadlines of a codeword, in

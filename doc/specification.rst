@@ -154,16 +154,17 @@ For each circulant k of layer l, with the old message R_k of that edge
 
 The sign of Q_k is its two's-complement sign bit, so zero counts as positive.
 
-Stop rule. While it reads a layer, each check also takes the parity of the
-hard decisions of the posteriors as read. An iteration is clean when every
-check of every layer read even parity and no write-back of the iteration
-changed the sign of a posterior. The hard decisions were then constant over
-the iteration, so the syndrome is zero. After each iteration the engine stops
-when the iteration was clean (the codeword is corrected), when it was the
-ITER_LIMIT-th iteration, or when the next iteration would not end by the
-deadline. Its result carries the flag unless the last iteration was clean.
-The engine does not test the syndrome in any other way, so a codeword that
-becomes correct during its last allowed iteration is still flagged.
+Stop rule. The engine keeps the 2,688-bit syndrome of the hard decisions of
+the posterior store. While it reads a layer, each check takes the parity of
+the hard decisions as read, and that parity replaces the layer's 128 syndrome
+bits. Every later write then applies its sign changes to the syndrome of each
+layer of its column. No write to a column of a layer falls between the
+layer's read of it and the layer's parity, so after the last write of an
+iteration the syndrome is that of the hard decisions of the result. After
+each iteration the engine stops when the syndrome is zero (the codeword is
+corrected), when it was the ITER_LIMIT-th iteration, or when the next
+iteration would not end by the deadline. Its result carries the flag exactly
+when the syndrome is not zero.
 
 The result is the hard decisions of the posteriors after the last iteration
 run. ITER_LIMIT is clamped to 1 to 8 when the engine takes the codeword.
@@ -210,11 +211,16 @@ iteration 1 and S(i) the routine's offset of iteration i, and ends with its
 last write at F + E(i). Reads of the next iteration that issue before the
 engine decides to stop are discarded.
 
-The stop is decided in the cycle E of the iteration's last write. From that
-cycle on no read, second read or write of the codeword issues, and the reads
-already made for the next iteration are dropped without a write. Their
-pending-write bits stay set until the engine takes its next codeword, whose
-take clears the whole mask and the lanes before the load.
+The syndrome takes the sign changes of a write one layer at a time, through
+one rotator at 32 lanes and two at 64, and has the last write's changes
+D = 4 cycles after it at 32 lanes (2 at 64 lanes). The stop is decided in
+cycle E + D - 1 and takes effect in cycle E + D, E being the cycle of the
+iteration's last write. The next iteration's first write comes CPC cycles
+after E and is held back in cycle E + D. From that cycle on no read, second
+read or write of the codeword issues, and the reads already made for the next
+iteration are dropped without a write. Their pending-write bits stay set
+until the engine takes its next codeword, whose take clears the whole mask
+and the lanes before the load.
 
 Between the read of a circulant and its write, the lanes need Q and the hard
 decision of P for every check of the circulant. The number of circulants in
@@ -305,8 +311,8 @@ codeword on the line is abandoned, own codewords start at least 1,920
 cycles apart and capture writes in at most 480 of any 1,000 cycles, so g is
 at most t + 960 and F is t + 1,000. Abandoned codewords can hold the load
 off for any time, and the deadline rule below then applies to F. The unload
-begins after the last write and ends within 280 cycles, however the
-reorder-buffer port is shared. The engine is idle again in cycle E + 320,
+begins with the stop in cycle E + D and ends within 280 cycles of it, however
+the reorder-buffer port is shared. The engine is idle again in cycle E + 320,
 E being the cycle of the last write, and can take its next codeword in that
 cycle.
 
@@ -335,7 +341,7 @@ pre-decoder's result, flagged, its slot is freed, DEADLINE_STOPS counts it,
 and the next waiting codeword is considered in the next cycle. The engine
 starts iteration i + 1 (its first read) in cycle s only if
 s + ITER_SPAN <= DL, and otherwise stops after iteration i; DEADLINE_STOPS
-counts such a stop when iteration i was not clean. The same test applies to
+counts such a stop when the syndrome after iteration i was not zero. The same test applies to
 iteration 1 at F. If F + ITER_SPAN > DL, the engine abandons the load in
 cycle DL - ITER_SPAN, with no iteration and no unload: the LLR slot is freed
 in that cycle, the codeword keeps the pre-decoder's result, flagged,
@@ -351,8 +357,8 @@ take by L + 553, which no failing codeword reaches, because four pre-decoder
 iterations alone take 1,116 cycles. A spill that comes k own codewords after
 one that runs six iterations gets k - 1 iterations, so none when it comes
 next and four when it comes fifth. ITER_LIMIT values of 7 and 8 therefore
-act as 6 at 32 lanes, and a codeword that is not clean after six iterations
-counts in DEADLINE_STOPS. At 64 lanes eight iterations fit for any take up
+act as 6 at 32 lanes, and a codeword whose syndrome is not zero after six
+iterations counts in DEADLINE_STOPS. At 64 lanes eight iterations fit for any take up
 to L + 6,305. The engine sustains one spilled codeword in ten at 32 lanes:
 with spills 19,200 cycles apart the engine is idle again by L + 15,360,
 before the next spill is taken.

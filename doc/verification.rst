@@ -89,9 +89,11 @@ later command is refused by the model, because the testbench would not drive
 it.
 
 The kinds of own codeword are ``c`` (clean), ``b`` (the pre-decoder corrects
-it with flips), ``e`` (the pre-decoder fails and the engine corrects it) and
+it with flips), ``e`` (the pre-decoder fails and the engine corrects it),
 ``h`` (the pre-decoder fails and the engine does not converge in eight
-iterations). Codewords on the line are numbered from 0 after the last SYNC.
+iterations) and ``l`` (the pre-decoder fails, and the engine's syndrome is
+first zero after exactly the ITER_LIMIT in force, in an iteration that still
+changes a sign). Codewords on the line are numbered from 0 after the last SYNC.
 
 ==================  =========================================================================
 file                contents
@@ -146,11 +148,14 @@ the core reset. The reading of ``events.txt`` failed on a missing file, an
 unknown counter name and a short line, and the interrupt check failed with a
 chain collision of ``events.txt`` moved 161 cycles later or 139 earlier.
 
-The case ``recompute`` holds an engine codeword that is clean in its fourth
-iteration only when the second Q at 32 lanes removes an old message of 8 or
-more in full. In that iteration check 108 of layer 19 reads a posterior of -8
-against an old message of -9, and a Q of -7 in place of +1 leaves the codeword
-flagged after six iterations.
+The case ``recompute`` was written for the engine's earlier stop rule,
+under which its engine codeword ended with a clean fourth iteration only when
+the second Q at 32 lanes removes an old message of 8 or more in full. In that
+iteration check 108 of layer 19 reads a posterior of -8 against an old
+message of -9, and a Q of -7 in place of +1 left the codeword flagged after
+six iterations. With the stop at zero syndrome the codeword stops after
+iteration 3, so the fourth iteration is not run and the case no longer
+exercises that recompute.
 
 The case ``deadline`` ends with two codewords at BF_THRESHOLD 2 and BF_LIMIT 7,
 where almost every bit is weak. The second is refused at the deadline, so its
@@ -195,6 +200,13 @@ the window of own codeword 0 carries no word. With a hold of 1,439 cycles it
 fails in the window of the last blank codeword, and with 1,441 cycles the
 case ``workload`` fails.
 
+The case ``last_iteration`` runs an own codeword of kind ``l`` under
+ITER_LIMIT 2, which the engine corrects in its last allowed iteration, and an
+own codeword of kind ``e`` under ITER_LIMIT 8, whose syndrome is zero after
+iteration 2. CORRECTED is read after each stop. On the RTL of commits
+``06bab16`` and ``299dcea`` the case fails: CORRECTED reads 0 where 1 and 2 are
+expected, and every word of the first window carries ``chain_out_uncorr``.
+
 The case ``collision`` has a chain collision in each of its four own
 windows, one after another, with ``ahb_irq`` enabled for CHAIN_COLLISION.
 IRQ_STATUS is read and cleared after each of the first three reports, so
@@ -216,9 +228,11 @@ Each own codeword is drawn from a generator seeded with the scenario seed,
 its own index and an attempt number. The payload is random and encoded, the
 channel LLRs have the right sign and a magnitude above BF_LIMIT, and errors
 are added by kind. Kind ``b`` flips 2 to 12 bits of payload columns of weight
-at least BF_THRESHOLD to a weak magnitude, kind ``e`` flips 40 to 119 bits at
-a magnitude just above BF_LIMIT, and kind ``h`` flips 1,800 bits at
-magnitude 4 to 7. Attempts go on until the pre-decoder and the engine,
+at least BF_THRESHOLD to a weak magnitude, kinds ``e`` and ``l`` flip 40 to
+119 bits at a magnitude just above BF_LIMIT, and kind ``h`` flips 1,800 bits
+at magnitude 4 to 7. Kinds ``e`` and ``h`` are still chosen by the engine's
+earlier stop rule, the first iteration that reads even parity everywhere and
+changes no sign, so that the codewords of the older cases stay as they were. Attempts go on until the pre-decoder and the engine,
 with the configuration in force at the start beat, give the kind, so the
 cases are reproducible.
 

@@ -23,6 +23,10 @@ QUEUE_LIMIT = 3
 FLAG_LEAD = 5
 FLAG_REPORT_DELAY = 4
 
+# the engine decides to stop this many cycles after the last write of an iteration, once the
+# syndrome holds that write
+STOP_DECISION = {32: 4, 64: 2}
+
 
 class ScenarioError(Exception):
     pass
@@ -406,19 +410,20 @@ class Block:
             allowed += 1
 
         run = ldpc.min_sum(codeword.llr, min(limit, allowed), self.matrix)
-        count = len(run.clean)
-        clean = run.clean[-1]
+        count = len(run.zero_syndrome)
+        zero_syndrome = run.zero_syndrome[-1]
         codeword.take = cycle
         codeword.iterations = count
         codeword.last_write = first_read + self.schedule.last_writes[count - 1]
         codeword.result = run.bits[-1]
-        codeword.flag = 0 if clean else 1
-        if clean:
-            codeword.path = "engine, clean"
-            self.event(codeword.last_write, "CORRECTED", codeword)
+        codeword.flag = 0 if zero_syndrome else 1
+        stop = codeword.last_write + STOP_DECISION[self.scenario.lanes]
+        if zero_syndrome:
+            codeword.path = "engine, zero syndrome"
+            self.event(stop, "CORRECTED", codeword)
         elif count < limit:
             codeword.path = "engine, deadline stop"
-            self.event(codeword.last_write, "DEADLINE_STOPS", codeword)
+            self.event(stop, "DEADLINE_STOPS", codeword)
         else:
             codeword.path = "engine, iteration limit"
         return codeword.last_write + tm.UNLOAD_RESERVE

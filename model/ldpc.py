@@ -117,22 +117,34 @@ def norm(m):
 
 
 class EngineRun:
-    def __init__(self, clean, bits):
-        self.clean = clean
+    def __init__(self, zero_syndrome, settled, bits):
+        self.zero_syndrome = zero_syndrome
+        self.settled = settled
         self.bits = bits
 
-    def iterations_to_clean(self):
-        for i, clean in enumerate(self.clean):
-            if clean:
-                return i + 1
-        return None
+    def iterations_to_zero_syndrome(self):
+        return first_true(self.zero_syndrome)
+
+    def iterations_to_settled(self):
+        return first_true(self.settled)
 
 
-def min_sum(llr, iterations=MAX_ITER, m=None):
+def first_true(flags):
+    for i, flag in enumerate(flags):
+        if flag:
+            return i + 1
+    return None
+
+
+# An iteration is settled when every check reads even parity and no write-back changes a
+# sign. The engine stops at the first zero syndrome of the hard decisions. The kinds e and h
+# were chosen by the first settled iteration, and until_settled keeps that choice for them.
+def min_sum(llr, iterations=MAX_ITER, m=None, until_settled=False):
     m = m or matrix()
     posterior = llr.astype(np.int16).reshape(COLUMNS, Z).copy()
     messages = [np.zeros((len(layer), Z), dtype=np.int16) for layer in m.layers]
-    clean = []
+    zero_syndrome = []
+    settled = []
     decisions = []
 
     for _ in range(iterations):
@@ -166,14 +178,18 @@ def min_sum(llr, iterations=MAX_ITER, m=None):
                 unchanged = False
             messages[r] = update
             posterior[columns[:, None], gather] = written
-        clean.append(even and unchanged)
-        decisions.append(hard(posterior).reshape(N))
-        if even and unchanged:
+
+        bits = hard(posterior).reshape(N)
+        decisions.append(bits)
+        zero_syndrome.append(not syndrome(bits, m).any())
+        settled.append(even and unchanged)
+        stop = settled if until_settled else zero_syndrome
+        if stop[-1]:
             break
-    return EngineRun(clean, decisions)
+    return EngineRun(zero_syndrome, settled, decisions)
 
 
-KINDS = "cbeh"
+KINDS = "cbehl"
 
 
 def make_codeword(seed, index, kind, threshold=3, limit=2, iter_limit=MAX_ITER, m=None, attempts=200):
@@ -197,7 +213,7 @@ def make_codeword(seed, index, kind, threshold=3, limit=2, iter_limit=MAX_ITER, 
             where = columns * Z + rng.integers(0, Z, count)
             errors[where] = True
             magnitude[where] = rng.integers(max(1, min(limit, 1)), max(limit, 1) + 1, count)
-        elif kind == "e":
+        elif kind in ("e", "l"):
             count = int(rng.integers(40, 120))
             where = rng.choice(N, count, replace=False)
             errors[where] = True
@@ -224,8 +240,14 @@ def make_codeword(seed, index, kind, threshold=3, limit=2, iter_limit=MAX_ITER, 
             continue
         if bf.success:
             continue
-        run = min_sum(llr, iter_limit, m)
-        done = run.iterations_to_clean()
+        if kind == "l":
+            run = min_sum(llr, iter_limit, m)
+            if (run.iterations_to_zero_syndrome() == iter_limit and not any(run.settled)
+                    and np.array_equal(run.bits[-1], bits)):
+                return llr, bits
+            continue
+        run = min_sum(llr, iter_limit, m, until_settled=True)
+        done = run.iterations_to_settled()
         if kind == "e" and done is not None and np.array_equal(run.bits[-1], bits):
             return llr, bits
         if kind == "h" and done is None:

@@ -13,7 +13,7 @@ from block import Block, Scenario  # noqa: E402
 
 def main():
     total = 0
-    flagged_clean = 0
+    flagged_zero_syndrome = 0
     for scenario in sorted((ROOT / "tests" / "cases").glob("*/scenario.txt")):
         block = Block(Scenario.read(scenario)).run()
         for codeword in block.codewords:
@@ -21,10 +21,10 @@ def main():
                 continue
             total += 1
             if codeword.flag and not np.any(ldpc.syndrome(codeword.result, block.matrix)):
-                flagged_clean += 1
+                flagged_zero_syndrome += 1
                 print(f"{scenario.parent.name}: own codeword {codeword.own_index}, {codeword.path}, "
                       f"{codeword.iterations} iterations, flagged with a zero syndrome")
-    print(f"engine results {total}, flagged with a zero syndrome {flagged_clean}")
+    print(f"engine results {total}, flagged with a zero syndrome {flagged_zero_syndrome}")
 
 
 if __name__ == "__main__":

@@ -28,7 +28,7 @@ reason = "scan flops are swapped in after the floorplan, stitched after global p
 top = "baguio_ldpc_tb"
 files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_2048x39.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/AO22x2_ASAP7_75t_L.sv", "tb/models/INVx2_ASAP7_75t_L.sv", "tb/baguio_ldpc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=shortened", "+case=load_starved", "+case=load_abandoned", "+case=reset_window"]
+plusargs = ["+case=shortened", "+case=load_starved", "+case=load_abandoned", "+case=reset_window", "+case=last_iteration"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -50,8 +50,35 @@ def test_engine_corrects_what_predecoder_cannot():
 
     assert not ldpc.predecode(llr, threshold=3, limit=2).success
     run = ldpc.min_sum(llr)
-    assert run.clean[-1]
+    assert run.zero_syndrome[-1]
     assert np.array_equal(run.bits[-1], bits)
+
+
+def test_engine_stops_at_first_zero_syndrome():
+    llr, bits = ldpc.make_codeword(1, 0, "l", iter_limit=2)
+    run = ldpc.min_sum(llr)
+    assert run.zero_syndrome == [False, True]
+    assert run.settled == [False, False]
+    assert np.array_equal(run.bits[-1], bits)
+
+    # a stop on the first settled iteration comes one later
+    settled = ldpc.min_sum(llr, until_settled=True)
+    assert settled.iterations_to_settled() == 3
+    assert np.array_equal(settled.bits[-1], bits)
+
+
+@pytest.mark.parametrize("lanes, decide", [(32, 4), (64, 2)])
+def test_engine_flag_follows_syndrome(lanes, decide):
+    import block
+    scenario = block.Scenario.read(ROOT / "tests" / "cases" / "last_iteration" / "scenario.txt")
+    scenario.lanes = lanes
+    model = block.Block(scenario).run()
+    engine = [c for c in model.codewords if c.path.startswith("engine")]
+    assert [(c.iterations, c.flag, c.path) for c in engine] == [(2, 0, "engine, zero syndrome")] * 2
+    for codeword in engine:
+        assert not ldpc.syndrome(codeword.result).any()
+    stops = [cycle - c.last_write for cycle, name, c in model.events if name == "CORRECTED"]
+    assert stops == [decide, decide]
 
 
 @pytest.mark.parametrize("lanes", [64, 32])
