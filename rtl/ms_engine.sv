@@ -802,6 +802,7 @@ module ms_engine
   ) u_syndrome (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .parity_valid (parity_valid),
     .parity_layer (parity_layer),
     .parity_part  (parity_part),

@@ -7,6 +7,7 @@ module ms_syndrome
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // read parity of one part of a layer, one cycle after its last compare-select
   input  logic             parity_valid,
@@ -123,17 +124,23 @@ module ms_syndrome
       end
     end
 
-    // one enable for each part, so that each becomes a clock gate
+    // A clock gate for each part keeps the bus free of a mask for every layer.
     for (genvar part = 0; part < CPC; part++) begin : g_part
       logic             load;
+      logic             part_clk;
       logic [LANES-1:0] bits;
 
       assign load = parity_valid && (parity_layer == 5'(layer)) && (parity_part == 2'(part));
 
-      always_ff @(posedge clk) begin
-        if (load || update) begin
-          bits <= load ? parity_bits : bits ^ update_bits[part*LANES +: LANES];
-        end
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (load || update),
+        .test_enable(scan_en),
+        .gclk       (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        bits <= load ? parity_bits : bits ^ update_bits[part*LANES +: LANES];
       end
 
       assign syndrome[layer][part*LANES +: LANES] = bits;
