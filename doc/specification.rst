@@ -579,7 +579,7 @@ its rotators are the registers after the gather and scatter rotators
 (``first_*``, ``spread_*``, ``hold_*``). The engine's parts are its instances
 ``g_lane[*]``, ``u_read_rotator``, ``u_write_rotator``, ``u_message_store``,
 ``u_post0`` to ``u_post5`` (the posterior store's read registers),
-``u_schedule``, ``u_loader`` and ``u_unload``. The lane FIFO (``ms_fifo``) is
+``u_schedule``, ``u_loader``, ``u_unload`` and ``u_syndrome``. The lane FIFO (``ms_fifo``) is
 not built at 32 lanes, where the re-read replaces it. The logic in front of
 an SRAM counts for the store that holds it. The table gives the counts of run
 r60, placed after placement and its repairs, and routed from the final

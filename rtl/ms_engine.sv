@@ -577,6 +577,8 @@ module ms_engine
   end
 
   // write pipeline, stage n holds the launch of n cycles earlier
+  logic stop_next;
+
   typedef struct packed {
     logic       valid;
     logic [7:0] column;
@@ -608,6 +610,12 @@ module ms_engine
       if (stop) begin
         write_tag[2].valid <= 1'b0;
         write_tag[3].valid <= 1'b0;
+        write_tag[4].valid <= 1'b0;
+      end
+
+      // The next iteration's first write reaches the posterior store in the cycle of the stop,
+      // so the decision itself holds it back, off the SRAM's address and enable path.
+      if (stop_next) begin
         write_tag[4].valid <= 1'b0;
       end
     end
@@ -774,8 +782,7 @@ module ms_engine
   assign message_layer_next = write_tag[2].layer;
   assign message_pos_next   = write_tag[2].pos;
 
-  // the next iteration's first write can reach this stage in the cycle of the stop
-  assign write_issue  = write_tag[4].valid && !stop;
+  assign write_issue  = write_tag[4].valid;
   assign write_column = write_tag[4].column;
 
   // syndrome of the posterior's hard decisions
@@ -823,7 +830,6 @@ module ms_engine
 
   decide_tag_t decide_tag [SYNDROME_STEPS];
   logic        at_limit;
-  logic        stop_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -941,6 +947,9 @@ module ms_engine
 
   a_no_write_undecided: assert property (@(posedge clk) disable iff (!rst_n)
     write_issue |-> !decision_pending);
+
+  a_no_write_at_stop: assert property (@(posedge clk) disable iff (!rst_n)
+    stop || (state == DRAIN) |-> !write_issue);
 
   // Slots since the layer's first read. A layer of w circulants may skip at most
   // MAX_ROW_WEIGHT - w of them, or its first write comes before its minima are final.

@@ -15,6 +15,7 @@ ENGINE_GROUPS = [
     ("schedule", r"u_schedule\."),
     ("loader", r"u_loader\."),
     ("unload", r"u_unload\."),
+    ("syndrome", r"u_syndrome\."),
 ]
 PREDECODER_GROUPS = [
     ("syndrome", r"(syndrome|any_nonzero|syndrome_nonzero|mask_[ab]|clear_seen)\b"),
