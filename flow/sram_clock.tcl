@@ -11,7 +11,9 @@
 #   setup advance  the smallest slow-corner setup slack of an input after setup repair, less a
 #                  reserve (BAGUIO_SRAM_SETUP_RESERVE, none by default: the repair that follows
 #                  runs setup first, and hold repair keeps setup);
-# and the advance is the smaller of the two. The SRAM's clock buffer is then fed from the clock
+# and the advance is the smaller of the two. The target, the arrival before less the advance, is
+# then held from BAGUIO_SRAM_EARLY before to BAGUIO_SRAM_LATE after the registers' median clock
+# arrival, so that the skew over every sink stays within its 60 ps limit. The SRAM's clock buffer is then fed from the clock
 # tree net, at one of its buffers' inputs, that brings the clock pin nearest to the target
 # arrival, an arrival earlier than the target counting three times its distance: the nets of the
 # ungated tree within 300 um, the eight whose estimate is nearest measured one at a time. The read
@@ -20,6 +22,10 @@
 set block [ord::get_db_block]
 set fast_ratio [expr {[info exists ::env(BAGUIO_SRAM_FAST_RATIO)] ? $::env(BAGUIO_SRAM_FAST_RATIO) : 0.69}]
 set setup_reserve [expr {[info exists ::env(BAGUIO_SRAM_SETUP_RESERVE)] ? $::env(BAGUIO_SRAM_SETUP_RESERVE) : 0.0}]
+# At SS the registers' latest arrival after routing lies about 30 ps after their median, and an
+# SRAM held 25 ps before the median here came 35 ps before it after routing (trial t06).
+set sram_early [expr {[info exists ::env(BAGUIO_SRAM_EARLY)] ? $::env(BAGUIO_SRAM_EARLY) : 15.0}]
+set sram_late [expr {[info exists ::env(BAGUIO_SRAM_LATE)] ? $::env(BAGUIO_SRAM_LATE) : 25.0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10.0}]
 # From a tap to the pin the clock runs through a chain of buffers, one every 50 um or less on the
 # straight line between them, the SRAM's own buffer being the last. A long wire driven by one
@@ -119,6 +125,23 @@ foreach inst [$block getInsts] {
   lappend taps [list $inst [$input getNet] $x $y [clock_root [$input getNet]]]
 }
 
+# register clock arrivals of the tree as estimated now
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [sram_value [get_property $pin arrival_max_rise]]
+  if {$arrival < 1e5} {
+    lappend register_arrivals $arrival
+  }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set register_count [llength $register_arrivals]
+set register_median [lindex $register_arrivals [expr {$register_count / 2}]]
+puts [format "register clock arrivals: %d, 1%% %.1f, median %.1f, 99%% %.1f, latest %.1f ps" $register_count \
+  [lindex $register_arrivals [expr {$register_count / 100}]] $register_median \
+  [lindex $register_arrivals [expr {$register_count * 99 / 100}]] [lindex $register_arrivals end]]
+set earliest [expr {$register_median - $sram_early}]
+set latest [expr {$register_median + $sram_late}]
+
 puts [format "%-46s %8s %8s %8s %8s %8s %8s %8s" sram hold_adv setup_adv target before after read_ss feed]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -150,12 +173,12 @@ foreach inst [$block getInsts] {
   }
   set hold_advance [expr {max(0.0, ($hold_margin - $worst_hold) / $fast_ratio)}]
   set setup_advance [expr {max(0.0, $worst_setup - $setup_reserve)}]
-  set advance [expr {min($hold_advance, $setup_advance)}]
   set before [sram_arrival $clock]
-  set target [expr {$before - $advance}]
+  set advance [expr {min($hold_advance, $setup_advance)}]
+  set target [expr {min(max($before - $advance, $earliest), $latest)}]
 
   set chosen "[$feed getName] 1"
-  if {$advance >= 5.0} {
+  if {abs($before - $target) >= 5.0} {
     set pin_box [$clock getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
