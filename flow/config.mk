@@ -31,9 +31,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
 
 # floorplan
 # The first outline comes from these. The footprint script then widens the die to whole
-# M7 periods and keeps the height at width / 1.3.
+# M7 periods and keeps the height at width / 1.3. The width is held at the 29 periods of the
+# RTL freeze (356.4 x 274.1 um), which the engine's syndrome would have widened to 30.
 export CORE_UTILIZATION     = 62
 export CORE_ASPECT_RATIO    = 0.76923
+export BAGUIO_M7_PERIODS    = 29
 export BAGUIO_MACRO_HALO    = 2.0
 export CORE_MARGIN          = 2.16
 export FOOTPRINT_TCL        = $(BAGUIO_FLOW)/floorplan.tcl

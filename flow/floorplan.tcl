@@ -50,6 +50,11 @@ set stack_height [expr {3 * 84.0 + 4 * $halo}]
 set stack_width [expr {($stack_height + 2 * $margin) * $aspect}]
 
 set die_width [snap_up [expr {max($area_width, $stack_width)}] $period]
+
+# The outline stays that of the RTL freeze, whatever the cells that later RTL adds.
+if {[info exists ::env(BAGUIO_M7_PERIODS)]} {
+  set die_width [expr {$::env(BAGUIO_M7_PERIODS) * $period}]
+}
 set core_height [snap_down [expr {$die_width / $aspect - 2 * $margin}] $row_height]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -59,8 +64,9 @@ initialize_floorplan \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
-puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, %d M7 periods" \
-  $cell_area $macro_area $die_width $die_height [expr {round($die_width / $period)}]]
+puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, %d M7 periods, %.1f%% utilization" \
+  $cell_area $macro_area $die_width $die_height [expr {round($die_width / $period)}] \
+  [expr {100.0 * ($cell_area + $macro_area) / (($die_width - 2 * $margin) * $core_height)}]]
 
 # macros
 proc find_sram {pattern} {
