@@ -270,9 +270,14 @@ for each SRAM, from the slack of its inputs with the placement's parasitics:
   insertion at FF to that at SS in r58, to give slow-corner time;
 * setup advance: the smallest setup slack (SS) of an input, after setup
   repair;
-* target: the present arrival less the smaller of the two.
+* target: the present arrival less the smaller of the two, held from 15 ps
+  before to 25 ps after the median clock arrival of the registers, as
+  estimated at that point, so that the skew over every clock sink, the SRAMs
+  included, stays within 60 ps. After routing, an SRAM held 25 ps before the
+  median came about 35 ps before the registers' routed median at SS, and the
+  latest register about 30 ps after it (trial t06, ``runs/r64_r65_syndrome_stop.rst``).
 
-Where the target lies 5 ps or more before the present arrival, the SRAM's
+Where the target lies 5 ps or more from the present arrival, the SRAM's
 buffer is fed from another net of the ungated tree, at the input of one of
 that net's buffers within 300 um of the clock pin whose straight line to the
 pin crosses no macro, through one buffer every 50 um or less on that line
@@ -284,39 +289,39 @@ the LLR banks (trial t75). The eight taps whose estimate (the tap's arrival,
 25 ps and 32 ps a buffer at SS) lies nearest the target are measured one at a
 time, and the one nearest the target is kept, an arrival before the target
 counting three times its distance. The remaining hold misses then get cells
-from the flow's hold repair. In r61 (ps at SS with the placement's
+from the flow's hold repair. In r65 (ps at SS with the placement's
 parasitics; before and after are the arrivals with the first feed and with
 the one kept):
 
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
 SRAM                                hold adv.  setup adv.  target  before  after  fed from                 buffers
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
-u_bf_decoder.u_hd_store                  47.4        99.5   275.6   322.9  274.7  clknet_leaf_5_core_clk         1
-u_bf_decoder.u_weak_store                31.7       216.5   296.3   328.1  299.0  clknet_leaf_2_core_clk         2
-u_llr_store.u_bank0                     264.8       132.8   328.0   460.9  335.3  clknet_3_0__f_core_clk         4
-u_llr_store.u_bank1                     190.7       107.2   305.3   412.5  314.7  clknet_4_0__f_core_clk         2
-u_llr_store.u_bank2                     148.7       137.7   245.3   383.0  271.5  clknet_1_0_0_core_clk          4
-u_llr_store.u_bank3                     140.8        41.4   327.0   368.5  328.4  clknet_3_2__f_core_clk         3
-u_ms_engine.u_message_store.u_msg0       49.0       119.0   280.3   329.3  280.5  clknet_leaf_17_core_clk        1
-u_ms_engine.u_message_store.u_msg1       63.8        84.3   272.8   336.6  280.8  clknet_leaf_15_core_clk        1
-u_ms_engine.u_message_store.u_msg2       30.1       121.5   292.6   322.7  294.7  clknet_leaf_16_core_clk        1
-u_ms_engine.u_message_store.u_msg3       56.8        72.5   270.7   327.6  271.0  clknet_leaf_15_core_clk        1
-u_ms_engine.u_post0                      48.2        94.7   281.8   329.9  281.9  clknet_4_1__f_core_clk         1
-u_ms_engine.u_post1                      96.9        75.9   260.8   336.7  269.2  clknet_2_0_0_core_clk          2
-u_ms_engine.u_post2                      44.8        45.8   293.7   338.5  306.9  clknet_2_1__f_core_clk         4
-u_ms_engine.u_post3                      47.9        74.1   278.0   325.9  278.7  clknet_3_3__f_core_clk         2
-u_ms_engine.u_post4                      71.1        81.4   266.5   337.6  269.0  clknet_3_4__f_core_clk         1
-u_ms_engine.u_post5                      55.1        36.1   321.0   357.2  320.6  clknet_leaf_12_core_clk        2
-u_rob.u_bank0                           109.7        72.6   296.7   369.3  295.3  clknet_3_4__f_core_clk         2
-u_rob.u_bank1                            60.9       107.0   261.2   322.1  270.2  clknet_4_3__f_core_clk         1
-u_rob.u_bank2                           137.0       153.7   254.5   391.5  312.3  clknet_2_1__f_core_clk         4
-u_rob.u_bank3                            64.7       103.9   261.7   326.4  272.1  clknet_4_3__f_core_clk         1
+u_bf_decoder.u_hd_store                  34.3        11.4   333.5   338.9  337.6  clknet_6_3__f_core_clk         2
+u_bf_decoder.u_weak_store                66.0       139.2   333.5   354.0  333.8  clknet_leaf_40_core_clk        1
+u_llr_store.u_bank0                     167.9       252.5   333.5   403.0  342.8  clknet_5_1_0_core_clk          4
+u_llr_store.u_bank1                     110.5       225.6   333.5   362.6  333.0  clknet_5_2_0_core_clk          3
+u_llr_store.u_bank2                      80.5       222.6   333.5   342.3  335.1  clknet_6_15__f_core_clk        2
+u_llr_store.u_bank3                      74.7       152.8   333.5   336.4  336.4  clknet_8_11__f_core_clk        1
+u_ms_engine.u_message_store.u_msg0       54.7        91.5   333.5   344.0  334.2  clknet_4_6__f_core_clk         3
+u_ms_engine.u_message_store.u_msg1       51.9        42.5   333.5   331.6  331.6  clknet_8_17__f_core_clk        1
+u_ms_engine.u_message_store.u_msg2       48.4        41.2   333.5   340.7  333.3  clknet_5_6__f_core_clk         2
+u_ms_engine.u_message_store.u_msg3       45.1        51.1   333.5   330.3  330.3  clknet_8_17__f_core_clk        1
+u_ms_engine.u_post0                       5.0        53.9   333.5   331.7  331.7  clknet_7_11__f_core_clk        1
+u_ms_engine.u_post1                      75.8        89.0   333.5   342.4  335.1  clknet_6_11__f_core_clk        2
+u_ms_engine.u_post2                      62.6        15.2   333.5   346.6  338.1  clknet_6_16__f_core_clk        2
+u_ms_engine.u_post3                       8.2        57.8   333.5   335.7  335.7  clknet_7_10__f_core_clk        1
+u_ms_engine.u_post4                      95.1        38.7   333.5   353.8  338.8  clknet_6_10__f_core_clk        2
+u_ms_engine.u_post5                      24.5        22.0   333.5   333.8  333.8  clknet_8_16__f_core_clk        1
+u_rob.u_bank0                            50.4        58.9   333.5   351.8  343.6  clknet_4_6__f_core_clk         3
+u_rob.u_bank1                            68.1        39.4   333.5   360.2  340.1  clknet_5_7__f_core_clk         1
+u_rob.u_bank2                            71.1        76.9   333.5   368.8  350.7  clknet_4_6__f_core_clk         3
+u_rob.u_bank3                            83.8        26.1   339.3   365.5  338.7  clknet_leaf_3_core_clk         2
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
 
-LLR banks 0 to 2, whose clock pins lie at the north edge far from the upper
-tree, ``u_rob.u_bank2`` and ``u_post2`` stay 7 to 58 ps after their targets,
-and every other SRAM comes within 11 ps of its target. The arrivals after
-routing of r60 are in ``runs/r60_hold_at_causes.rst``.
+``u_rob.u_bank2`` stays 17 ps after its target, ``u_rob.u_bank0`` and LLR
+bank 0 about 10 ps, and every other SRAM comes within 7 ps of its target.
+The targets of 333.5 ps are the earliest that the registers' median allows.
+The arrivals after routing of r60 are in ``runs/r60_hold_at_causes.rst``.
 
 Synthesis splits the registers of one enable among clock gates of about 15
 registers each, without regard to place, so that one gate clocked registers

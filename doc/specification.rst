@@ -504,20 +504,20 @@ These are described in :doc:`floorplan`.
 Size
 ----
 
-The block contains 20 SRAM macros and, at LANES = 32, about 125,000 standard
-cells as synthesized and about 150,000 as routed. The counts in this section
+The block contains 20 SRAM macros and, at LANES = 32, about 138,000 standard
+cells as synthesized and about 166,000 as routed. The counts in this section
 are of standard cells. The macros are counted apart, and taps, end caps and
 fill are not counted. The synthesizer's own total for run r60, 124,906,
 includes the 20 macros.
 
-==============  ==============  ==============  =======  =======  =======  =======
-standard cells  first estimate  corrected plan  run r58  run r60  run r61  run r63
-==============  ==============  ==============  =======  =======  =======  =======
-synthesized     not estimated   about 125,000   124,886  124,886  124,886  126,266
-placed          about 85,000    about 137,000   136,852  136,852  137,304  139,130
-routed          not estimated   about 175,000   169,737  148,704  147,476  147,737
-spare cells     not planned     about 1,400     none     none     1,416    1,416
-==============  ==============  ==============  =======  =======  =======  =======
+==============  ==============  ==============  =======  =======  =======  =======  =======
+standard cells  first estimate  corrected plan  run r58  run r60  run r61  run r63  run r65
+==============  ==============  ==============  =======  =======  =======  =======  =======
+synthesized     not estimated   about 125,000   124,886  124,886  124,886  126,266  138,216
+placed          about 85,000    about 137,000   136,852  136,852  137,304  139,130  152,667
+routed          not estimated   about 175,000   169,737  148,704  147,476  147,737  166,039
+spare cells     not planned     about 1,400     none     none     1,416    1,416    1,416
+==============  ==============  ==============  =======  =======  =======  =======  =======
 
 Spare cells are counted apart from the logic and are not part of the placed
 and routed figures above. Run r61 places 1,416 of them in 59 clusters from
@@ -525,7 +525,11 @@ placement on (:doc:`floorplan`, Spare cells), so that it routes 148,892
 standard cells in all, against the limit of 155,000. Its hold repair takes
 6,948 cells against r60's 8,646 (``runs/r61_room_hold_spares.rst``). Run
 r63, with the repairs after release 1.3, routes 149,153 standard cells with
-the spares and takes 6,664 hold cells (``runs/r63_repairs.rst``).
+the spares and takes 6,664 hold cells (``runs/r63_repairs.rst``). Run r65
+adds the engine's syndrome (``u_syndrome``, 2,870 registers and 10,899 cells
+synthesized, 11,543 routed) and routes 167,455 standard cells with the
+spares, over the limit of 155,000, with 10,408 hold cells
+(``runs/r64_r65_syndrome_stop.rst``).
 
 The first estimate, about 85,000 standard cells as placed, was made for the
 block as a whole and not unit by unit, and it left out most of what layout

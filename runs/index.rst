@@ -483,3 +483,37 @@ mode held at 0; r07 reads the same there.
      - as r63_repairs
      - SIGNOFF PASS, 27 checks; the own clock check (skew over every sink)
        and the engine's stop rule stay open (record r63_repairs)
+   * - t03_t07_syndrome
+     - 73eb82f, 44ced50
+     - make flow, to GDS
+     - +25.1 to +51.8 flow
+     - 0
+     - 0 violations
+     - 606 to 778
+     - 0
+     - 138,216 to 138,676 synthesized, 162,479 to 164,479 after layout
+     - engine syndrome and SRAM clock trials (record r64_r65_syndrome_stop)
+   * - r64_syndrome_stop
+     - 4c39def
+     - make signoff from a clean checkout
+     - +51.2 sign-off
+     - 0
+     - .
+     - 778
+     - 0
+     - 164,285 standard cells after layout (1,488 spare), 104,510 um2
+     - SIGNOFF FAIL on the die area goal alone (30 M7 periods); own checks
+       8 of 8 (record r64_r65_syndrome_stop)
+   * - r65_syndrome_stop
+     - 97ab9df
+     - make signoff from a clean checkout
+     - +49.8 sign-off
+     - 0
+     - +4.8 (FF)
+     - 353
+     - 0
+     - 138,216 standard cells synthesized, 167,455 after layout (1,416
+       spare), 97,658 um2
+     - SIGNOFF OPEN, 23 checks pass; bench, gatesim, coverage and mutants
+       open on burst, hazard and sign_change; own clock check fails at SS
+       and TT (record r64_r65_syndrome_stop)
