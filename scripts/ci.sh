@@ -7,7 +7,7 @@ source scripts/steps.sh
 
 # model and generated files
 step model_tests python3 -m pytest -q tests/test_model.py
-step vectors_current bash -c 'python3 model/make_matrix.py >/dev/null && python3 model/make_vectors.py && git diff --exit-code --stat -- tests/cases rtl/ldpc_matrix_pkg.sv'
+step vectors_current env VECTORS_OUT=build/ci/vectors scripts/vectors_current.sh
 
 # Function sign-off (lock, design, bench, coverage and mutants) runs on 3 cores beside the
 # layout on 8, and the early run and the layout checks take the cores that placement and
