@@ -83,8 +83,8 @@ FLOW_KEEP = $$(test -f $(FLOW_RESULTS)/1_2_yosys.v && echo $(addprefix -o ,$(FLO
 # A change in the content of the flow's inputs starts the flow again from the first stage that
 # reads them. A flow script not named here counts for the floorplan.
 PLACE_INPUTS := flow/edge_registers.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/sram_clock.tcl tools/tools.mk
-ROUTE_INPUTS := tools/eco_hold.tcl
+CTS_INPUTS := flow/clock_trim.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/sram_clock.tcl tools/tools.mk
+ROUTE_INPUTS := flow/clock_eco.tcl flow/post_route.tcl tools/eco_hold.tcl
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk \
 	$(filter-out $(PLACE_INPUTS) $(CTS_INPUTS),$(sort $(wildcard flow/*.tcl)))
 FLOW_INPUTS = @floorplan $(FLOORPLAN_INPUTS) @place $(PLACE_INPUTS) @cts $(CTS_INPUTS) @route $(ROUTE_INPUTS)

@@ -72,9 +72,21 @@ export POST_CTS_TCL           = $(BAGUIO_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers without BUFx4 took the latest register from 407 to 335 ps at SS on the r04 placement.
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# leaf trimming after the tree (flow/clock_trim.tcl): window, late band and slew cap in ps at the
+# slow corner, from placement parasitics
+export BAGUIO_TRIM_WINDOW     = 35
+export BAGUIO_TRIM_LATE       = 8
+export BAGUIO_TRIM_SLEW       = 50
+# SRAM clocks (flow/sram_clock.tcl): from BAGUIO_SRAM_EARLY before to BAGUIO_SRAM_LATE after the
+# registers' median estimated arrival, in ps at the slow corner
+export BAGUIO_SRAM_EARLY      = 3
+export BAGUIO_SRAM_LATE       = 25
 
-# routing, then the hold ECO on the routed design
-export POST_DETAIL_ROUTE_TCL = $(BAGUIO_HOME)/tools/eco_hold.tcl
+# routing, then the clock ECO and the hold ECO on the routed design; the clock ECO's window is in
+# ps of late arrival at the slow corner (flow/clock_eco.tcl)
+export POST_DETAIL_ROUTE_TCL    = $(BAGUIO_FLOW)/post_route.tcl
+export BAGUIO_CLOCK_ECO_WINDOW  = 52
+export BAGUIO_CLOCK_ECO_SLEW    = 60
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock trunk buffers made BUFx16f: $trunks"
 
+# Register leaves are then brought within a window of the latest register (flow/clock_trim.tcl).
+set_propagated_clock [all_clocks]
+source [file join $::env(BAGUIO_FLOW) clock_trim.tcl]
+
 # Follow a net back through buffers to its port. A clock gate ends the search, so no gated net
 # is ever picked for an SRAM.
 proc clock_root {net} {
