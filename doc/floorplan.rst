@@ -270,12 +270,15 @@ for each SRAM, from the slack of its inputs with the placement's parasitics:
   insertion at FF to that at SS in r58, to give slow-corner time;
 * setup advance: the smallest setup slack (SS) of an input, after setup
   repair;
-* target: the present arrival less the smaller of the two, held from 15 ps
+* target: the present arrival less the smaller of the two, held from 3 ps
   before to 25 ps after the median clock arrival of the registers, as
-  estimated at that point, so that the skew over every clock sink, the SRAMs
-  included, stays within 60 ps. After routing, an SRAM held 25 ps before the
-  median came about 35 ps before the registers' routed median at SS, and the
-  latest register about 30 ps after it (trial t06, ``runs/r64_r65_syndrome_stop.rst``).
+  estimated at that point (``BAGUIO_SRAM_EARLY`` and ``BAGUIO_SRAM_LATE``),
+  so that the skew over every clock sink, the SRAMs included, stays within
+  60 ps. After routing, the SRAM chains came 10 to 28 ps earlier than this
+  estimate, the LLR banks most (trial t09, ``runs/r66_clock_skew.rst``); with
+  the floor 15 ps before the median, the earliest SRAM set the skew over
+  every sink at SS (trial t08). The clock ECO after routing (below) delays an
+  SRAM that still comes too early.
 
 Where the target lies 5 ps or more from the present arrival, the SRAM's
 buffer is fed from another net of the ungated tree, at the input of one of
@@ -289,39 +292,44 @@ the LLR banks (trial t75). The eight taps whose estimate (the tap's arrival,
 25 ps and 32 ps a buffer at SS) lies nearest the target are measured one at a
 time, and the one nearest the target is kept, an arrival before the target
 counting three times its distance. The remaining hold misses then get cells
-from the flow's hold repair. In r65 (ps at SS with the placement's
-parasitics; before and after are the arrivals with the first feed and with
-the one kept):
+from the flow's hold repair. In r66 (ps of late arrival at SS with the
+placement's parasitics; before and after are the arrivals with the first feed
+and with the one kept):
 
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
 SRAM                                hold adv.  setup adv.  target  before  after  fed from                 buffers
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
-u_bf_decoder.u_hd_store                  34.3        11.4   333.5   338.9  337.6  clknet_6_3__f_core_clk         2
-u_bf_decoder.u_weak_store                66.0       139.2   333.5   354.0  333.8  clknet_leaf_40_core_clk        1
-u_llr_store.u_bank0                     167.9       252.5   333.5   403.0  342.8  clknet_5_1_0_core_clk          4
-u_llr_store.u_bank1                     110.5       225.6   333.5   362.6  333.0  clknet_5_2_0_core_clk          3
-u_llr_store.u_bank2                      80.5       222.6   333.5   342.3  335.1  clknet_6_15__f_core_clk        2
-u_llr_store.u_bank3                      74.7       152.8   333.5   336.4  336.4  clknet_8_11__f_core_clk        1
-u_ms_engine.u_message_store.u_msg0       54.7        91.5   333.5   344.0  334.2  clknet_4_6__f_core_clk         3
-u_ms_engine.u_message_store.u_msg1       51.9        42.5   333.5   331.6  331.6  clknet_8_17__f_core_clk        1
-u_ms_engine.u_message_store.u_msg2       48.4        41.2   333.5   340.7  333.3  clknet_5_6__f_core_clk         2
-u_ms_engine.u_message_store.u_msg3       45.1        51.1   333.5   330.3  330.3  clknet_8_17__f_core_clk        1
-u_ms_engine.u_post0                       5.0        53.9   333.5   331.7  331.7  clknet_7_11__f_core_clk        1
-u_ms_engine.u_post1                      75.8        89.0   333.5   342.4  335.1  clknet_6_11__f_core_clk        2
-u_ms_engine.u_post2                      62.6        15.2   333.5   346.6  338.1  clknet_6_16__f_core_clk        2
-u_ms_engine.u_post3                       8.2        57.8   333.5   335.7  335.7  clknet_7_10__f_core_clk        1
-u_ms_engine.u_post4                      95.1        38.7   333.5   353.8  338.8  clknet_6_10__f_core_clk        2
-u_ms_engine.u_post5                      24.5        22.0   333.5   333.8  333.8  clknet_8_16__f_core_clk        1
-u_rob.u_bank0                            50.4        58.9   333.5   351.8  343.6  clknet_4_6__f_core_clk         3
-u_rob.u_bank1                            68.1        39.4   333.5   360.2  340.1  clknet_5_7__f_core_clk         1
-u_rob.u_bank2                            71.1        76.9   333.5   368.8  350.7  clknet_4_6__f_core_clk         3
-u_rob.u_bank3                            83.8        26.1   339.3   365.5  338.7  clknet_leaf_3_core_clk         2
+u_bf_decoder.u_hd_store                  47.6        45.1   346.7   354.0  347.2  clknet_leaf_78_core_clk        1
+u_bf_decoder.u_weak_store                52.8       190.1   346.7   353.2  348.6  clknet_leaf_69_core_clk        2
+u_llr_store.u_bank0                     171.5       261.4   346.7   421.4  343.9  clknet_5_2_0_core_clk          3
+u_llr_store.u_bank1                     116.6       236.0   346.7   382.3  348.8  clknet_6_4__f_core_clk         3
+u_llr_store.u_bank2                      84.1       231.4   346.7   359.5  349.4  clknet_leaf_62_core_clk        2
+u_llr_store.u_bank3                      66.7       210.2   346.7   352.0  347.8  clknet_leaf_62_core_clk        2
+u_ms_engine.u_message_store.u_msg0       41.1        82.1   346.7   356.6  347.4  clknet_leaf_5_core_clk         2
+u_ms_engine.u_message_store.u_msg1       54.0        48.3   346.7   361.5  348.5  clknet_leaf_72_core_clk        2
+u_ms_engine.u_message_store.u_msg2       37.1        42.2   346.7   355.0  351.6  clknet_7_19__f_core_clk        1
+u_ms_engine.u_message_store.u_msg3       50.6        56.1   346.7   360.1  348.1  clknet_leaf_72_core_clk        2
+u_ms_engine.u_post0                      10.4        51.1   351.5   361.9  355.7  clknet_7_11__f_core_clk        1
+u_ms_engine.u_post1                      76.7        97.3   346.7   357.8  348.1  clknet_7_26__f_core_clk        2
+u_ms_engine.u_post2                      75.2        71.0   346.7   375.0  346.5  clknet_6_17__f_core_clk        3
+u_ms_engine.u_post3                       5.7        52.6   346.7   351.3  351.3  clknet_trim_115                1
+u_ms_engine.u_post4                      97.0        36.8   346.7   382.9  346.2  clknet_leaf_70_core_clk        2
+u_ms_engine.u_post5                      41.1        10.0   355.2   365.3  353.4  clknet_8_16__f_core_clk        1
+u_rob.u_bank0                            64.4        48.9   346.7   371.0  341.7  clknet_4_6__f_core_clk         3
+u_rob.u_bank1                            65.5        39.8   346.7   357.9  346.3  clknet_7_26__f_core_clk        2
+u_rob.u_bank2                            88.3        55.2   346.7   387.4  348.8  clknet_4_6__f_core_clk         3
+u_rob.u_bank3                            78.4        41.3   346.7   361.5  348.1  clknet_6_14__f_core_clk        2
 ==================================  =========  ==========  ======  ======  =====  =======================  =======
 
-``u_rob.u_bank2`` stays 17 ps after its target, ``u_rob.u_bank0`` and LLR
-bank 0 about 10 ps, and every other SRAM comes within 7 ps of its target.
-The targets of 333.5 ps are the earliest that the registers' median allows.
-The arrivals after routing of r60 are in ``runs/r60_hold_at_causes.rst``.
+The targets of 346.7 ps are the earliest that the registers' median allows
+(349.7 ps less 3 ps); the small hold advance of ``u_ms_engine.u_post0`` and
+``u_post5`` leaves their targets later. Every SRAM comes within 5.0 ps of its
+target (``u_rob.u_bank0`` 5.0 ps before it). After routing, without the clock
+ECO, LLR banks 0 and 1 came about 28 and 19 ps earlier than this estimate
+(trial t09, whose layout up to routing is that of r66); the clock ECO then
+delays every SRAM that comes more than 52 ps before the latest register
+(``runs/r66_clock_skew.rst``). The arrivals after routing of r60 are in
+``runs/r60_hold_at_causes.rst``.
 
 Synthesis splits the registers of one enable among clock gates of about 15
 registers each, without regard to place, so that one gate clocked registers
@@ -343,6 +351,27 @@ whose registers were the latest of the block (383.6 ps at SS in r55). Only the
 gated trees were tried as well (r57), which left the gates later and the
 latest register at 387.4 ps (``runs/r54_r57_orientation_clock.rst``).
 
+The registers' leaves are then trimmed (``flow/clock_trim.tcl``). The tree
+builder balances the trees behind clock gates against the free ones only
+coarsely: in r65 the registers behind two gates were clocked 29 ps later on
+average than those behind none (339.7 against 310.3 ps at SS after routing),
+and the registers alone spread over 73.0 ps at SS. Each leaf, a clock buffer
+or a clock gate that drives ``core_clk`` registers alone, is judged by its
+registers' late arrival at the slow corner with the placement's parasitics:
+
+* a leaf within 8 ps of the latest register becomes a ``BUFx16f`` where that
+  makes it earlier;
+* registers on a clock gate's own output get a leaf buffer of their own;
+* a leaf whose earliest register lies more than 35 ps
+  (``BAGUIO_TRIM_WINDOW``) before the latest is delayed by a smaller leaf
+  buffer, or by one or two ``BUFx4f`` ahead of it, whichever first brings it
+  inside; no option may make a register later than the latest, or raise its
+  clock slew above 50 ps at SS.
+
+Only clock buffers change. In trial t09 the trim delayed 816 leaves with 950
+buffers and gave 4 clock gates a leaf buffer, and brought the estimate from
+63.7 to 35.5 ps; after routing the registers spread over 56.6 ps at SS.
+
 After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port budgets count from the mean arrival, and timing is repaired.
 Hold repair at this stage may use the kit's hold delay cells (``HB1xp67`` to
@@ -351,8 +380,20 @@ misses here are direct paths of one flip-flop and one gate between lane
 registers behind different clock gates, and one delay cell then replaces two
 or three buffers. Hold repair after global routing keeps the platform's cells.
 
-Insertion delay at the registers must stay within 380 ps and skew within 60 ps
-at the SS and FF corners. After detailed routing, the routing ECO puts a
+Insertion delay must stay within 380 ps and skew within 60 ps over every
+clock sink, the SRAM clock pins included, at SS, TT and FF. After detailed
+routing, two ECOs run on the routed design (``flow/post_route.tcl``). The
+clock ECO (``flow/clock_eco.tcl``) extracts the routed parasitics and takes
+each ``core_clk`` sink group, one SRAM behind its chain or the registers of
+one leaf, whose earliest late arrival at the slow corner lies more than 52 ps
+(``BAGUIO_CLOCK_ECO_WINDOW``) before the latest register's. It gives the
+buffers on the group's path the LVT flavour of the same cell, one at a time
+from the leaf up to the first clock gate, until the group lies inside. A swap
+that makes any register later than the latest is undone, and one that raises
+the group's clock slew above 60 ps at SS is undone and the next buffer ahead
+tried. Footprints, pins and wires stay as routed. In trial t11 it swapped 36
+buffers in 29 groups and brought the sinks from 311.5 to 389.3 ps of late
+arrival (77.8 ps) to 337.5 to 389.3 ps (51.9 ps). The hold ECO then puts a
 delay cell before every hold endpoint within 5 ps of a miss
 (``tools/eco_hold.tcl``). It no longer evens out the routed tree: the tree
 repair counted the early SRAM clocks as skew and delayed the registers' tree

@@ -4,8 +4,8 @@ Integration
 Baguio-LDPC is delivered as one hard macro, ``baguio_ldpc``, that the ONU
 places four times in a row, west to east, with abutting edges. Every instance
 is the same GDS, and each one is told its place in the row only by
-CTRL.PHASE. The layout of record is run r61 (commit ``92a1b20``), and every
-figure in this document is of r61 unless another run is named.
+CTRL.PHASE. The layout of record is run r66 (commit ``f58de8f``), and every
+figure in this document is of r66 unless another run is named.
 
 Block and abutment
 ------------------
@@ -60,38 +60,38 @@ sample at that edge would lose it (:doc:`specification`, Status counters and
 interrupts). Timing is signed off at 400 MHz. Both trees enter at the south
 edge.
 
-The insertion delay below runs from the clock pin to the clock pins of the
-registers, the SRAMs left out. Each arrival is taken midway between the early
-and the late arrival, so the OCV derates of the constraints count neither as
-insertion nor as skew. The figures come from ``make check-clocks``, which
-reads the routed DEF and its own extraction, one corner in each session. The
-limits are 380 ps of insertion and 60 ps of skew at every corner.
+The insertion delay below runs from the clock pin to every clock sink, the
+clock pins of the registers and of the 20 SRAMs. Each arrival is taken
+midway between the early and the late arrival, so the OCV derates of the
+constraints count neither as insertion nor as skew. The figures come from
+``make check-clocks``, which reads the routed DEF and its own extraction, one
+corner in each session. The limits are 380 ps of insertion and 60 ps of skew
+over every sink at every corner.
 
-======  ==========  =========  =========  ========  ========  =========  ======
-corner  clock       registers  mean (ps)  min (ps)  max (ps)  skew (ps)  result
-======  ==========  =========  =========  ========  ========  =========  ======
-SS      core_clk    32,796     288.3      263.1     320.4     57.3       pass
-TT      core_clk    32,796     229.1      208.2     256.0     47.9       pass
-FF      core_clk    32,796     198.3      178.6     222.1     43.5       pass
-SS      fabric_clk  385        68.1       61.0      74.3      13.3       pass
-TT      fabric_clk  385        51.9       46.4      56.2      9.8        pass
-FF      fabric_clk  385        43.1       38.4      46.1      7.7        pass
-======  ==========  =========  =========  ========  ========  =========  ======
+======  ==========  ======  =========  ========  ========  =========  ======
+corner  clock       sinks   mean (ps)  min (ps)  max (ps)  skew (ps)  result
+======  ==========  ======  =========  ========  ========  =========  ======
+SS      core_clk    36,388  334.8      320.7     370.9     50.2       pass
+TT      core_clk    36,388  267.9      253.7     302.1     48.4       pass
+FF      core_clk    36,388  233.3      218.9     266.9     48.0       pass
+SS      fabric_clk  385     68.3       63.4      76.4      13.0       pass
+TT      fabric_clk  385     52.1       48.0      57.9      9.9        pass
+FF      fabric_clk  385     43.2       39.7      47.8      8.0        pass
+======  ==========  ======  =========  ========  ========  =========  ======
 
-At SS the latest register is reached 59.6 ps inside the 380 ps limit, since
-the registers of interchangeable clock gates are shared out by place before
-the tree is built (run r56 reached 379.5 ps, :doc:`floorplan`). Skew is
-within its limit at every corner, by 2.7 ps at SS (7.3 ps in r60, 3.7 ps in
-r58).
+At SS the latest register is reached 9.1 ps inside the 380 ps limit. The
+SRAM clock pins lie inside the registers' range at every corner, from 324.6
+to 343.6 ps at SS and 222.5 to 247.4 ps at FF. The registers' leaves are
+trimmed to a common window after the tree is built, the SRAM clocks are held
+from 3 ps before to 25 ps after the registers' median, and a clock ECO on the
+routed design gives the buffers of the earliest sink groups their LVT
+flavour (:doc:`floorplan`, Clock tree; ``runs/r66_clock_skew.rst``). Before
+these steps, r65 measured 73.0, 62.3 and 56.7 ps over every sink.
 
-The SRAMs are not in these figures. Each is clocked ahead of the registers
-that write it, as far as its write side's setup allows, so that its inputs
-need few hold cells (:doc:`floorplan`, Clock). After routing their clock
-pins are reached at 239.2 to 301.7 ps at SS and 169.2 to 214.2 ps at FF.
-The routed block of r61 holds 6,948 hold cells in its 148,892 standard
-cells, 1,416 of them spare cells (release 1.2: 8,646 in 148,704): 1,664
-delay scan inputs alone, 1,373 SRAM inputs alone, 3,821 register data inputs
-alone and 90 inputs of several kinds (``runs/r61_room_hold_spares.rst``).
+The routed block of r66 holds 11,347 hold cells in its 168,240 standard
+cells, 1,416 of them spare cells: 2,435 delay scan inputs alone, 3,794 SRAM
+inputs alone, 4,914 register data inputs alone and 203 inputs of several
+kinds, and the hold ECO after routing added one (``runs/r66_clock_skew.rst``).
 
 Balancing core_clk across the row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,21 +104,22 @@ for the ONU's clock tree builder and are not an extra latency.
 ======  ==============================  ==============================
 corner  min_clock_tree_path, rise (ps)  max_clock_tree_path, rise (ps)
 ======  ==============================  ==============================
-SS      213.4 to 237.8                  313.0 to 337.3
-TT      172.4 to 189.4                  248.7 to 265.6
-FF      151.5 to 164.5                  214.6 to 227.4
+SS      297.8 to 321.6                  362.9 to 386.5
+TT      236.1 to 252.5                  293.9 to 310.2
+FF      203.3 to 215.6                  258.4 to 270.6
 ======  ==============================  ==============================
 
-The ranges run from an ideal transition to 319 ps at the pin. The ONU builds
+The ranges run from an ideal transition to 316 ps at the pin, with the OCV
+derates of the constraints. The ONU builds
 its tree to the four ``core_clk`` pins as balanced sinks with this insertion,
 and drives each pin with the same transition, so that the registers of all
 four instances see the same mean arrival. The skew between neighbouring
 ``core_clk`` pins must stay within the hold uncertainty of the constraints
 (8 ps), so that the port budgets, which each instance meets on its own, also
-hold between instances. The abutted pair leaves 56.3 ps of hold slack at FF
-and 333.9 ps of setup slack at SS at zero skew between the pins. The
-earliest insertion is that of the earliest SRAM clock pin (in r58, before
-the SRAMs were clocked early, 274.7 ps at SS).
+hold between instances. The abutted pair leaves 75.9 ps of hold slack at FF
+and 301.5 ps of setup slack at SS at zero skew between the pins. The
+earliest insertion is that of a register; the SRAM clock pins lie inside
+the registers' range.
 
 The ONU times its own tree only up to the ``core_clk`` pin and adds nothing
 for the block's tree, which the model arcs already contain.
@@ -139,27 +140,30 @@ The ONU's grid must therefore deliver the supply at the straps, and the drop
 of its own grid comes on top of the block's.
 
 =====  =====================  ============================================
-rail   sign-off run on r61    worst place
+rail   sign-off run on r66    worst place
 =====  =====================  ============================================
-VDD    1.05% (7.34 mV)        ``clkbuf_0__036978_`` at (211.8, 206.0) um
-VSS    1.19% (8.31 mV)        ``clkbuf_0__036645_`` at (211.8, 206.3) um
+VDD    1.39% (9.74 mV)        ``clkbuf_8_3_0_core_clk`` at (96.3, 60.8) um
+VSS    1.36% (9.50 mV)        ``clkbuf_8_3_0_core_clk`` at (96.3, 61.0) um
 =====  =====================  ============================================
 
-The block thus takes 40% of the 3% that the limit allows inside it (33% on
-r60, whose M6 straps stood three times as close, 36% on r58).
+The block thus takes 46% of the 3% that the limit allows inside it (40% on
+r61, 33% on r60, whose M6 straps stood three times as close).
 
 Power at each corner
 ~~~~~~~~~~~~~~~~~~~~
 
-``make power`` reads the routed database of r61 with its SPEF and the
+``make power`` reads the routed database of r66 with its SPEF and the
 functional constraints, one corner in each session, and annotates the
 switching activity of an RTL simulation of the bench case ``workload`` (full
 line rate, 30 own codewords of 120, one in ten spilled to the engine). Each
 register of the layout takes the toggle rate and duty of its RTL bit by
 name, and the SRAM pins and the input ports take those of the simulation
-likewise. The activity of every other pin is propagated through the logic. All 33,181 registers, all 4,620 SRAM signal
-pins and all 253 inputs other than the clocks are annotated, 38,054 of
-622,398 pins in all. The script fails below 95% in any of the three groups.
+likewise. The activity of every other pin is propagated through the logic.
+36,753 of the 36,871 registers (all but the 118 spare flops), all 4,620
+SRAM signal pins and all 253 inputs other than the clocks are annotated. The
+script fails below 95% in any of the three groups. It was run on the routed
+database of trial t11, whose database hashes at every stage equal those of
+r66 (``runs/r66_clock_skew.rst``).
 
 The window is the steady part of the workload, core cycles 17,280 to 55,680
 (38,400 cycles, 27.8 us), in which capture, the pre-decoder, the engine and
@@ -170,16 +174,17 @@ because the simulation has no cell delays.
 ======  =========  ========  =========  =======  ===============  ==============
 corner  total      internal  switching  leakage  SRAM macros      standard cells
 ======  =========  ========  =========  =======  ===============  ==============
-SS      125.1 (e)  101.9     17.4       5.84     77.4 (e), 61.9%  47.7
-TT      130.8 (e)  105.8     22.1       2.98     77.4 (e), 59.2%  53.4
-FF      147.4 (e)  116.6     28.0       2.81     77.4 (e), 52.5%  70.0
+SS      123.5 (e)  100.8     16.3       6.42     77.3 (e), 62.6%  46.2
+TT      128.1 (e)  104.4     20.7       3.05     77.3 (e), 60.3%  50.8
+FF      143.9 (e)  114.8     26.3       2.85     77.3 (e), 53.7%  66.6
 ======  =========  ========  =========  =======  ===============  ==============
 
 The figures are in mW, and those marked (e) are estimates. The fakeram views
 exist at the typical corner only (0.7 V), and their power is mostly the
 energy of the clock pin (1.345 pJ on each edge), which is drawn in every core
 cycle whether the macro is selected or not. The SRAM figure is therefore the
-same at every corner, and each of the 20 macros takes about 3.9 mW. The
+same at every corner, and each of the 20 macros takes about 3.9 mW. On r61
+the totals were 125.1, 130.8 and 147.4 mW. The
 internal figure includes it.
 Leakage is highest at SS, whose libraries are characterized at 100 C.
 
@@ -194,17 +199,17 @@ whole case (core cycles 0 to 73,200) on r55, ``make power`` came within
 
 ================  ==============  ==============  ====================
 TT (mW)           steady window   whole case      sign-off run
-                  (r61)           (r55)           (r61)
+                  (r66)           (r55)           (r66)
 ================  ==============  ==============  ====================
-standard cells    53.4            50.6            45.4
-SRAM macros       77.4 (e)        77.4 (e)        106.5 (e)
-total             130.8 (e)       128.0 (e)       152.0 (e)
+standard cells    50.8            50.6            44.4
+SRAM macros       77.3 (e)        77.4 (e)        106.4 (e)
+total             128.1 (e)       128.0 (e)       150.8 (e)
 ================  ==============  ==============  ====================
 
 The first two columns are ``make power``. With the 29.2 mW of the drop
 analysis added, the whole case of r55 gives 157.2 mW. The whole case was not
-run on r61. On r58 the three columns read 58.5, 50.6 and 50.0 mW for the
-standard cells and 136.0, 128.0 and 156.5 mW in all.
+run on r61 or r66. On r61 the three columns read 53.4, 50.6 and 45.4 mW for
+the standard cells and 130.8, 128.0 and 152.0 mW in all.
 
 Sign-off's power check was also run at SS and FF on r61 by ``make
 signoff-power``, which changes only its corner (``runs/r61_signoff.rst``).
@@ -264,19 +269,20 @@ functional mode with both held at 0.
 Every flop but the reset synchronizer and the first stage of each two-flop
 synchronizer is a scan flop (``SDFH``). The chains are stitched after
 placement and ordered again once the clock tree is built (:doc:`floorplan`,
-Scan). The chains below are those of the scan shift simulation of r61's
+Scan). The chains below are those of the scan shift simulation of r66's
 routed layout, which passes. ``SDFH`` has only an inverting output, so a chain with an odd
 count of inversions (parity 1) returns its input inverted.
 
 =======  ==============  ======  ======
 chain    clock           flops   parity
 =======  ==============  ======  ======
-0 to 13  ``core_clk``    2,187   1
-14       ``core_clk``    2,174   0
+0 to 13  ``core_clk``    2,425   1
+14       ``core_clk``    2,414   0
 15       ``fabric_clk``  373     1
 =======  ==============  ======  ======
 
-The 33,165 scan flops are all on a chain. No chain crosses between the
+The 36,737 scan flops are all on a chain; the 118 flops of the spare cells
+are kept off the chains. No chain crosses between the
 clocks.
 
 Shift follows ``constraints/shift.sdc``. Both clocks run at up to 100 MHz
@@ -356,25 +362,30 @@ the tree, which would show that the latency is missing. The SRAM views are
 typical only, so every figure that passes through an SRAM is an estimate.
 
 The kit's extraction rules hold a single RC model, so the three SPEF files
-are extracted with the same model, and on r61 they are identical. The resolved SDC files
+are extracted with the same model, and on r66 they are identical. The resolved SDC files
 are read at SS against the routed design with its SS parasitics. Their port
 delays count from the clock pin of the one register whose arrival is nearest
 the mean arrival of the tree (``-reference_pin``), so they follow the tree at
 every corner and need no helper script. Each is loaded once more on the
 routed netlist, and any warning fails the hand-off.
 
-``make handoff`` on r61 passes every one of these checks. No M7 shape of
-the abstract lies in one of the 30 stripes, both SDC files load on the
-netlist without a warning (2 clocks, 255 inputs, 232 outputs), and the
-manifest finds the latency in every model:
+``make handoff HANDOFF_RUN=r66`` on r66 passes every one of these checks.
+None of the 2,673 M7 obstructions and 58 M7 pin shapes of the abstract lies
+in one of the 30 stripes, both SDC files load on the netlist without a
+warning (2 clocks, 255 inputs, 232 outputs), and the manifest finds the
+latency in every model:
 
 ======  ===============================  ===========================
 model   clock tree arcs of core_clk      shortest clock-to-output
 ======  ===============================  ===========================
-SS      213.3 to 376.4 ps                327.0 ps
-TT      172.4 to 304.7 ps                253.9 ps
-FF      151.5 to 263.6 ps                215.6 ps
+SS      297.8 to 434.4 ps                398.9 ps
+TT      236.1 to 357.4 ps                312.3 ps
+FF      203.3 to 314.5 ps                265.8 ps
 ======  ===============================  ===========================
+
+The manifest names commit ``f58de8f`` as modified: the sign-off run had
+rewritten ``runs/signoff.csv`` in that checkout with its ``--record``
+figures.
 
 The tree ranges take in both edges and every transition of the tables.
 
@@ -391,18 +402,18 @@ Models against flat
 ``line_in_*`` and ``chain_in_*`` with no wire between them, and times every
 boundary pin once flat (routed netlists with each instance's parasitics) and
 once with the models, at SS, TT and FF. The two must agree within 10 ps on
-every pin. On r61 they agree on all 181 pins at every corner.
+every pin. On r66 they agree on all 181 pins at every corner.
 
 ======  ===========  ==========  ===========  ==========  ==================  ======
 corner  flat setup   flat hold   model setup  model hold  largest difference  result
 ======  ===========  ==========  ===========  ==========  ==================  ======
-SS      333.9 ps     130.8 ps    333.2 ps     130.9 ps    0.7 ps              pass
-TT      449.1 ps     85.6 ps     448.3 ps     85.4 ps     0.8 ps              pass
-FF      510.3 ps     56.3 ps     509.7 ps     56.2 ps     0.7 ps              pass
+SS      301.5 ps     154.6 ps    300.1 ps     154.4 ps    1.4 ps              pass
+TT      415.9 ps     105.8 ps    414.4 ps     105.6 ps    1.5 ps              pass
+FF      481.3 ps     75.9 ps     479.8 ps     75.8 ps     1.5 ps              pass
 ======  ===========  ==========  ===========  ==========  ==================  ======
 
 The slacks are the worst boundary slack of the pair. The largest differences
-are in setup, on ``line_in_data`` and ``chain_in_data`` bits of ``u_east``.
+are in setup, on ``line_in_valid`` of ``u_east``.
 
 Not run
 -------

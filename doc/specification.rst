@@ -505,19 +505,19 @@ Size
 ----
 
 The block contains 20 SRAM macros and, at LANES = 32, about 138,000 standard
-cells as synthesized and about 166,000 as routed. The counts in this section
+cells as synthesized and about 167,000 as routed. The counts in this section
 are of standard cells. The macros are counted apart, and taps, end caps and
 fill are not counted. The synthesizer's own total for run r60, 124,906,
 includes the 20 macros.
 
-==============  ==============  ==============  =======  =======  =======  =======  =======
-standard cells  first estimate  corrected plan  run r58  run r60  run r61  run r63  run r65
-==============  ==============  ==============  =======  =======  =======  =======  =======
-synthesized     not estimated   about 125,000   124,886  124,886  124,886  126,266  138,216
-placed          about 85,000    about 137,000   136,852  136,852  137,304  139,130  152,667
-routed          not estimated   about 175,000   169,737  148,704  147,476  147,737  166,039
-spare cells     not planned     about 1,400     none     none     1,416    1,416    1,416
-==============  ==============  ==============  =======  =======  =======  =======  =======
+==============  ==============  ==============  =======  =======  =======  =======  =======  =======
+standard cells  first estimate  corrected plan  run r58  run r60  run r61  run r63  run r65  run r66
+==============  ==============  ==============  =======  =======  =======  =======  =======  =======
+synthesized     not estimated   about 125,000   124,886  124,886  124,886  126,266  138,216  138,216
+placed          about 85,000    about 137,000   136,852  136,852  137,304  139,130  152,667  152,667
+routed          not estimated   about 175,000   169,737  148,704  147,476  147,737  166,039  166,824
+spare cells     not planned     about 1,400     none     none     1,416    1,416    1,416    1,416
+==============  ==============  ==============  =======  =======  =======  =======  =======  =======
 
 Spare cells are counted apart from the logic and are not part of the placed
 and routed figures above. Run r61 places 1,416 of them in 59 clusters from
@@ -529,7 +529,10 @@ the spares and takes 6,664 hold cells (``runs/r63_repairs.rst``). Run r65
 adds the engine's syndrome (``u_syndrome``, 2,870 registers and 10,899 cells
 synthesized, 11,543 routed) and routes 167,455 standard cells with the
 spares, over the limit of 155,000, with 10,408 hold cells
-(``runs/r64_r65_syndrome_stop.rst``).
+(``runs/r64_r65_syndrome_stop.rst``). Run r66 has 956 more clock buffers than
+r65, 954 of them from the leaf trimming for the skew limit, and routes
+168,240 with the spares, with 11,347
+hold cells (``runs/r66_clock_skew.rst``).
 
 The first estimate, about 85,000 standard cells as placed, was made for the
 block as a whole and not unit by unit, and it left out most of what layout
