@@ -517,3 +517,27 @@ mode held at 0; r07 reads the same there.
      - SIGNOFF OPEN, 23 checks pass; bench, gatesim, coverage and mutants
        open on burst, hazard and sign_change; own clock check fails at SS
        and TT (record r64_r65_syndrome_stop)
+   * - t08-t11_clock_skew
+     - 4704896 (t11)
+     - routing (flow trials from the placement of r65)
+     - +38.8 to +27.5 flow
+     - 0
+     - +5.6 flow (t11)
+     - 277 (t09, t11)
+     - 0
+     - 166,930 to 168,240 standard cells after layout
+     - leaf trimming, SRAM floor, clock ECO; skew over every sink at SS from
+       71.6 (t08) to 50.2 ps (t11) (record r66_clock_skew)
+   * - r66_clock_skew
+     - f58de8f
+     - make signoff from a clean checkout
+     - +31.7 sign-off
+     - 0
+     - +3.7 (FF)
+     - 277
+     - 0
+     - 138,216 standard cells synthesized, 168,240 after layout (1,416
+       spare), 97,658 um2
+     - SIGNOFF OPEN, 23 checks pass; bench, gatesim, coverage and mutants
+       open on burst, hazard and sign_change; own checks 8 of 8, skew over
+       every sink 50.2, 48.4 and 48.0 ps (record r66_clock_skew)
