@@ -211,10 +211,10 @@ analysis added, the whole case of r55 gives 157.2 mW. The whole case was not
 run on r61 or r66. On r61 the three columns read 53.4, 50.6 and 45.4 mW for
 the standard cells and 130.8, 128.0 and 152.0 mW in all.
 
-Sign-off's power check was also run at SS and FF on r61 by ``make
-signoff-power``, which changes only its corner (``runs/r61_signoff.rst``).
-It gives 147.6 mW at SS, 152.0 mW at TT and 166.1 mW at FF, against 149.9,
-154.5 and 169.4 mW on release 1.2 (r60).
+Sign-off's power check was also run at SS and FF on r66 by ``make
+signoff-power``, which changes only its corner. It gives 147.3 mW at SS,
+150.8 mW at TT and 164.6 mW at FF, against 147.6, 152.0 and 166.1 mW on r61
+and 149.9, 154.5 and 169.4 mW on release 1.2 (r60).
 
 Reset and bring-up
 ------------------

@@ -149,7 +149,9 @@ The overflow is that of ``congestion.rpt`` by ``scripts/congestion_regions.py``.
 ``make power`` was run on the routed database of t11, whose hashes equal
 r66's: 123.5, 128.1 and 143.9 mW at SS, TT and FF (r61: 125.1, 130.8 and
 147.4 mW). The hand-off views, the pin table and sign-off's power at SS and
-FF were made on r66 itself (``doc/integration.rst``).
+FF (``make signoff-power``: 147.3 and 164.6 mW; r61: 147.6 and 166.1 mW)
+were made on r66 itself (``doc/integration.rst``). ``make model`` passed
+with no error in 1,406,346 states.
 
 .. image:: pictures/r66_final.png
    :width: 420
