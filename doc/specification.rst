@@ -436,8 +436,9 @@ ITER_LIMIT is taken by the engine when it takes a codeword.
 reset synchronizer. The core's registers take the reset at ``core_clk``
 edges, so ``core_clk`` must run while ``core_rst_n`` is asserted, and STATUS
 shows the reset value only after that. A core reset alone drops every
-codeword in flight, whose windows stay idle, empties the slots, the queue and the reorder buffer, and
-restarts the sequence number q at 0. The configuration in force returns to
+codeword in flight, for which no window is inserted, so ``chain_out`` repeats
+``chain_in`` in those cycles. It empties the slots, the queue and the reorder
+buffer, and restarts the sequence number q at 0. The configuration in force returns to
 its reset value (capture disabled) until the next handshake, which comes
 within 40 core cycles of the release, so capture resumes at the next own
 codeword. The line and chain pass through unchanged during the reset. A core
@@ -714,6 +715,14 @@ dac5b32    bench cases ``load_starved`` and ``load_abandoned`` (an engine
 32c1d1e    bench case ``reset_window`` (a core reset just before a window)
 9f91d90    four-state reset check on the synthesized netlist (the old sign of
            an unwritten message-store word in iteration 1)
+b1f7fc2    requirement 3, bench case ``last_iteration`` (a codeword corrected
+           in its last allowed iteration was flagged)
+a0f8bb8    requirement 3, synthesis of b1f7fc2 (the syndrome store written
+           for clock gating)
+73eb82f    requirement 3, synthesis of a0f8bb8 (one clock gate for each
+           layer's part of the syndrome store)
+44ced50    requirement 3, hold cells of b1f7fc2 (the stop holds back the next
+           iteration's first write at its last pipeline register)
 =========  ==================================================================
 
 Commit 3675eab makes the take after a core reset wait for the next
@@ -727,6 +736,11 @@ capture), which changes the outputs only on a line with codewords cut short.
 Commit dac5b32 starts iteration 1 only once the load has ended, which
 changes the outputs only where abandoned codewords hold the load off, and
 commit 32c1d1e keeps the chain output passing through from the first edge of
-a core reset. The others change no output in any cycle. Every bench run compares
+a core reset. Commit b1f7fc2 makes the engine stop after the first iteration
+whose syndrome is zero, one iteration earlier than before where ITER_LIMIT
+and the deadline allow it, and flags a result exactly when its syndrome is
+not zero. CORRECTED and FLAGGED therefore change, and CORRECTED and
+DEADLINE_STOPS are reported four cycles after the iteration's last write (two
+at 64 lanes). The others change no output in any cycle. Every bench run compares
 the chain output word for word and cycle for cycle with the model, before
 and after each.

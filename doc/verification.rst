@@ -148,14 +148,12 @@ the core reset. The reading of ``events.txt`` failed on a missing file, an
 unknown counter name and a short line, and the interrupt check failed with a
 chain collision of ``events.txt`` moved 161 cycles later or 139 earlier.
 
-The case ``recompute`` was written for the engine's earlier stop rule,
-under which its engine codeword ended with a clean fourth iteration only when
-the second Q at 32 lanes removes an old message of 8 or more in full. In that
-iteration check 108 of layer 19 reads a posterior of -8 against an old
-message of -9, and a Q of -7 in place of +1 left the codeword flagged after
-six iterations. With the stop at zero syndrome the codeword stops after
-iteration 3, so the fourth iteration is not run and the case no longer
-exercises that recompute.
+The case ``recompute`` runs one engine codeword at 32 lanes among
+pre-decoder codewords, and the engine corrects it after three iterations. A
+fourth iteration would need the second Q at 32 lanes to remove an old message
+of 8 or more in full (check 108 of layer 19 reads a posterior of -8 against an
+old message of -9), but the engine stops before it, so that recompute is
+not exercised by any case.
 
 The case ``deadline`` ends with two codewords at BF_THRESHOLD 2 and BF_LIMIT 7,
 where almost every bit is weak. The second is refused at the deadline, so its
@@ -184,8 +182,8 @@ writes in 680 cycles of the first 1,000 of the load, so iteration 1 starts
 266 cycles late, and the codeword is corrected in its window. In
 ``load_abandoned`` capture leaves the loader three cycles of every 480, the
 engine abandons the load at the deadline, and the window carries the
-pre-decoder's result, flagged. Both fail on the RTL of release 1.3, where
-iteration 1 started after 1,000 cycles whatever the loader had written.
+pre-decoder's result, flagged. Both fail if iteration 1 starts after 1,000
+cycles whatever the loader has written.
 
 The case ``shortened`` cuts line codewords short. Own codeword 0 fails the
 pre-decoder, and own codeword 1 starts 1,011 cycles after its last beat,
@@ -194,18 +192,14 @@ is followed by three one-beat codewords and an own start that the next start
 abandons after one beat. Then own codewords come every 483 cycles, each after
 three one-beat codewords, so that one in four is decoded and sixteen windows
 wait at once. Last, an own start falls in the last cycle of a hold and is
-blank. On the RTL of commit ``06bab16`` the case fails: the pre-decoder's
-start assertion fires at five own starts, the window schedule overflows, and
-the window of own codeword 0 carries no word. With a hold of 1,439 cycles it
-fails in the window of the last blank codeword, and with 1,441 cycles the
-case ``workload`` fails.
+blank. With a hold of 1,439 cycles the case fails in the window of the last
+blank codeword, and with 1,441 cycles the case ``workload`` fails.
 
 The case ``last_iteration`` runs an own codeword of kind ``l`` under
 ITER_LIMIT 2, which the engine corrects in its last allowed iteration, and an
 own codeword of kind ``e`` under ITER_LIMIT 8, whose syndrome is zero after
-iteration 2. CORRECTED is read after each stop. On the RTL of commits
-``06bab16`` and ``299dcea`` the case fails: CORRECTED reads 0 where 1 and 2 are
-expected, and every word of the first window carries ``chain_out_uncorr``.
+iteration 2. CORRECTED is read after each stop, and the first window must
+carry no ``chain_out_uncorr``.
 
 The case ``collision`` has a chain collision in each of its four own
 windows, one after another, with ``ahb_irq`` enabled for CHAIN_COLLISION.
@@ -218,8 +212,7 @@ The case ``reset_window`` asserts a core reset in the cycle before the window
 of an own codeword that is not flagged, so that the whole window repeats the
 idle ``chain_in``, and another with the last payload word of a flagged window,
 which comes out whole and keeps its FLAGGED count and interrupt. The first
-reset was seen to fail the RTL of release 1.3, which put word 0 of the dropped
-window on ``chain_out``.
+reset fails the case if word 0 of the dropped window reaches ``chain_out``.
 
 Making codewords
 ~~~~~~~~~~~~~~~~
@@ -230,9 +223,11 @@ channel LLRs have the right sign and a magnitude above BF_LIMIT, and errors
 are added by kind. Kind ``b`` flips 2 to 12 bits of payload columns of weight
 at least BF_THRESHOLD to a weak magnitude, kinds ``e`` and ``l`` flip 40 to
 119 bits at a magnitude just above BF_LIMIT, and kind ``h`` flips 1,800 bits
-at magnitude 4 to 7. Kinds ``e`` and ``h`` are still chosen by the engine's
-earlier stop rule, the first iteration that reads even parity everywhere and
-changes no sign, so that the codewords of the older cases stay as they were. Attempts go on until the pre-decoder and the engine,
+at magnitude 4 to 7. Kinds ``e`` and ``h`` are chosen by the first settled
+iteration, one that reads even parity everywhere and changes no sign, which
+comes with the sent codeword for kind ``e`` and does not come within the
+ITER_LIMIT in force for kind ``h``.
+Attempts go on until the pre-decoder and the engine,
 with the configuration in force at the start beat, give the kind, so the
 cases are reproducible.
 
