@@ -274,13 +274,32 @@ Mutants
 
 The sign-off command draws 30 mutants from all modules and 20 from control
 logic, and a mutant counts as caught when some output differs from the
-unchanged RTL in some cycle of the bench. On commit ``0a303df`` (run r63) it
-catches 26 of 30 over all modules (86.7%, by the first bench alone) and 18
-of 20 in control logic, so both bars are met. The survivors over all modules
-are 0, 7, 10 and 24, and in control logic 104 and 107. Survivors 0, 7, 10
-and 24 survived the earlier draws too; each was applied to a copy of the RTL
-of run r56 and simulated in the twelve cases of the first bench, and no core
-or fabric output differed from the unchanged RTL in any cycle.
+unchanged RTL in some cycle of the bench. In run r67 it catches 24 of 30
+over all modules (80%, by the first bench alone), below the 85% required,
+and 18 of 20 in control logic. The survivors over all modules are 0, 7, 10,
+11, 25 and 26, and in control logic 103 and 107.
+
+Survivor 26 holds bit 3 of lane 12's recompute magnitude at 0, which matters
+only when the second Q at 32 lanes removes an old message of 8 or more, and
+no case reaches that recompute (see the case ``recompute``). Survivor 10
+inverts bit 40 of layer 1's syndrome at its register output, where the
+register's own update also reads it. The bit is then wrong after an even
+number of updates since the layer's parity and right after an odd number,
+and layer 1 takes 83 updates in every iteration of the 32-lane schedule, so
+the stop decision always reads the right value. Survivor 25 inverts bit 54
+of the pending-write mask's clear, which can change only whether a read of
+column 54 waits, and no read of column 54 waits for its write in that
+schedule (only column 36 does). The schedule is the same for every codeword,
+so neither changes an output on any input at 32 lanes. Both were applied by
+hand to copies of the RTL and passed the cases ``last_iteration``,
+``burst``, ``hazard``, ``sign_change``, ``workload``, ``recompute`` and
+``deadline``, while the same syndrome bit inverted only where the stop
+decision reads it fails ``last_iteration``. Survivor 7 makes the waiting
+compare of the slot manager also match a state code that no slot takes, and
+survivor 11 sets the unload active at a core reset, which writes a reorder
+slot that codeword 0's transfer overwrites before any readout. These two
+were read against the RTL of run r07 and have been neither simulated nor
+read again since.
 
 The bench does not model a metastable sample in a synchronizer, so the rule
 that each event report holds two fabric clock edges is not tested. Survivor

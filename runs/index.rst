@@ -541,3 +541,26 @@ mode held at 0; r07 reads the same there.
      - SIGNOFF OPEN, 23 checks pass; bench, gatesim, coverage and mutants
        open on burst, hazard and sign_change; own checks 8 of 8, skew over
        every sink 50.2, 48.4 and 48.0 ps (record r66_clock_skew)
+   * - r67_signoff
+     - a8fab3a
+     - make signoff from a clean checkout
+     - +31.7 sign-off
+     - 0
+     - +3.7 (FF)
+     - 277
+     - 0
+     - databases equal r66's at every stage
+     - SIGNOFF FAIL on mutants alone (24 of 30); bench, gatesim and coverage
+       pass on the expected files of the stop at zero syndrome; own checks
+       8 of 8 (record r67_signoff)
+   * - r68_signoff
+     - cced541
+     - make signoff from a clean checkout
+     - +31.7 sign-off
+     - 0
+     - +3.7 (FF)
+     - 277
+     - 0
+     - databases equal r66's at every stage
+     - SIGNOFF OPEN, 27 checks pass, mutants open (24 of 30, listed in
+       signoff/pending); own checks 8 of 8 (record r67_signoff)
