@@ -93,7 +93,7 @@ offset   name                access  reset        fields
 0x04C    CORRECTED           RO      0            codewords that the engine stopped with a zero syndrome
 0x050    FLAGGED             RO      0            windows that carried a flagged codeword, counted at
                                                   L + 15,355 as the readout starts (a core reset after
-                                                  that may leave it counted for a window that stays idle)
+                                                  that may leave it counted for a window that the reset ends)
 0x054    SLOT_OVERFLOWS      RO      0            failures retired for want of a slot
 0x058    DEADLINE_STOPS      RO      0            engine codewords stopped or refused at the deadline
 0x05C    CHAIN_COLLISIONS    RO      0            own windows in which chain_in carried a valid word

@@ -141,9 +141,9 @@ The model found no counterexample in the protocol. Two scenarios that it
 needed to pass are worth running on the RTL:
 
 * Abandoned capture followed by reuse. Capture an own codeword, abandon it
-  with an early start, then send eight more own codewords. The window of the
-  abandoned one must stay idle and the codeword eight later must retire in
-  its window with its own data.
+  with an early start, then send eight more own codewords. No window may be
+  inserted for the abandoned one, so ``chain_out`` repeats ``chain_in``, and
+  the codeword eight later must retire in its window with its own data.
 * Refusal while the engine is busy. Make three codewords in a row fail
   pre-decoding, with the first running to ITER_LIMIT so that the third passes
   its take limit while waiting. The third must retire flagged, with the

@@ -101,8 +101,8 @@ file                contents
 ``stim.hex``        beats of the own codewords in line order, 480 lines a codeword, each
                     ``line_in_data[143:0]`` as 36 hex digits, most significant first
 ``expect.txt``      per own codeword: own index, line index, first and last beat cycle
-                    (-1 when abandoned), window cycle (L + 15,360, or -1 for an idle or
-                    no window) and flag
+                    (-1 when abandoned), window cycle (L + 15,360, or -1 when no window is
+                    inserted) and flag
 ``payload.hex``     per codeword with a window, in ``expect.txt`` order, 456 lines of
                     ``chain_out_data`` as 8 hex digits
 ``counters.txt``    the nine counters at the end, then ``spill_pct`` and ``codeword_cycles``
@@ -126,7 +126,10 @@ output                                compared with
 ====================================  ==========================================================
 ``line_out_*``                        ``line_in_*`` of three cycles earlier
 ``chain_out_*`` in a window           the words of ``payload.hex`` and the flag, or all low in
-                                      the idle tail and in the window of a dropped codeword
+                                      the idle tail; all low also in the 480 cycles from
+                                      L + 15,360 of a dropped codeword, for which no window
+                                      is inserted, so ``chain_out`` repeats ``chain_in``,
+                                      which the testbench holds low there
 ``chain_out_*`` otherwise             ``chain_in_*`` of three cycles earlier
 ``ahb_hrdata``                        the value that the scenario gives for a read, and zero
                                       outside the data phase of a word read
@@ -248,9 +251,9 @@ error when a scenario depends on them:
 * after a core reset, a start that would be own less than 200 cycles after
   the release;
 * a core reset asserted from the first cycle of a window to the cycle before
-  its last payload word, since the testbench compares only whole or idle
-  windows, or in the cycle before the window of a flagged codeword, which
-  cuts its FLAGGED report short;
+  its last payload word, since the testbench compares only whole windows, or
+  all-low cycles where no window is inserted, or in the cycle before the
+  window of a flagged codeword, which cuts its FLAGGED report short;
 * a ``collide`` later in a window than a core reset inside it;
 * an event less than 110 cycles from a CTRL.CLEAR, from a fabric reset or
   from the end of the run, and a window that runs past the end.
@@ -259,7 +262,7 @@ A core reset drops every own codeword that has started and whose window has
 not, and the events those codewords would have made after the reset. A reset
 asserted with the last payload word of a window or later leaves the window and
 its FLAGGED count as they are. A ``collide`` hits the first own window that is
-not idle and starts at or after T, and an offset of 480 or more hits nothing.
+inserted and starts at or after T, and an offset of 480 or more hits nothing.
 PARITY_ERRORS is always zero, because the model drives no corrupted LLR word. The reorder-buffer port
 order is not modeled, since it changes no output that the testbench sees.
 
